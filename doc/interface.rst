@@ -5,8 +5,8 @@ nemours_rbn takes detector events from two lanes, bins each event into a
 128 x 32 map of energy transfer and momentum transfer, and adds the event's
 weight to that bin. This document gives what is seen at the ports and the
 registers, and is complete enough to build a testbench or a model from.
-``W`` stands for the parameter ``KIN_WIDTH`` (14 to 18, 16 in the delivered
-netlist).
+``W`` stands for the parameter ``KIN_WIDTH`` (14 to 18), whose value is set
+after trial synthesis and can be read from the ``ID`` register.
 
 Clocks and resets
 -----------------
@@ -19,8 +19,9 @@ a ``ctrl_clk`` edge. The AXI4-Lite port and ``irq`` are timed on those edges,
 so the host samples and drives them on the ``clk`` edges where
 ``ctrl_phase`` was high in the cycle before.
 
-Both resets are active low, synchronous to ``clk`` and asserted and released
-inside through synchronizers, so their pins may change at any time.
+Both resets are active low and asynchronous at the pins. Each is asserted and
+released inside through a two-flop synchronizer on ``clk``, so its pin may
+change at any time.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +48,7 @@ The control domain leaves reset at least 2 ``ctrl_clk`` edges after the
 control clock runs again, and at most 12 ``clk`` cycles after ``ctrl_rst_n``
 rises. While both resets are low the control clock is stopped. It restarts
 from a fixed phase, so ``ctrl_phase`` is first high in the third ``clk``
-cycle after the later of the two synchronized resets is released. A reset of
+cycle after the first of the two synchronized resets is released. A reset of
 one domain alone never stops or shifts the control clock.
 
 No port takes a transfer while the logic behind it is in reset:

@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan of nemours_rbn was reviewed against the requirements before any
+design work. Each fault was shown with a concrete failing case, and the fix is
+part of the Design specification and the Interface specification. Rows R1 to
+R11 are the findings of the review, and rows C1 to C4 were found on a second
+reading of the plan. The test names are testbench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The event counters ran on ``ctrl_clk``. Lane 0 takes an event at every
+       core edge, two in each control period. A toggle per event then reads
+       about 0, and a held level counts at most half. ``REJECTED`` can rise by
+       2 and ``SATURATED`` by 8 in one core cycle.
+     - serious
+     - The counters run on ``clk`` and are read by the register file over
+       synchronous paths.
+     - ``peak_counters``
+     - designed in; test written
+   * - R2
+     - A lane loses a conflict in the cycle in which it takes an event into an
+       empty input buffer. The stall also held the buffer's write side, so the
+       event was lost, about one in 16 on uniform bins.
+     - serious
+     - The stall holds the read side of the buffer and the later stages only,
+       and enters the next value of ``evtN_ready``.
+     - ``conflicts`` and ``workload``, whose scoreboard finds every taken
+       event in the map or in ``REJECTED``, and an assertion that every
+       handshake writes the input buffer
+     - designed in; test written
+   * - R3
+     - Two updates to one bin are dispatched three cycles apart. The later
+       port A read meets the earlier port B write on the same edge and
+       address, which the macro does not handle (datasheet, introduction).
+       Its simulation model writes cleanly, so no simulation would show it.
+     - serious
+     - That read is not issued, and the second delayed copy of the result
+       supplies the base.
+     - ``same_bin`` with updates 1, 2, 3 and 4 cycles apart on one bank, and
+       an assertion in the bank that port A never reads the word that port B
+       writes on the same edge
+     - designed in; test written
+   * - R4
+     - The bank was taken from ``energy_bin[2:0]`` in one place and from the
+       bin's three low bits in another. Lane 0 at bin 0x020 and lane 1 at bin
+       0x121 conflict in bank 1 by the first rule and go to banks 0 and 1 by
+       the second, so model and RTL would differ.
+     - serious
+     - The bank is bin[7:5] (``energy_bin[2:0]``) and the word is
+       ``{energy_bin[6:3], q_bin[4:0]}``.
+     - ``conflicts`` with this case, and the per-cycle trace against the
+       reference model
+     - designed in; test written
+   * - R5
+     - ``ctrl_rst_n`` falls 0.1 ns before a ``clk`` edge while events stream.
+       The run bit cleared through its asynchronous reset inside the setup
+       window of the ``evtN_ready`` register, so an event could be lost or
+       taken twice.
+     - serious
+     - Both resets are asserted and released through synchronizers on
+       ``clk``, bypassed only in ``shift``. The minimum reset length includes
+       the synchronizer cycles.
+     - ``reset_ctrl``, ``reset_core``, ``reset_both`` and the sign-off
+       crossings check
+     - designed in; test written
+   * - R6
+     - Software stops a run and writes the table at once. An event still in
+       an input buffer reads the single-port table at the core edge at which
+       the write arrives, so the lookup or the write is lost.
+     - serious
+     - Table writes are refused with SLVERR from the start of a run until its
+       drain has ended, during readout and during core reset.
+     - ``axi``
+     - designed in; test written
+   * - R7
+     - A control-to-core strobe lasts two core cycles. A readout command was
+       seen in both, restarted the readout and streamed bin 0 twice.
+     - minor
+     - The core acts on a control strobe only in the core cycle that the
+       divider phase marks.
+     - ``readout`` (exactly 4,096 words, ``rdo_last`` on the last)
+     - designed in; test written
+   * - R8
+     - The stage table added up to 32 cycles while the text put the bank
+       write at n+2, which is 31. With the write at n+3 one delayed copy of
+       the result is not enough for forwarding.
+     - serious
+     - Write at n+3 with two delayed copies, 32 cycles from acceptance to the
+       write, 33 with one wait in the input buffer, 7 cycles of margin to the
+       40-cycle drain.
+     - ``latency`` (exactly 32) and the conflict-free latency figure of
+       ``workload`` (at most 40)
+     - designed in; test written
+   * - R9
+     - Only ten SRAM clock pins were on the early branch, but every bank has
+       ``A_CLK`` and ``B_CLK``, so there are 18. The write-port inputs of all
+       eight banks lost the hold cover.
+     - minor
+     - All 18 pins are on the early branch, with at least three leaf
+       buffers.
+     - clock tree report of the SRAM clock pins (arrival against the register
+       mean at the slow and fast corners), not yet run
+     - designed in; report not yet run
+   * - R10
+     - The SRAM pin figures were too low. At the table's largest clock slew
+       the address hold is 1.38 ns at the slow corner and 0.64 ns at the fast
+       one, where 1.05 and 0.40 had been quoted.
+     - minor
+     - The figures are quoted at 0.2 ns of clock slew, and the SRAM clock
+       pins are held to that slew at the slow corner.
+     - clock tree report of the SRAM clock pins (slew at every pin), not yet
+       run, and hold slack at the SRAM inputs in sign-off
+     - designed in; report not yet run
+   * - R11
+     - The floorplan drawing put a 191.34 um table in a 190 um slot and
+       219.77 um banks in 220 um rows, leaving no room for halos.
+     - minor
+     - Redrawn with the exact sizes. After halos the channels keep 100 to
+       140 um of rows, 137 um with the floorplan's 20 um halos.
+     - floorplan check (overlaps, halos, keep-out, utilization) on the placed
+       design
+     - designed in; check not yet run
+   * - C1
+     - A register write to a run constant, or a control reset, during a run
+       changed the constants that the lanes use, so one run's events went
+       into bins of two different maps.
+     - serious
+     - The run constants are copied into the core at ``START`` and held until
+       the next ``START``. A control reset ends a run through the normal
+       drain.
+     - ``reset_ctrl``
+     - designed in; test written
+   * - C2
+     - Both resets are low. Holding the divider in this joint reset stopped
+       ``ctrl_clk``, so the control registers, which reset on a clock edge,
+       never saw one and left reset in an unknown state.
+     - serious
+     - Both resets are synchronized on ``clk``, the divider is held only while
+       both are active, and the control reset is held for two ``ctrl_clk``
+       edges after the divider restarts.
+     - ``reset_both``
+     - designed in; test written
+   * - C3
+     - The control side answered a table write with OKAY when it passed the
+       write to the core. A core reset beginning during that crossing dropped
+       the write, and software believed the entry was loaded.
+     - serious
+     - The response is given only after the core confirms the write, and is
+       SLVERR when the core reset is active or begins first.
+     - ``axi`` and ``reset_core``
+     - designed in; test written
+   * - C4
+     - The outcome of ``START`` during readout or clear was not defined. If it
+       were carried out, the run would add events to bins that the readout
+       then clears, and counts would be lost.
+     - serious
+     - ``START``, ``READOUT`` and ``CLEAR`` are refused with SLVERR unless the
+       core is ``IDLE``, and ``STOP`` unless it is in ``RUN``. A refused
+       command changes nothing.
+     - ``axi``
+     - designed in; test written
+
+The review recomputed these budgets and found them to close: utilization of
+52.3% for a 2,380 x 1,830 um core less the keep-out at a ratio of 1.30, pins
+on every edge, the SRAM read path with the early clock, the stall loop,
+sustained throughput of 2 - (1/8)(511/512) = 1.875 events per cycle, and the
+forwarding depth for distances 1 to 3. It left the IR drop, clock insertion
+delay, ECO timing, scan chain balance and the vertical routing capacity of the
+gaps between bank columns without figures. The Design specification now
+derives the IR drop, chain balance and gap capacity as estimates. Insertion
+delay and ECO timing wait for the clock tree and the ECO run.

@@ -1,0 +1,900 @@
+Design specification
+====================
+
+nemours_rbn rebins neutron events into a 128 x 32 map of energy transfer and
+momentum transfer. Two event lanes enter on the west edge. Each event looks up
+its pixel in a table, and its lane computes the final velocity, the energy
+transfer and the momentum transfer and scales both into a bin. An arbiter
+sends each lane's update to one of eight bank accumulators, which add the
+event's weight to the bin's count. A readout engine streams the map out on the
+east edge and clears it. Software controls the block over AXI4-Lite on the
+north edge.
+
+The block is implemented flat, as one level named ``nemours_rbn``, on IHP
+SG13G2. At about 32,000 cells a hierarchy would put boundary budgets into the
+stall loop, which must reach both lanes in one cycle, and would not shorten
+the run time.
+
+What is seen at the ports and registers is given in the Interface
+specification. No layout has been run yet, so every figure below is planned,
+taken from the RAM datasheets and Liberty models, or estimated, and is marked
+as such unless it is plain arithmetic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Level and top module
+     - ``nemours_rbn``, with the ECO revision as a second sign-off
+       configuration of the same level
+   * - Core clock
+     - ``clk``, 115 MHz, 8.695 ns
+   * - Control clock
+     - ``ctrl_clk``, ``clk`` divided by two inside, 57.5 MHz, 17.39 ns
+   * - Scan shift clock
+     - ``clk`` at 25 MHz, 40 ns
+   * - Modes
+     - ``func`` and ``shift``
+   * - Corners
+     - slow 1.08 V 125 °C, typical 1.20 V 25 °C, fast 1.32 V -40 °C
+   * - Sizing parameter
+     - ``KIN_WIDTH``, kinematics word width, 14 to 18, planned 16
+
+Units
+-----
+
+Every latency below is the same for every ``KIN_WIDTH`` from 14 to 18. The
+divider and the square root have nine radix-4 stages, which give 18 result
+bits and so cover the widest setting. Cycle behaviour therefore never depends
+on the sizing parameter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Per
+     - Contents
+     - Cycles
+   * - Event input
+     - ``rbn_event_input``
+     - lane
+     - two-entry input buffer and input register. ``evtN_ready`` comes from
+       a register and is 1 while at most one entry is used.
+     - 1
+   * - Pixel lookup
+     - ``rbn_table_sram``
+     - lane
+     - table SRAM addressed by the input register, with its read data going
+       straight into the data register
+     - 2
+   * - Time correction
+     - ``rbn_time_correct``
+     - lane
+     - flight time less the incident flight time and the pixel offset. A
+       result not above the flight path marks the event rejected.
+     - 1
+   * - Divider
+     - ``rbn_divider``
+     - lane
+     - flight path over corrected time, two quotient bits a stage
+     - 9
+   * - Products
+     - ``rbn_products``
+     - lane
+     - final energy from the velocity, and the cross term with cos 2-theta
+     - 2
+   * - Energy and Q squared
+     - ``rbn_energy_q``
+     - lane
+     - energy transfer and squared momentum transfer
+     - 1
+   * - Square root
+     - ``rbn_sqrt``
+     - lane
+     - momentum-transfer magnitude, two root bits a stage
+     - 9
+   * - Binning
+     - ``rbn_binning``
+     - lane
+     - offsets, scales, range check and bin number
+     - 2
+   * - Arbiter
+     - ``rbn_arbiter``, ``rbn_priority``
+     - block
+     - bank compare, merge, priority, stall and dispatch register
+     - 1
+   * - Bank read
+     - ``rbn_bank``, ``rbn_bank_sram``
+     - bank
+     - port A read, read data registered at the macro
+     - 2
+   * - Accumulate
+     - ``rbn_bank``
+     - bank
+     - forward select, three-input add, saturation and result register
+     - 1
+   * - Bank write
+     - ``rbn_bank``
+     - bank
+     - port B write from the result register
+     - 1
+   * - Readout and clear
+     - ``rbn_readout``
+     - block
+     - bank reads and clears, 8-to-1 bank mux, output buffer
+     -
+   * - Control
+     - ``rbn_regfile``, ``rbn_run_control``, ``rbn_event_counters``
+     - block
+     - AXI4-Lite target and registers, run states and commands, event
+       counters
+     -
+   * - Clocks and resets
+     - ``rbn_clock_reset``, ``rbn_reset_sync``, ``rbn_clock_gate``
+     - block
+     - divider and control clock gate, reset synchronizers
+     -
+
+The bin number is 12 bits, ``{energy_bin[6:0], q_bin[4:0]}``. Bits [7:5],
+which are ``energy_bin[2:0]``, select the bank, and
+``{energy_bin[6:3], q_bin[4:0]}`` is the word in the bank.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+An event taken at edge ``h`` passes these registers when it meets no conflict
+and does not wait in the input buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Loaded or done
+     - Cycles
+   * - h
+     - event taken into the input buffer
+     -
+   * - h+1
+     - input register, which addresses the table
+     - 1
+   * - h+2
+     - table SRAM read
+     - 1
+   * - h+3
+     - data register
+     - 1
+   * - h+4
+     - time correction
+     - 1
+   * - h+5 to h+13
+     - divider stages 1 to 9
+     - 9
+   * - h+14, h+15
+     - products
+     - 2
+   * - h+16
+     - energy transfer and Q squared
+     - 1
+   * - h+17 to h+25
+     - square root stages 1 to 9
+     - 9
+   * - h+26, h+27
+     - binning
+     - 2
+   * - h+28
+     - dispatch register in the arbiter
+     - 1
+   * - h+29 (n)
+     - bank port A read
+     - 1
+   * - h+30 (n+1)
+     - read data register at the macro
+     - 1
+   * - h+31 (n+2)
+     - result register
+     - 1
+   * - h+32 (n+3)
+     - bank port B write
+     - 1
+
+The cycles add up to 32. An event that waits one cycle in the input buffer is
+written at h+33, and each cycle that its lane stalls before the arbiter adds
+one more. The end-of-run drain waits for 40 consecutive cycles without a
+stall, so the margin is 40 - 32 - 1 = 7 cycles. The testbench reports the
+conflict-free latency as a figure that must not exceed 40.
+
+Throughput
+~~~~~~~~~~
+
+At peak each lane takes one event per cycle. With bins spread uniformly, the
+two events at the arbiter fall in the same bank with probability 1/8, and
+then in different bins with probability 511/512. Such a conflict costs one
+event in that cycle, and the stalled event meets a new partner in the next
+cycle. The sustained rate is therefore
+
+   2 - (1/8)(511/512) = 1.875 events per cycle,
+
+17% above the required 1.6. Merged and rejected events cause no stall, so
+they can only raise it. The sustained workload run measures the figure.
+
+Stall loop
+~~~~~~~~~~
+
+In every cycle the arbiter compares the two lanes' bins. Different bins in one
+bank are a conflict, and the lane without priority stalls. The stall holds
+every pipeline register of that lane in the same cycle, from the read side of
+the input buffer and the input register to the binning stage, and gates the
+table SRAM's read. It never holds the write side of the input buffer. An event
+offered while ``evtN_ready`` is 1 is always taken, and the stall enters the
+next value of ``evtN_ready``.
+
+The table SRAM keeps its output when no read is done (datasheet, timing
+diagrams, no-operation column), so the data register captures the held word
+in the first cycle without a stall. Each stage loads through one clock gate
+whose enable is the stage's advance signal. The stall therefore drives about
+30 gate enables a lane instead of about 2,000 flop enables (estimate).
+
+Priority passes to the other lane after each conflict in the base revision.
+Two events for the same bin in one cycle merge into one update that carries
+both weights, and neither lane stalls.
+
+Accumulate loop
+~~~~~~~~~~~~~~~
+
+A bank update reads port A at edge n, registers the read data at n+1, loads
+the result register at n+2 and writes port B at n+3. A later update to the
+same bin takes its base as follows, the newest match first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dispatched after the earlier update
+     - Base taken from
+   * - 1 cycle
+     - result register
+   * - 2 cycles
+     - first delayed copy of the result
+   * - 3 cycles
+     - second delayed copy, and the port A read is not issued
+   * - 4 cycles or more
+     - port A read data
+
+At three cycles the read would fall on the same edge and address as the
+earlier write. The macro has no conflict handling (datasheet, introduction),
+so that read is suppressed. The one-cycle loop runs from the result register
+through the forward select, the three-input add (base, weight of lane 0,
+weight of lane 1) and saturation at 2^32 - 1 back to the result register. The
+address compares are made one stage early and registered, so they are not in
+the loop.
+
+Readout and clear
+~~~~~~~~~~~~~~~~~
+
+Readout runs only in ``IDLE``, after a run has drained. It reads each bank
+through port A, clears the word through port B one cycle later, and streams
+the 4,096 counts in bin order. Each bank's read data is registered at its
+macro before the 8-to-1 bank mux, and a small output buffer absorbs
+``rdo_ready`` going low. ``CLEAR`` writes zero to all eight banks at once, so
+it takes 512 cycles (4.5 us).
+
+Control
+~~~~~~~
+
+The register file runs on ``ctrl_clk`` and holds control, status, the run
+constants, bin offsets and scales, and the table access registers. The event
+counters run on ``clk``, because a lane can take two events in one control
+period, and the register file reads them over ordinary synchronous paths.
+
+The two clocks share one tree, so every crossing between them is a timed
+synchronous path. Two rules keep a signal from being missed or seen twice:
+
+* A core-to-control event is held as a level until the control side has seen
+  it, because a one-cycle core pulse can fall between two control edges.
+* A control-to-core strobe lasts two core cycles, and the core acts on it
+  only in the core cycle that the divider phase marks.
+
+The run constants are copied into the core at ``START`` and held there until
+the next ``START``. A register write or a control reset during a run therefore
+cannot change the bins of that run, and a control reset ends a run through
+the normal drain. ``START``, ``READOUT`` and ``CLEAR`` are carried out only in
+``IDLE``, and ``STOP`` only in ``RUN``. A command in any other state is
+refused with SLVERR and changes nothing.
+
+A table write goes to both table SRAMs at once. It is refused with SLVERR in
+``RUN``, ``DRAIN`` and ``READOUT``, while the core is in reset, and when a
+core reset begins before the core has confirmed the write. The AXI response
+is given only after that confirmation, so an OKAY always means that the
+entry was written. See the Interface specification, Run states and commands.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um²)
+   * - Pixel table
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - 784.48 x 191.34
+     - 150,102
+   * - Bank
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 8
+     - 685.49 x 219.77
+     - 150,650
+
+Both are one-cycle macros (datasheet, introduction). Every signal pin is on
+Metal2 along one long edge, which is the south edge in the macro's own
+orientation (348 pins on the table, 376 on the bank, BIST pins included). The
+supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are vertical Metal4 stripes,
+and Metal1 to Metal4 are obstructed over the whole macro. ``VDD!`` covers only
+the band next to the pin edge (47.05 um on the bank, 38.83 um on the table),
+``VDDARRAY!`` the rest of the height and ``VSS!`` all of it (macro LEF
+abstract).
+
+Bank port A reads and port B writes. The table's single port serves lookups
+and table writes. BIST inputs are tied inactive. ``A_DLY`` and ``B_DLY`` are
+tied to 1 (datasheet, introduction and macro interface signal list).
+Write-through is not used.
+
+The figures below are read from the Liberty models at the table point nearest
+0.2 ns of clock slew (0.192 ns slow, 0.2016 ns fast), taking the largest value
+over the data slews. The SRAM fast model is at -55 °C, the nearest to the
+specification's -40 °C fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Bank, slow
+     - Table, slow
+     - Bank, fast
+     - Table, fast
+   * - Clock to output, 5 to 34 fF
+     - 6.51 to 6.69
+     - 6.37 to 6.55
+     - 2.40 to 2.46
+     - 2.36 to 2.43
+   * - Setup, ``MEN`` and ``WEN``
+     - 0.80
+     - 0.80
+     - 0.33
+     - 0.33
+   * - Setup, ``REN``
+     - 0.47
+     - 0.47
+     - 0.21
+     - 0.21
+   * - Setup, address and data
+     - below 0
+     - below 0
+     - below 0
+     - below 0
+   * - Hold, data and bit mask
+     - 1.09
+     - 1.11
+     - 0.44
+     - 0.45
+   * - Hold, address
+     - 1.02
+     - 1.02
+     - 0.51
+     - 0.51
+   * - Hold, ``MEN``, ``REN``, ``WEN``
+     - 0.57
+     - 0.57
+     - 0.35
+     - 0.35
+   * - Hold, address, at the largest clock slew
+     - 1.38
+     - 1.38
+     - 0.64
+     - 0.64
+   * - Minimum clock pulse width
+     - 0.40
+     - 0.40
+     - 0.12
+     - 0.12
+
+The hold figures grow with clock slew, as the last hold row shows, so the
+SRAM clock pins are held to 0.2 ns of slew at the slow corner. The clock pin
+is 3.8 fF on both macros. The timing budget uses 6.70 ns for the clock to
+output, the bank's rising figure at about 34 fF rounded up.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Clocks
+   * - ``clk``
+     - port on the west edge
+     - 8.695 ns
+     - core registers, SRAMs, event counters
+   * - ``ctrl_clk``
+     - ``clk`` through a clock gate enabled every other cycle
+     - 17.39 ns
+     - register file, AXI4-Lite, ``irq``
+   * - ``clk`` in ``shift``
+     - port
+     - 40 ns
+     - every scan flop, with ``ctrl_clk`` equal to ``clk``
+
+``ctrl_clk`` is made by ``rbn_clock_gate`` from ``clk``, enabled by a divider
+flop every other cycle, so both clocks share one tree. The ``ctrl_phase``
+output is the divider flop. It is high in the core cycle that ends with a
+``ctrl_clk`` edge, which gives the chip the control clock's phase at the
+boundary. Note that ``ctrl_clk`` is high for the first half of one ``clk``
+period in two, not for half of its own period.
+
+``rst_n`` resets the core domain and ``ctrl_rst_n`` the control domain. Both
+clocks keep running through a reset of either domain, so each reset is
+asserted and released through its own two-flop synchronizer on ``clk``. An
+asynchronous assertion would change registers that feed the other domain's
+timed paths inside their setup window. The divider is held only while both
+synchronized resets are active, and it restarts from a fixed phase when
+either is released. The control reset is held for two ``ctrl_clk`` edges
+after the divider restarts, so that every control register sees a clock edge
+in reset, and it is released at the ``clk`` edge between two ``ctrl_clk``
+edges to give recovery and removal a full ``clk`` period each. A reset of one
+domain alone never stops or shifts ``ctrl_clk``. The minimum lengths and
+release times are given in the Interface specification, Clocks and resets.
+The SRAMs have no reset, so the map and the tables are undefined after
+power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - Clock gates
+     - ``ctrl_clk``
+     - Resets
+   * - ``func``
+     - 0
+     - 0
+     - 115 MHz
+     - enabled by their stage
+     - every other ``clk`` pulse
+     - through the synchronizers
+   * - ``shift``
+     - 1
+     - 1
+     - 25 MHz
+     - open through their test enable
+     - equal to ``clk``
+     - straight from the pins
+
+Ports
+-----
+
+The meaning of every port is given in the Interface specification, Ports.
+Every output comes straight from a register. In ``func`` the ports have these
+budgets outside the block. In ``shift`` every port has 25% of the 40 ns
+period. Inputs are driven by ``sg13g2_buf_2``, outputs drive 20 fF, and
+minimum delays are 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Budget in ``func``
+   * - Event lane 0
+     - ``evt0_valid``, ``evt0_ready``, ``evt0_pixel[8:0]``,
+       ``evt0_tof[23:0]``
+     - west
+     - ``clk``
+     - 3.5 ns in and out
+   * - Event lane 1
+     - ``evt1_valid``, ``evt1_ready``, ``evt1_pixel[8:0]``,
+       ``evt1_tof[23:0]``
+     - west
+     - ``clk``
+     - 3.5 ns in and out
+   * - Readout
+     - ``rdo_valid``, ``rdo_ready``, ``rdo_data[31:0]``, ``rdo_last``
+     - east
+     - ``clk``
+     - 4.3 ns in and out
+   * - Control
+     - ``s_axi_*`` (12-bit address, 32-bit data), ``irq``
+     - north
+     - ``ctrl_clk``
+     - 7.8 ns in and out
+   * - Control
+     - ``ctrl_rst_n``, ``ctrl_phase``
+     - north
+     - asynchronous, ``clk``
+     - 50% of the period
+   * - Clock, reset and test
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - west, between the lanes
+     - ``clk``
+     - 50% of the period
+
+Floorplan
+---------
+
+The core is sized so that the standard cells and the macros fill 52% of the
+core less the keep-out, at a width-to-height ratio of 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (mm²)
+   * - Standard cells, 32,000 cells (estimate)
+     - 0.750
+   * - Table SRAMs, 2 x 784.48 x 191.34 um
+     - 0.300
+   * - Bank SRAMs, 8 x 685.49 x 219.77 um
+     - 1.205
+   * - Total
+     - 2.255
+   * - Core less keep-out at 52%, 2.255 / 0.52
+     - 4.337
+   * - Core, adding the 200 x 200 um keep-out
+     - 4.377
+
+The width is sqrt(4.377 x 1.3) = 2.385 mm and the height 4.377 / 2.385 =
+1.835 mm, so the core is about 2,380 x 1,830 um. That is 4.355 mm², or
+4.315 mm² less the keep-out, which gives 2.255 / 4.315 = 52.3% utilization at
+a ratio of 1.30. The flow computes the core from the synthesized cell area
+and rounds it up to whole sites (0.48 um) and rows (3.78 um). For the
+estimate above that gives 2,385.60 x 1,837.08 um. The outline adds 9.6 um
+(20 sites) on the west and east and 11.34 um (3 rows) on the south and north.
+
+The macros are placed by script from these rules, snapped down to the site
+and row grid:
+
+* The table SRAMs sit in the south-west and north-west corners of the core,
+  with their pins facing the lanes.
+* Bank column B is flush with the east edge of the core, and column A stands
+  109 um west of it.
+* Each column holds two facing pairs, 180 um apart, with pins facing the
+  channel between them. Row 1 starts at the south edge of the core, and row 4
+  ends 20 um below the keep-out.
+* The keep-out is the 200 x 200 um square at the north-east corner of the
+  outline. It is blocked for cells and on Metal1 to TopMetal1, and reaches
+  190.4 x 188.66 um into the core.
+
+The coordinates below follow from these rules for a 2,380 x 1,830 um core, x
+from the west and y from the south of the core, and move with the core.
+
+::
+
+            x=0      x=784  x=900          x=1585  x=1694        x=2190 x=2380
+    y=1830  +----------+------+-----------------------------------+------+
+            | T0 pins S|      | register file, AXI pins north     | keep-|
+    y=1637  +----------+      |                                   | out  |
+    y=1618  |          |      +------------+-------+--------------+------+
+            |  lane 0  |      | A4 pins S  |       | B4 pins S           |
+    y=1399  |          |      +------------+-------+---------------------+
+            |          |      | channel 2: A3, A4, B3, B4 accumulators   |
+    y=1221  |          |      +------------+-------+---------------------+
+            |          |      | A3 pins N  |       | B3 pins N           |
+    y=1002  |          |      +------------+-------+---------------------+
+   evt0 --> |          | arbiter, dispatch, readout mux, output buffer   | --> rdo
+   clk, rst,|          |                                                 |
+   test     |          |                                                 |
+   evt1 --> |          |      +------------+-------+---------------------+
+    y=617   |  lane 1  |      | A2 pins S  |       | B2 pins S           |
+    y=397   |          |      +------------+-------+---------------------+
+            |          |      | channel 1: A1, A2, B1, B2 accumulators   |
+    y=220   |          |      +------------+-------+---------------------+
+    y=191   +----------+      | A1 pins N  |       | B1 pins N           |
+            | T1 pins N|      |            |       |                     |
+    y=0     +----------+------+------------+-------+---------------------+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lower-left x, y (um)
+     - Pin edge
+     - Orientation
+   * - T1, lane 1 table
+     - 0, 0
+     - north
+     - MX
+   * - T0, lane 0 table
+     - 0, 1636.74
+     - south
+     - R0
+   * - A1, A2, A3, A4
+     - 899.52, and y 0, 396.90, 1001.70, 1398.60
+     - north, south, north, south
+     - MX, R0, MX, R0
+   * - B1, B2, B3, B4
+     - 1694.40, and y 0, 396.90, 1001.70, 1398.60
+     - north, south, north, south
+     - MX, R0, MX, R0
+
+Each lane's pipeline fills its half of the west zone and runs east to the
+arbiter at the west end of the middle band. From the arbiter, near x = 800
+and y = 800, the far corner of a lane's half is about 800 + 830 um away,
+which keeps the stall loop within about 1.6 mm.
+
+Every macro has a 20 um halo in which no cell is placed. The bands then keep
+these rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band or gap
+     - Extent (um)
+     - Size (um)
+     - Rows after halos (um)
+     - Holds
+   * - West zone
+     - x 0 to 784.48, y 191.34 to 1636.74
+     - 1,445 high
+     -
+     - lane 0 in the north half, lane 1 in the south half
+   * - West gap
+     - x 784.48 to 899.52
+     - 115.04 wide
+     -
+     - nets between the middle band and column A's channels
+   * - Channel 1
+     - y 219.77 to 396.90
+     - 177.13
+     - 137
+     - accumulators of A1, A2, B1, B2
+   * - Middle band
+     - y 616.67 to 1001.70
+     - 385.03
+     - 345
+     - arbiter, dispatch, readout mux, output buffer
+   * - Channel 2
+     - y 1221.47 to 1398.60
+     - 177.13
+     - 137
+     - accumulators of A3, A4, B3, B4
+   * - North band
+     - y 1618.37 to 1830
+     - 211.63
+     - 192
+     - register file under its pins
+   * - Column gap
+     - x 1585.01 to 1694.40
+     - 109.39 wide
+     -
+     - nets between the middle band and column B's channels
+   * - Keep-out
+     - x 2189.6 to 2380, y 1641.34 to 1830, and out to the outline
+     - 200 x 200 on the outline
+     -
+     - the chip's process and temperature monitor. B4's top is 22.97 um
+       below it.
+
+The channels are 180 um before the rows are snapped, and lose 2.87 um to the
+row grid. Over the macros Metal1 to Metal4 are obstructed and TopMetal1
+carries the grid, so only horizontal Metal5 is left for signals. Every net
+between the middle band and a channel therefore runs vertically through the
+west gap or the column gap. Metal2 and Metal4 run vertically at a 0.48 um
+pitch, which gives 2 x 227 = 454 tracks in the column gap and 2 x 239 = 478
+in the west gap. A channel needs about 300 such nets (estimate: for each of
+its four banks, about 42 dispatch bits and 32 read data bits). Routing column
+A's nets through the west gap and column B's through the column gap puts
+about 150 in each, a third of its tracks. Soft blockages beside every bank
+row keep the placer from filling the gaps with other logic.
+
+The pins are placed by script, each group on its own edge:
+
+* On the west edge, between the two tables with 20 um of clearance, the
+  clock, reset and test pins take the middle 120 um, with lane 0 above and
+  lane 1 below.
+* On the east edge, the readout pins face the middle band, 20 um clear of
+  the banks.
+* On the north edge, the control pins run from 20 um east of the lane 0
+  table to 20 um west of the keep-out, above the register file.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Use
+   * - Metal1
+     - horizontal
+     - rails along every cell row, 0.44 um
+   * - Metal5
+     - horizontal
+     - straps over the cells, 2.2 um, a VDD and VSS pair every 75.6 um, and
+       straps over each SRAM, 2.2 um, a pair every 40 um
+   * - TopMetal1
+     - vertical
+     - straps across the core, 5 um, a VDD and VSS pair every 50 um. They
+       are the block's supply pins.
+   * - TopMetal2
+     -
+     - not used, left free for the chip
+
+Metal5 runs parallel to the cell rails, so the rails join TopMetal1 through
+via stacks at every crossing. The Metal5 straps join TopMetal1 where they
+cross it. Over each SRAM the Metal5 straps join its Metal4 pins by Via4.
+``VDD!`` and ``VDDARRAY!`` both connect to VDD, and ``VSS!`` to VSS. Because
+``VDD!`` covers only the band next to the pin edge, the SRAM straps start
+15 um from the macro's edge, which puts a VDD strap over the ``VDD!`` band in
+both orientations. No strap enters the keep-out.
+
+The static IR drop limit is 3% on each rail at the workload's power, and it
+covers the drop from the chip's pads to every cell, since the block's and the
+chip's drops add. The block is given 1% from its feed points and the chip
+keeps 2%, to be confirmed with the chip's owner. The feed points are where
+the chip's TopMetal2 straps cross the block's TopMetal1 straps (see the
+Integration notes, Power), and the block's analysis is run from exactly those
+points.
+
+An estimate shows that 1% is ample. At about 100 mW (40 mW for the SRAMs from
+the datasheet's typical power at the workload's access rate, 60 mW assumed
+for the cells) the block draws about 83 mA at 1.2 V, 19 mA/mm² on average. At
+twice that density, a 5 um TopMetal1 strap (0.021 ohm/sq) carrying a 50 um
+wide share and fed every 200 um drops under 0.1 mV, and so do the Metal1
+rails between straps. Fed only at the north and south edges, the same straps
+would drop about 3 mV.
+
+Clock tree
+----------
+
+The tree is rooted at ``clk`` on the west edge and balanced for the
+registers. Clusters hold at most 8 sinks, the library's fanout limit.
+
+The 18 SRAM clock pins (``A_CLK`` and ``B_CLK`` of every bank, ``A_CLK`` of
+both tables) are on a branch built about 0.5 ns earlier than the register
+mean at the slow corner. The early clock gives the read data path time and
+covers most of the SRAM input hold, while the SRAM input setup of at most
+0.80 ns has ample room. The fanout limit asks for at least three leaf buffers
+on the branch. Because the pins lie hundreds of microns apart, one leaf
+buffer is planned for each facing pair of banks, in its channel (four pins),
+and one for each table, six in all. The slew at every SRAM clock pin is at
+most 0.2 ns at the slow corner.
+
+The ``ctrl_clk`` gate sits near the register file. Its leaves are balanced
+with ``clk``'s leaves, so hold between the two clocks needs few buffers.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. Eight chains are stitched by placement and
+differ in length by one flop at most. For an estimated 7,000 flops that is
+about 880 flops a chain, so loading the chains takes about 35 us at 25 MHz.
+No chain ends on the first stage of a synchronizer, because that flop samples
+an asynchronous pin and the last flop of a chain drives ``scan_out``
+directly. ``scan_en`` is distributed by a buffer tree.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``rbn_clock_gate``. ``scan_en``
+drives the test enable of every pipeline gate, and ``test_mode`` that of the
+``ctrl_clk`` gate.
+
+ECO provisions
+--------------
+
+The functional ECO replaces the one-bit alternating priority with a count of
+lane 1's consecutive lost conflicts. Lane 0 then wins unless lane 1 lost its
+last two conflicts. The rule lives in ``rbn_priority`` alone, so the ECO
+changes one small module and the arbiter around it stays as it is. Spare
+cells, including scan flops already on clock leaves and chains, are placed
+next to the arbiter after global placement. The change is expected to take a
+few tens of instances (estimate), well within the 300 allowed, and it moves
+no SRAM, pin, power strap or clock buffer.
+
+Timing budget
+-------------
+
+All rows are at the slow corner, with 5% OCV on the data path and 0.26 ns of
+setup uncertainty. The register setup (0.30 ns, ``sg13g2_sdfrbpq_1``), its
+clock to output (0.40 ns) and the clock gate setup (0.20 ns) are from the
+Liberty models at 0.2 ns of clock slew. The logic delays of the two loops and
+the 0.5 ns by which a clock gate's clock leads its leaves are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation
+     - Needed (ns)
+     - Available (ns)
+     - Margin (ns)
+   * - SRAM read data to register
+     - 6.70 x 1.05 + 0.26 + 0.30
+     - 7.60
+     - 8.695, and 0.5 more from the early SRAM clock
+     - 1.1, or 1.6 with the early clock
+   * - Register to SRAM input
+     - SRAM setup 0.80 + 0.26, capture clock 0.5 early
+     - 1.56
+     - 8.695
+     - 7.1 for clock to output and wire
+   * - SRAM input hold
+     - 1.11 + 0.05, less 0.5 from the early clock
+     - 0.66
+     - 0.40 clock to output of the launching flop
+     - 0.26 short, made up by wire and hold buffers
+   * - Accumulate loop, placed within about 350 um of the bank's pins
+     - 4.7 x 1.05 + 0.26 + 0.30
+     - 5.50
+     - 8.695
+     - 3.2
+   * - Stall loop, buffer tree of depth 4 across the west zone
+     - 4.6 x 1.05 + 0.26 + 0.20, and 0.5 for the gate's clock ahead of its
+       leaves
+     - 5.79
+     - 8.695
+     - 2.9
+   * - Event ports
+     - 3.5 outside, 0.26 uncertainty
+     - insertion, clock to output, wire
+     - 4.94
+     - to be measured
+   * - Readout ports
+     - 4.3 outside, 0.26 uncertainty
+     - insertion, clock to output, wire
+     - 4.14
+     - to be measured
+   * - AXI ports
+     - 7.8 of 17.39 outside, 0.26 uncertainty
+     - insertion, clock to output, wire
+     - 9.33
+     - to be measured
+
+The readout ports have the smallest share, so the readout output buffer sits
+in the middle band next to the east pins. The clock insertion delay counts
+against every port row and is not known before the clock tree is built.
+
+Sizing parameter
+----------------
+
+``KIN_WIDTH`` is set after trial synthesis, from 14 to 18 with 16 planned. It
+changes the width of the kinematics datapath and so the cell count and area,
+but no latency or throughput. The figures below are filled in from the trial
+syntheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``KIN_WIDTH``
+     - Cells
+     - Cell area (mm²)
+     - Utilization
+   * - 14
+     - to be measured
+     - to be measured
+     - to be measured
+   * - 15
+     - to be measured
+     - to be measured
+     - to be measured
+   * - 16
+     - to be measured
+     - to be measured
+     - to be measured
+   * - 17
+     - to be measured
+     - to be measured
+     - to be measured
+   * - 18
+     - to be measured
+     - to be measured
+     - to be measured
