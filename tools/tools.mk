@@ -1,0 +1,223 @@
+# Tool recipes for nemours_rbn
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+INCLUDER_GOAL := $(.DEFAULT_GOAL)
+ROOT_DIR  := $(abspath $(TOOLS_DIR)/..)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Tools
+GATESYN  ?= gatesyn
+LAYPNR   ?= /usr/local/bin/laypnr
+EQCHECK  ?= eqcheck
+POPPY    ?= poppy
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export TMPDIR ?= /tmp
+
+# Check that every tool is installed
+.PHONY: tools-check
+tools-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY) $(OPENROAD); do \
+	  command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; done
+	@$(GATESYN) --version
+	@$(LAYPNR) -version
+	@$(EQCHECK) --version
+	@$(POPPY) --version
+	@test -d $(FLOW_HOME)/platforms/ihp-sg13g2 || { echo "missing: $(FLOW_HOME)"; exit 1; }
+
+# Design
+DESIGN_NAME  = nemours_rbn
+KIN_WIDTH   ?= 16
+RTL_FILES   ?= $(sort $(wildcard $(ROOT_DIR)/rtl/*.v))
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     = /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS  = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Build folders
+FLOW_BUILD  ?= $(ROOT_DIR)/build/flow
+ifeq ($(KIN_WIDTH),16)
+SYNTH_DIR   ?= $(FLOW_BUILD)/synth
+else
+SYNTH_DIR   ?= $(FLOW_BUILD)/synth_kin$(KIN_WIDTH)
+endif
+FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/base
+FLOW_LOGS    = $(FLOW_BUILD)/logs/ihp-sg13g2/$(DESIGN_NAME)/base
+
+# Synthesis
+# Scan twins are kept out so that every flop maps to a plain one that the
+# floorplan step can swap. The clock gate is instantiated by the RTL, and the
+# other barred cells are the platform's own list.
+SYNTH_DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(ROOT_DIR)/constraints/func.sdc $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	rm -f $(SYNTH_DIR)/run.json
+	DESIGN_NAME=$(DESIGN_NAME) SYNTH_OUTPUT=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" RTL_FILES="$(RTL_FILES)" \
+	SYNTH_PARAMETERS="KIN_WIDTH=$(KIN_WIDTH)" SYNTH_SDC=$(ROOT_DIR)/constraints/func.sdc \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" NUM_CORES=$(NUM_CORES) \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json $(TOOLS_DIR)/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "^(Warning|Note: \[FLOW-040\])" $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/area.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# Layout flow
+# The netlist and its constraints are handed to the flow as the results of its
+# own synthesis step, and make is told not to remake them, which would start
+# the flow's own synthesis again.
+FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT_DIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD) \
+	SYNTH_DIR=$(SYNTH_DIR) \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(NUM_CORES) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# Start the layout afresh from each new netlist
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(ROOT_DIR)/constraints/func.sdc
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+	mkdir -p $(FLOW_RESULTS)
+	cp -p $(ROOT_DIR)/constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp -p $(SYNTH_NETLIST) $@
+
+# Rerun a stage when its scripts change
+# The flow's own rules do not follow its hooks, so each stage is cleaned
+# before it runs again.
+FLOORPLAN_INPUTS = $(addprefix $(ROOT_DIR)/flow/,config.mk floorplan.tcl scan.tcl pdn.tcl)
+PLACE_INPUTS     = $(addprefix $(ROOT_DIR)/flow/,pins.tcl scan.tcl spares.tcl)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOORPLAN_INPUTS)
+	$(FLOW_MAKE) clean_floorplan clean_place
+	$(FLOW_MAKE) floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+	$(FLOW_MAKE) clean_place
+	$(FLOW_MAKE) place
+
+.PHONY: floorplan place
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+place: $(FLOW_RESULTS)/3_place.def
+
+# Write each saved stage as DEF for the open tools
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/$*_def.log 2>&1
+
+# Hold the placed design to the floorplan, scan and constraint targets
+# The layout is checked once with the functional constraints; the shift
+# constraints are read alone for their queries and check_setup.
+.PHONY: check-floorplan
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	$(FLOW_MAKE) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(ROOT_DIR)/flow/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_MODE=func
+	$(FLOW_MAKE) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(ROOT_DIR)/flow/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_shift CHECK_MODE=shift CHECK_LAYOUT=0
+
+# Report placed timing at the slow corner in functional mode
+# Clocks are ideal before the tree, so hold is not judged here.
+.PHONY: place-timing
+place-timing: $(FLOW_RESULTS)/3_place.odb
+	printf '%s\n' \
+	  'foreach lib $$::env(SLOW_LIB_FILES) { read_liberty $$lib }' \
+	  'read_db $$::env(RESULTS_DIR)/3_place.odb' \
+	  'read_sdc $$::env(SDC_FILE)' \
+	  'source $$::env(PLATFORM_DIR)/setRC.tcl' \
+	  'estimate_parasitics -placement' \
+	  'report_worst_slack -max' \
+	  'report_tns -max' \
+	  'report_worst_slack -min' \
+	  'report_clock_min_period' \
+	  'report_check_types -max_slew -max_capacitance -max_fanout -violators' \
+	  'report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}' \
+	  'report_checks -path_delay max -group_path_count 40 -format end' > $(FLOW_LOGS)/place_timing.tcl
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_LOGS)/place_timing.tcl RUN_LOG_NAME_STEM=place_timing > /dev/null
+	grep -E "^(worst slack|tns|clk|ctrl_clk)" $(FLOW_LOGS)/place_timing.log
+
+# Show that the check fails on a bank moved into the keep-out
+BAD_DEF = $(FLOW_BUILD)/tests/macro_in_keepout.def
+
+.PHONY: test-check-floorplan
+test-check-floorplan: $(FLOW_RESULTS)/3_place.def
+	mkdir -p $(dir $(BAD_DEF))
+	$(FLOW_MAKE) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(ROOT_DIR)/tests/cases/macro_in_keepout.tcl \
+	  RUN_LOG_NAME_STEM=macro_in_keepout BAD_DEF=$(BAD_DEF)
+	if $(FLOW_MAKE) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(ROOT_DIR)/flow/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_macro_in_keepout CHECK_DEF=$(BAD_DEF) CHECK_REPORTS=$(dir $(BAD_DEF)); then \
+	  echo "check passed a bank in the keep-out"; exit 1; fi
+	grep -q "^FAIL keep-out holds" $(FLOW_LOGS)/check_macro_in_keepout.log
+	@echo "check failed on a bank in the keep-out, as it must"
+
+# Check the placed layout against the sign-off limits
+.PHONY: early
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run $(ROOT_DIR)/signoff/$(DESIGN_NAME).toml --early $<
+
+# Draw the placed layout
+.PHONY: image
+image: $(FLOW_RESULTS)/3_place.def
+	mkdir -p $(FLOW_BUILD)/images
+	printf '%s\n' \
+	  'foreach lef [concat $$::env(TECH_LEF) $$::env(SC_LEF) $$::env(ADDITIONAL_LEFS)] { read_lef $$lef }' \
+	  'read_def $$::env(RESULTS_DIR)/3_place.def' \
+	  'save_image -resolution 1.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} $$::env(IMAGE)' \
+	  > $(FLOW_BUILD)/images/draw.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW_MAKE) run OPENROAD_EXE=$(OPENROAD) \
+	  RUN_SCRIPT=$(FLOW_BUILD)/images/draw.tcl RUN_LOG_NAME_STEM=image IMAGE=$(FLOW_BUILD)/images/3_place.png
+
+# Equivalence of the placed netlist
+# The scan outputs are taken off both sides and the test inputs are held low,
+# since the RTL has no chains. eqcheck wants its inputs one folder below a
+# working folder that is no link.
+EQUIV_DIR = $(FLOW_BUILD)/equiv
+EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+.PHONY: equiv
+equiv: $(FLOW_RESULTS)/3_place.odb
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/inputs
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	$(GATESYN) ref --top $(DESIGN_NAME) -G KIN_WIDTH=$(KIN_WIDTH) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	printf '%s\n' \
+	  'read_db $$::env(ODB_FILE)' \
+	  'foreach bterm [[ord::get_db_block] getBTerms] {' \
+	  '    if {[string match scan_out* [$$bterm getName]]} { odb::dbBTerm_destroy $$bterm }' \
+	  '}' \
+	  'write_verilog $$::env(VERILOG_FILE)' > $(EQUIV_DIR)/write_netlist.tcl
+	ODB_FILE=$< VERILOG_FILE=$(EQUIV_DIR)/inputs/placed.v \
+	  $(LAYPNR) -exit $(EQUIV_DIR)/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+	  "  - ['inputs/placed.v', 'inputs/reference.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN_NAME)'" \
+	  "verilog_design2_top: '$(DESIGN_NAME)'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "hints: ['inputs/stages']" \
+	  "threads: $(NUM_CORES)" \
+	  "budget_wall_s: 3600" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml
+
+# Flow part of continuous integration
+.PHONY: flow-ci
+flow-ci: check-floorplan test-check-floorplan equiv
+
+# Leave the default goal to the including Makefile
+.DEFAULT_GOAL := $(INCLUDER_GOAL)
