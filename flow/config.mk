@@ -1,0 +1,75 @@
+# nemours_rbn layout settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM         = ihp-sg13g2
+export DESIGN_NAME      = nemours_rbn
+export DESIGN_NICKNAME  = nemours_rbn
+
+# Synthesis
+SYNTH_DIR ?= $(ROOT_DIR)/build/flow/synth
+export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/nemours_rbn.v
+export SDC_FILE            = $(ROOT_DIR)/constraints/func.sdc
+
+# Memories
+SRAM_DIR    = /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS      = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS       = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Corners
+export CORNERS = slow fast
+
+# Outline
+# The core is sized so that the synthesized cells and the macros fill 52% of
+# it less the 200 um keep-out, at 1.3 times as wide as high, and rounded up to
+# whole sites and rows. The die adds 20 sites and 3 rows around it.
+CORE_UTILIZATION_TARGET = 0.52
+CORE_WIDTH_RATIO        = 1.3
+KEEPOUT_SIZE            = 200
+CORE_MARGIN_X           = 9.6
+CORE_MARGIN_Y           = 11.34
+export SYNTH_AREA       = $(SYNTH_DIR)/area.txt
+
+CORE_SIZE := $(shell test -f $(SYNTH_AREA) && awk \
+	-v util=$(CORE_UTILIZATION_TARGET) -v ratio=$(CORE_WIDTH_RATIO) -v keepout=$(KEEPOUT_SIZE) \
+	'/^cell_area_um2/ { cells = $$2 } /^macro_area_um2/ { macros = $$2 } \
+	END { area = (cells + macros) / util + keepout * keepout; height = sqrt(area / ratio); \
+	      width = ratio * height; width = int(width / 0.48 + 0.999) * 0.48; \
+	      height = int(height / 3.78 + 0.999) * 3.78; printf "%.2f %.2f", width, height }' $(SYNTH_AREA))
+CORE_WIDTH  = $(word 1,$(CORE_SIZE))
+CORE_HEIGHT = $(word 2,$(CORE_SIZE))
+export CORE_AREA = $(shell awk 'BEGIN { printf "%.2f %.2f %.2f %.2f", $(CORE_MARGIN_X), $(CORE_MARGIN_Y), \
+	$(CORE_MARGIN_X) + $(CORE_WIDTH), $(CORE_MARGIN_Y) + $(CORE_HEIGHT) }')
+export DIE_AREA  = $(shell awk 'BEGIN { printf "0 0 %.2f %.2f", \
+	2 * $(CORE_MARGIN_X) + $(CORE_WIDTH), 2 * $(CORE_MARGIN_Y) + $(CORE_HEIGHT) }')
+export KEEPOUT_SIZE
+
+# Floorplan and grid
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scan.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export MACRO_PLACE_HALO    = 20 20
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+
+# Placement
+# Chains are stitched after the first placement, spares are added after the
+# second, and the detailed placer legalizes both.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/spares.tcl
+export PLACE_DENSITY      = 0.60
+export GPL_TIMING_DRIVEN  = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 0.1

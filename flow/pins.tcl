@@ -1,0 +1,85 @@
+# Pin placement of nemours_rbn
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+set keepout $::env(KEEPOUT_SIZE)
+set clearance 20.0
+
+# Find the macro outlines
+set tables {}
+set banks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    set outline [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    if {[string match RM_IHPSG13_1P_* [$master getName]]} {
+        lappend tables $outline
+    } else {
+        lappend banks $outline
+    }
+}
+set tables [lsort -real -index 1 $tables]
+
+# Event lanes and test pins on the west edge, between the pixel tables
+# Lane 1 sits in the south half and lane 0 in the north half, so the clock,
+# reset and scan pins go between them.
+set west_low [expr {[lindex $tables 0 3] + $clearance}]
+set west_high [expr {[lindex $tables end 1] - $clearance}]
+set west_middle [expr {($west_low + $west_high) / 2}]
+set test_half 60.0
+set lane1_region "left:$west_low-[expr {$west_middle - $test_half}]"
+set test_region "left:[expr {$west_middle - $test_half}]-[expr {$west_middle + $test_half}]"
+set lane0_region "left:[expr {$west_middle + $test_half}]-$west_high"
+
+# Readout on the east edge, beside the middle band between the banks
+set east_banks {}
+foreach outline $banks {
+    if {$die_x1 - [lindex $outline 2] < 50.0} {
+        lappend east_banks $outline
+    }
+}
+set east_banks [lsort -real -index 1 $east_banks]
+set widest 0.0
+for {set i 1} {$i < [llength $east_banks]} {incr i} {
+    set gap_low [lindex $east_banks [expr {$i - 1}] 3]
+    set gap_high [lindex $east_banks $i 1]
+    if {$gap_high - $gap_low > $widest} {
+        set widest [expr {$gap_high - $gap_low}]
+        set readout_region "right:[expr {$gap_low + $clearance}]-[expr {$gap_high - $clearance}]"
+    }
+}
+
+# Control port on the north edge, between the lane 0 table and the keep-out
+set north_low [expr {[lindex $tables end 2] + $clearance}]
+set north_high [expr {$die_x1 - $keepout - $clearance}]
+set control_region "top:$north_low-$north_high"
+
+# Constrain every port to its edge
+set groups [list \
+    $lane0_region   {evt0_*} \
+    $lane1_region   {evt1_*} \
+    $test_region    {clk rst_n scan_en test_mode scan_in* scan_out*} \
+    $readout_region {rdo_*} \
+    $control_region {s_axi_* irq ctrl_rst_n ctrl_phase}]
+set assigned {}
+foreach {region patterns} $groups {
+    set names [lmap port [get_ports $patterns] {get_full_name $port}]
+    set_io_pin_constraint -region $region -pin_names $names
+    lappend assigned {*}$names
+    puts "Pins [llength $names] on $region: $patterns"
+}
+
+# Stop on a port that no group holds
+set missing {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $assigned} {
+        lappend missing [$bterm getName]
+    }
+}
+if {[llength $missing]} {
+    utl::error FLW 911 "Ports without an edge: $missing"
+}
