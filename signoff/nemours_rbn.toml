@@ -1,0 +1,35 @@
+# nemours_rbn base revision
+include = "signoff/nemours_rbn.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/nemours_rbn/base/1_2_yosys.v"
+def = "build/flow/results/ihp-sg13g2/nemours_rbn/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/nemours_rbn/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement; functional mode holds both test inputs at 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and pass through two-flop synchronizers on clk"
