@@ -317,8 +317,8 @@ The core is in one of five states, shown in ``STATUS.state``.
    * - ``READOUT``
      - 3
      - no
-     - the last word taken by the host link, then ``IDLE`` and
-       ``IRQ_STATUS.readout_done``
+     - the last word taken by the host link; ``IDLE`` and
+       ``IRQ_STATUS.readout_done`` follow within two cycles
    * - ``CLEAR``
      - 4
      - no

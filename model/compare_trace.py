@@ -201,6 +201,7 @@ def compare(trace, rule):
     readout_writes = {"model": [], "design": []}
     clear_writes = []
     design_readout = False
+    readout_end = None
 
     for cycle, line in enumerate(trace.lines):
         # Apply the register and table writes taken at this edge
@@ -255,16 +256,25 @@ def compare(trace, rule):
             model_words.append((result.rdo_data, result.rdo_last))
 
         # Compare the status and counter reads taken at this edge
+        # READOUT may still be read up to two cycles after the last transfer.
         read = reads_at.get(cycle)
         if read is not None:
-            check_read(report, read, result, trace.width, design_readout)
+            if design_readout:
+                allowed = (READOUT,)
+            elif readout_end is not None and cycle <= readout_end + 2:
+                allowed = (READOUT, IDLE)
+            else:
+                allowed = (IDLE,)
+            check_read(report, read, result, trace.width, allowed)
             report.count("register reads")
 
         # The model's readout keeps its own pace, so the design's last transfer ends READOUT
         if command == "readout":
             design_readout = True
+            readout_end = None
         if line["rdo_valid"] and line["rdo_ready"] and line["rdo_last"]:
             design_readout = False
+            readout_end = cycle
 
     # Clear passes: every word of every bank set to 0 in 512 cycles
     if clear_writes:
@@ -322,7 +332,7 @@ def describe_update_mismatch(report, cycle, expected, seen, result):
         report.add(cycle, "bank_write", "unexpected bank%d %03x %08x" % (bank, word, data))
 
 
-def check_read(report, read, result, width, design_readout):
+def check_read(report, read, result, width, readout_states):
     if read.response is None:
         report.add(read.cycle, "axi", "no response to the read of %03x" % read.address)
         return
@@ -332,10 +342,12 @@ def check_read(report, read, result, width, design_readout):
             report.add(read.cycle, "register", "ID expected %08x, seen %08x" % (expected, read.data))
     elif read.address == ADDR_STATUS:
         state = result.state
+        allowed = [state]
         if state in (IDLE, READOUT):
-            state = READOUT if design_readout else IDLE
+            allowed = list(readout_states)
+            state = allowed[0]
         expected = state | (result.busy << 4)
-        if read.data & 0x1F != expected:
+        if read.data & 0x1F not in [code | (result.busy << 4) for code in allowed]:
             report.add(read.cycle, "status", "STATUS expected state %s busy %d, seen %08x"
                        % (STATE_NAMES[state], result.busy, read.data))
     elif read.address in rbn_model.COUNTER_ADDRESSES:

@@ -1,7 +1,7 @@
 // nemours_rbn event rebinning engine
 
 module nemours_rbn #(
-    parameter KIN_WIDTH = 16
+    parameter KIN_WIDTH = 14
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -8,7 +8,7 @@
 
 module tb_trace;
 
-    parameter KIN_WIDTH = 16;
+    parameter KIN_WIDTH = 14;
     parameter MAX_EVENTS = 65536;
     parameter MAX_READY = 65536;
     parameter AXI_TIMEOUT = 4000;

@@ -13,21 +13,21 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from rbn_model import RunConstants, bin_event  # noqa: E402
 
-WIDTH = 16
+WIDTH = 14
 PIXELS = 512
 
 # Incident beam: 0.3 mm per tick over a 10 m primary flight path
-KI = 19660
+KI = 4915
 EI = (KI * KI) >> WIDTH
 TINC = 33333
 
-E_OFFSET = -4600
-E_SCALE = 939
-Q_OFFSET = 1900
-Q_SCALE = 116
+E_OFFSET = -1150
+E_SCALE = 3756
+Q_OFFSET = 475
+Q_SCALE = 464
 
 # The conflict case shifts the momentum axis so that bins 0x020 and 0x121 are reachable
-CONFLICT_Q_OFFSET = 3300
+CONFLICT_Q_OFFSET = 825
 
 IRQ_ENABLE = 0x010
 REGISTERS = [(0x020, "ei"), (0x024, "ki"), (0x028, "tinc"), (0x030, "e_offset"),
