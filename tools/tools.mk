@@ -31,7 +31,7 @@ tools-check:
 
 # Design
 DESIGN_NAME  = nemours_rbn
-KIN_WIDTH   ?= 16
+KIN_WIDTH   ?= 14
 RTL_FILES   ?= $(sort $(wildcard $(ROOT_DIR)/rtl/*.v))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     = /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -39,7 +39,7 @@ SRAM_MACROS  = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # Build folders
 FLOW_BUILD  ?= $(ROOT_DIR)/build/flow
-ifeq ($(KIN_WIDTH),16)
+ifeq ($(KIN_WIDTH),14)
 SYNTH_DIR   ?= $(FLOW_BUILD)/synth
 else
 SYNTH_DIR   ?= $(FLOW_BUILD)/synth_kin$(KIN_WIDTH)
@@ -91,7 +91,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(ROOT_DIR)/constraints/func.sdc
 # Rerun a stage when its scripts change
 # The flow's own rules do not follow its hooks, so each stage is cleaned
 # before it runs again.
-FLOORPLAN_INPUTS = $(addprefix $(ROOT_DIR)/flow/,config.mk floorplan.tcl scan.tcl pdn.tcl)
+FLOORPLAN_INPUTS = $(addprefix $(ROOT_DIR)/flow/,config.mk floorplan.tcl scan.tcl pdn.tcl tracks.tcl)
 PLACE_INPUTS     = $(addprefix $(ROOT_DIR)/flow/,pins.tcl scan.tcl spares.tcl)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOORPLAN_INPUTS)
