@@ -1,0 +1,4 @@
+# Netlist of a layout database
+
+read_db $::env(ODB_FILE)
+write_verilog $::env(VERILOG_FILE)
