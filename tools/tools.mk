@@ -219,5 +219,62 @@ equiv: $(FLOW_RESULTS)/3_place.odb
 .PHONY: flow-ci
 flow-ci: check-floorplan test-check-floorplan equiv
 
+# Design-for-test checks
+# The shift check reads the final database where there is one and the placed
+# one otherwise, and never starts the layout. Set SCAN_ODB to check another.
+DFT_BUILD   = $(ROOT_DIR)/build/dft
+DFT_THREADS = 4
+SCAN_ODB   ?= $(or $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/6_final.odb)),$(FLOW_RESULTS)/3_place.odb)
+SCAN_NETLIST = $(DFT_BUILD)/scan/netlist.v
+
+.PHONY: scan-netlist scan-shift test-scan-shift
+scan-netlist:
+	@test -f $(SCAN_ODB) || { echo "missing $(SCAN_ODB)"; exit 1; }
+	mkdir -p $(dir $(SCAN_NETLIST))
+	ODB_FILE=$(SCAN_ODB) VERILOG_FILE=$(SCAN_NETLIST) $(LAYPNR) -threads $(DFT_THREADS) \
+	  -exit $(ROOT_DIR)/tb/scan/write_netlist.tcl > $(DFT_BUILD)/scan/write_netlist.log 2>&1 \
+	  || { cat $(DFT_BUILD)/scan/write_netlist.log; exit 1; }
+	@echo "netlist of $(SCAN_ODB)"
+
+# Shift a pattern through every scan chain
+scan-shift: scan-netlist
+	THREADS=$(DFT_THREADS) $(ROOT_DIR)/tb/scan/scan_shift.sh $(SCAN_NETLIST) $(DFT_BUILD)/scan/check
+
+# Show that the shift check fails on a chain with one link cut
+test-scan-shift: scan-netlist
+	THREADS=$(DFT_THREADS) $(ROOT_DIR)/tb/scan/test_cut_link.sh $(SCAN_NETLIST) $(DFT_BUILD)/scan/cut
+
+# Check the control outputs for unknown values after reset
+XCHECK_DIR    = $(DFT_BUILD)/xcheck
+XCHECK_MODELS = $(ROOT_DIR)/tb/cells/sg13g2_slgcp_1.v \
+	$(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+XCHECK_SIM    = $(POPPY) sim --top tb_xcheck --seed 1 --threads $(DFT_THREADS) --build-threads $(DFT_THREADS)
+
+.PHONY: xcheck test-xcheck
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' +define+FUNCTIONAL $(ROOT_DIR)/tb/xcheck/tb_xcheck.sv $(RTL_FILES) $(XCHECK_MODELS) \
+	  > $(XCHECK_DIR)/files.f
+	$(XCHECK_SIM) -f $(XCHECK_DIR)/files.f > $(XCHECK_DIR)/run.log 2>&1 || { cat $(XCHECK_DIR)/run.log; exit 1; }
+	cat $(XCHECK_DIR)/run.log
+
+# Show that the check fails on a copy whose s_axi_bvalid has no reset
+XCHECK_BAD = $(XCHECK_DIR)/unreset
+
+test-xcheck:
+	rm -rf $(XCHECK_BAD)
+	mkdir -p $(XCHECK_BAD)/rtl
+	cp $(RTL_FILES) $(XCHECK_BAD)/rtl/
+	sed -i "0,/s_axi_bvalid <= 1'b0;/{//d}" $(XCHECK_BAD)/rtl/rbn_regfile.v
+	! cmp -s $(ROOT_DIR)/rtl/rbn_regfile.v $(XCHECK_BAD)/rtl/rbn_regfile.v
+	printf '%s\n' +define+FUNCTIONAL $(ROOT_DIR)/tb/xcheck/tb_xcheck.sv $(XCHECK_BAD)/rtl/*.v $(XCHECK_MODELS) \
+	  > $(XCHECK_BAD)/files.f
+	if $(XCHECK_SIM) -f $(XCHECK_BAD)/files.f > $(XCHECK_BAD)/run.log 2>&1; then \
+	  cat $(XCHECK_BAD)/run.log; echo "check passed an unreset s_axi_bvalid"; exit 1; fi
+	cat $(XCHECK_BAD)/run.log
+	grep -q "^s_axi_bvalid: unknown" $(XCHECK_BAD)/run.log
+	@echo "check failed on an unreset s_axi_bvalid, as it must"
+
 # Leave the default goal to the including Makefile
 .DEFAULT_GOAL := $(INCLUDER_GOAL)
