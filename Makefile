@@ -7,7 +7,7 @@ PYTHON      ?= python3
 
 # Commit of the trial-netlist RTL, against which every later RTL change must
 # give identical per-cycle traces
-TRIAL_COMMIT ?= HEAD
+TRIAL_COMMIT ?= e94db5c
 
 include tools/tools.mk
 
@@ -18,7 +18,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 bench-mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/mutants
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
@@ -32,4 +32,4 @@ model-compare: trace-compare
 
 # Synthesis, placement, equivalence, the early constraint check and the
 # floorplan check come from the tool include
-ci: bench-mutants trace-compare model-compare place check-floorplan test-check-floorplan equiv early
+ci: bench-mutants trace-compare model-compare place check-floorplan test-check-floorplan equiv early scan-shift test-scan-shift xcheck test-xcheck

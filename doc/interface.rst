@@ -324,6 +324,12 @@ The core is in one of five states, shown in ``STATUS.state``.
      - no
      - the last word cleared, then ``IDLE`` and ``IRQ_STATUS.clear_done``
 
+The first ``DRAIN`` cycle follows the edge that carries out ``STOP``, and
+``evtN_ready`` is 0 from the edge after that one. The state is ``IDLE`` from
+the edge that ends the 40th consecutive ``DRAIN`` cycle without a stall. With
+no stall that edge comes 39 edges after the edge at which ``evtN_ready``
+fell.
+
 Commands are writes to ``CMD``. The write's response is given only after the
 core has carried the command out or refused it. A refused command changes
 nothing and is answered with SLVERR.
