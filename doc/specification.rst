@@ -868,8 +868,10 @@ Sizing parameter
 
 ``KIN_WIDTH`` is set after trial synthesis, from 14 to 18 with 16 planned. It
 changes the width of the kinematics datapath and so the cell count and area,
-but no latency or throughput. The figures below are filled in from the trial
-syntheses.
+but no latency or throughput. The trial syntheses below (slow corner, registers
+kept under their RTL names, before scan and layout) gave these figures, so the
+delivered netlist uses 14, the width nearest the planned 32,000 cells. Widths
+15 and 17 were not synthesized.
 
 .. list-table::
    :header-rows: 1
@@ -877,24 +879,21 @@ syntheses.
    * - ``KIN_WIDTH``
      - Cells
      - Cell area (mm²)
-     - Utilization
    * - 14
-     - to be measured
-     - to be measured
-     - to be measured
-   * - 15
-     - to be measured
-     - to be measured
-     - to be measured
+     - 31,717
+     - 0.567
    * - 16
-     - to be measured
-     - to be measured
-     - to be measured
-   * - 17
-     - to be measured
-     - to be measured
-     - to be measured
+     - 35,517
+     - 0.617
    * - 18
-     - to be measured
-     - to be measured
-     - to be measured
+     - 39,616
+     - 0.670
+
+At 14 the 52% rule and the 1.3:1 ratio give a core narrower than the one
+drawn above, so the gaps on either side of column A are computed from the
+width that is left, as the floorplan script states.
+
+The RTL at commit ``e94db5c`` is the trial-netlist RTL. It is the first full
+RTL at ``KIN_WIDTH`` 14 that passes every testbench run, and ``make
+trace-compare`` holds every later RTL to identical per-cycle traces of ports
+and SRAM writes on the sustained workload.

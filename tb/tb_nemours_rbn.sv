@@ -28,6 +28,9 @@ module tb_nemours_rbn;
   // upper bound of pipeline cycles between a handshake and its counter update
   localparam int COUNT_LAG = 40;
 
+  // cycles from filling the lanes to the STOP offer in the drain probes
+  localparam int DRAIN_STOP_WAIT = 48;
+
   typedef struct {
     event_t ev;
     longint at_edge;
@@ -48,6 +51,12 @@ module tb_nemours_rbn;
     longint at_edge;
     bit     busy;
   } poll_t;
+
+  typedef struct {
+    int     probe;
+    longint at_edge;
+    int     state;
+  } state_poll_t;
 
   // ports
   logic        clk = 1'b0;
@@ -205,6 +214,7 @@ module tb_nemours_rbn;
   longint window_start = NEVER;
   longint window_end = NEVER;
   longint window_count [2];
+  longint ready_fall_edge [2] = '{-1, -1};
 
   // readout sink
   int          rdo_ready_percent = 100;
@@ -230,6 +240,11 @@ module tb_nemours_rbn;
   longint      peak_saturate_cycles = 0;
   longint      peak_sent [2];
   int          peak_banks_low [2];
+
+  // drain probes: edge at which the lanes stopped, edge of the conflict pair, STATUS polls
+  longint      drain_fall [$];
+  longint      drain_pair [$];
+  state_poll_t drain_polls [$];
 
   // reference state
   constants_t    run_k;
@@ -355,6 +370,10 @@ module tb_nemours_rbn;
 
   function automatic void sample_ports();
     longint next_edge = cycle + 1;
+
+    // edge at which evtN_ready last fell
+    if (s_ready[0] && evt0_ready !== 1'b1) ready_fall_edge[0] = cycle;
+    if (s_ready[1] && evt1_ready !== 1'b1) ready_fall_edge[1] = cycle;
 
     s_phase     = (ctrl_phase === 1'b1);
     s_ready[0]  = (evt0_ready === 1'b1);
@@ -1422,6 +1441,145 @@ module tb_nemours_rbn;
     endtask
 
     // ------------------------------------------------------------------
+    // drain end through STATUS.state
+
+    // Start a short queued run, stop it and poll STATUS.state until it reads IDLE twice. Lane 0
+    // draws from banks 0 to 2 and lane 1 from banks 3 to 5, so the only stall comes from the
+    // optional pair of bins in bank 7, which both lanes take after their first `ahead` events.
+    static task probe_drain(input int ahead, input bit with_pair, input int poll_shift, output longint first_edge);
+      event_t     pair [2];
+      logic [1:0] resp;
+      longint     b_edge;
+      longint     pair_edge = -1;
+      int         probe = drain_fall.size();
+      int         idle_reads = 0;
+      int         bin_a = random_bin_in_bank(7);
+      int         bin_b;
+
+      do bin_b = random_bin_in_bank(7); while (bin_b == bin_a);
+      pair[0] = pool_pick(bin_a);
+      pair[1] = pool_pick(bin_b);
+
+      // queue the lanes well past the stop
+      source[0] = SOURCE_QUEUE;
+      source[1] = SOURCE_QUEUE;
+      start_run();
+      align_control_edge();
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int i = 0; i < ahead; i++)
+          lane_queue[lane].push_back(pool_pick(random_bin_in_bank(3 * lane + $urandom_range(0, 2))));
+        if (with_pair) lane_queue[lane].push_back(pair[lane]);
+        for (int i = 0; i < DRAIN_STOP_WAIT + 40; i++)
+          lane_queue[lane].push_back(pool_pick(random_bin_in_bank(3 * lane + $urandom_range(0, 2))));
+      end
+      wait_cycles(DRAIN_STOP_WAIT);
+
+      // stop and poll
+      command(CMD_STOP, resp, b_edge);
+      if (resp !== RESP_OKAY) fail($sformatf("STOP answered %b", resp));
+      if (b_edge < take_limit_edge) take_limit_edge = b_edge;
+      wait_cycles(poll_shift);
+      while (idle_reads < 2 && cycle - b_edge < 400) begin
+        int          state;
+        bit          core_reset;
+        bit          busy;
+        longint      ar_edge;
+        state_poll_t p;
+        read_status(state, core_reset, busy, ar_edge);
+        p.probe   = probe;
+        p.at_edge = ar_edge;
+        p.state   = state;
+        drain_polls.push_back(p);
+        if (state == STATE_IDLE) idle_reads++;
+      end
+      lane_queue[0].delete();
+      lane_queue[1].delete();
+
+      // find the first handshake and the pair
+      first_edge = NEVER;
+      for (int lane = 0; lane < 2; lane++)
+        if (segment_log[lane].size() > 0 && segment_log[lane][0].at_edge < first_edge)
+          first_edge = segment_log[lane][0].at_edge;
+      if (with_pair) begin
+        longint taken [2] = '{-1, -1};
+        for (int lane = 0; lane < 2; lane++)
+          foreach (segment_log[lane][i])
+            if (segment_log[lane][i].ev == pair[lane]) taken[lane] = segment_log[lane][i].at_edge;
+        if (taken[0] != taken[1]) fail($sformatf("drain probe: pair taken at edges %0d and %0d", taken[0], taken[1]));
+        else pair_edge = taken[0];
+      end
+      drain_fall.push_back(ready_fall_edge[0] > ready_fall_edge[1] ? ready_fall_edge[0] : ready_fall_edge[1]);
+      drain_pair.push_back(pair_edge);
+      finish_run();
+    endtask
+
+    // Edge from which a probe must read IDLE. Without a stall in the drain it is 39 edges after
+    // R, the edge at which evtN_ready fell. A pair taken at edge h stalls its loser in the cycle
+    // that ends at h + offset, and when that is a DRAIN cycle (h + offset >= R) the drain ends
+    // 40 edges later.
+    static function longint drain_end_edge(int probe, int offset);
+      longint fall = drain_fall[probe];
+      longint pair = drain_pair[probe];
+      if (pair < 0 || pair + offset < fall) return fall + 39;
+      return pair + offset + 40;
+    endfunction
+
+    static function int drain_mismatches(int offset);
+      int count = 0;
+      foreach (drain_polls[i]) begin
+        state_poll_t p = drain_polls[i];
+        int          expected = (p.at_edge - 1 >= drain_end_edge(p.probe, offset)) ? STATE_IDLE : STATE_DRAIN;
+        if (drain_pair[p.probe] >= 0 && p.state != expected) count++;
+      end
+      return count;
+    endfunction
+
+    // A read whose address is taken at ctrl_clk edge E shows the state just after edge E - 1.
+    static function void check_drain_probes();
+      int     fits [$];
+      bit     exact_seen = 1'b0;
+      bit     drain_seen = 1'b0;
+      bit     idle_seen = 1'b0;
+      int     in_drain = 0;
+      bit     resolved [2] = '{1'b0, 1'b0};
+
+      // drains without a stall
+      foreach (drain_polls[i]) begin
+        state_poll_t p = drain_polls[i];
+        longint      after = p.at_edge - 1 - drain_fall[p.probe];
+        int          expected = (after >= 39) ? STATE_IDLE : STATE_DRAIN;
+        if (drain_pair[p.probe] >= 0) continue;
+        if (p.state != expected)
+          fail($sformatf("drain without a stall: STATUS.state %0d after edge R+%0d, expected %0d (R = %0d)",
+                         p.state, after, expected, drain_fall[p.probe]));
+        if ((after == 38 && p.state == STATE_DRAIN) || (after == 39 && p.state == STATE_IDLE)) exact_seen = 1'b1;
+        if ((after == 37 || after == 38) && p.state == STATE_DRAIN) drain_seen = 1'b1;
+        if ((after == 39 || after == 40) && p.state == STATE_IDLE) idle_seen = 1'b1;
+      end
+      check(exact_seen && drain_seen && idle_seen, "drain without a stall: no reads next to the end at R+39");
+
+      // drains with a stall: one stall offset from 1 to 32 must explain every read
+      for (int offset = 1; offset <= 32; offset++) if (drain_mismatches(offset) == 0) fits.push_back(offset);
+      if (fits.size() != 1) begin
+        fail($sformatf("drain with a stall: %0d stall offsets from h+1 to h+32 fit the reads", fits.size()));
+        return;
+      end
+      foreach (drain_pair[probe]) begin
+        if (drain_pair[probe] < 0 || drain_pair[probe] + fits[0] < drain_fall[probe]) continue;
+        in_drain++;
+        foreach (drain_polls[i]) begin
+          longint after = drain_polls[i].at_edge - 1 - drain_end_edge(probe, fits[0]);
+          if (drain_polls[i].probe == probe && (after == -1 || after == 0)) resolved[after + 1] = 1'b1;
+        end
+      end
+      check(in_drain >= 8 && resolved[0] && resolved[1],
+            $sformatf("drain with a stall: %0d probes stalled in the drain, reads at the end -1 %0d and +0 %0d",
+                      in_drain, resolved[0], resolved[1]));
+      note($sformatf("drain ends at R+39 without a stall, at h+%0d+40 after a stall at h+%0d in %0d probes",
+                     fits[0], fits[0], in_drain));
+    endfunction
+
+    // ------------------------------------------------------------------
     // common set-up
 
     static task setup_block(input bit core_late);
@@ -1754,6 +1912,40 @@ module tb_nemours_rbn;
         for (int reason = 1; reason < 6; reason++)
           check(reject_reasons[lane][reason] >= 8, $sformatf("lane %0d saw too few %s events", lane, outcome_name(reason)));
 
+      // events below the range with scales that fold every e and q of the datapath into the map
+      // Keep the offsets, so the events at e = -1 and q = -1 stay there. With these scales any
+      // wrapped negative value would give a bin inside the map.
+      begin
+        constants_t folding = shadow_constants();
+        event_t     below [$];
+        folding.e_scale = (longint'(1) << (22 - width)) - 1;
+        folding.q_scale = longint'(1) << (21 - width);
+        write_constants(folding);
+        k = shadow_constants();
+        foreach (cases[i]) begin
+          int outcome = bin_of(k, cases[i]).outcome;
+          if (outcome == REJECT_E_LOW || outcome == REJECT_Q_LOW) below.push_back(cases[i]);
+        end
+        note($sformatf("%0d events below the range meet E_SCALE %0d and Q_SCALE %0d", below.size(), k.e_scale, k.q_scale));
+        for (int lane = 0; lane < 2; lane++) begin
+          event_t mix [$];
+          foreach (below[i]) mix.push_back(below[i]);
+          repeat (below.size()) mix.push_back(uniform_event());
+          mix.shuffle();
+          foreach (mix[i]) lane_queue[lane].push_back(mix[i]);
+        end
+        foreach (reject_reasons[lane, reason]) reject_reasons[lane][reason] = 0;
+        run_queues();
+        stop_run();
+        for (int lane = 0; lane < 2; lane++) begin
+          check(reject_reasons[lane][REJECT_E_LOW] >= 16 && reject_reasons[lane][REJECT_Q_LOW] >= 16,
+                $sformatf("lane %0d saw %0d e<0 and %0d q<0 events with small scales", lane,
+                          reject_reasons[lane][REJECT_E_LOW], reject_reasons[lane][REJECT_Q_LOW]));
+          check(reject_reasons[lane][REJECT_E_HIGH] == 0 && reject_reasons[lane][REJECT_Q_HIGH] == 0,
+                $sformatf("bench: lane %0d has events above the range with small scales", lane));
+        end
+      end
+
       // Q2 above its upper clamp, with the clamped Q inside the q range
       write_constants(clamp_constants());
       k = shadow_constants();
@@ -2042,8 +2234,10 @@ module tb_nemours_rbn;
     endtask
 
     static task test_latency();
-      int delay;
-      watchdog_limit = 40000;
+      int     delay;
+      int     lead;
+      longint first_edge;
+      watchdog_limit = 90000;
       setup_block(1'b0);
       source[0] = SOURCE_QUEUE;
       source[1] = SOURCE_QUEUE;
@@ -2064,8 +2258,16 @@ module tb_nemours_rbn;
       probe_latency(PROBE_REJECT, 8, delay);
       note($sformatf("rejected event leaves the binning stage by h+%0d", delay));
       check(delay >= 1 && delay < 32, $sformatf("rejected event keeps busy deadline h+%0d", delay));
-
       stop_run();
+
+      // drain end without a stall, then with a conflict pair 0 to 36 edges before R
+      for (int shift = 0; shift < 8; shift++) probe_drain(0, 1'b0, shift, first_edge);
+      lead = int'(drain_fall[drain_fall.size() - 1] - first_edge);
+      note($sformatf("evtN_ready falls %0d edges after the first handshake of a drain probe", lead));
+      for (int distance = 0; distance <= 36; distance++)
+        for (int shift = 0; shift < 8; shift += 2)
+          if (lead - distance >= 0) probe_drain(lead - distance, 1'b1, shift, first_edge);
+      check_drain_probes();
       readout_check(100, "latency map");
     endtask
 
