@@ -51,7 +51,9 @@ from a fixed phase, so ``ctrl_phase`` is first high in the third ``clk``
 cycle after the first of the two synchronized resets is released. A reset of
 one domain alone never stops or shifts the control clock.
 
-No port takes a transfer while the logic behind it is in reset:
+From power-up the outputs are undefined until each reset has passed its
+synchronizer, which takes three ``clk`` edges with the reset pin low. No port
+takes a transfer while the logic behind it is in reset:
 ``evt0_ready``, ``evt1_ready`` and ``rdo_valid`` are 0 while the core domain
 is in reset, and ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
 ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are 0 while the control

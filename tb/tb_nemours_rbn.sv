@@ -171,6 +171,7 @@ module tb_nemours_rbn;
   int     ctrl_low_edges = 0;
   int     both_low_edges = 0;
   longint rst_low_last = -100;
+  bit     core_reset_seen = 1'b0;
   longint ctrl_low_last = -100;
   longint rst_rise_edge = -100;
   longint ctrl_rise_edge = -100;
@@ -315,6 +316,7 @@ module tb_nemours_rbn;
     if (!rst_n) begin
       rst_low_edges++;
       rst_low_last = cycle;
+      if (rst_low_edges >= 4) core_reset_seen = 1'b1;
     end else begin
       if (rst_low_edges > 0) rst_rise_edge = cycle;
       rst_low_edges = 0;
@@ -400,11 +402,12 @@ module tb_nemours_rbn;
     end
 
     // readout stream
-    if (rdo_prev_pending && cycle - rst_low_last > 8) begin
+    if (rdo_prev_pending && core_reset_seen && cycle - rst_low_last > 8) begin
       if (!s_rdo_valid || s_rdo_data !== rdo_prev_data || s_rdo_last != rdo_prev_last)
         fail("readout word changed or vanished before the host link took it");
     end
-    if (s_rdo_valid && rdo_ready) begin
+    // outputs are undefined until the first core reset has passed its synchronizer
+    if (s_rdo_valid && rdo_ready && core_reset_seen) begin
       int index = rdo_words.size();
       if (!rdo_expect || index >= BINS) fail($sformatf("unexpected readout word %0d", index));
       else begin
