@@ -16,6 +16,7 @@ POPPY    ?= poppy
 OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+PYTHON_EXE ?= python3
 export TMPDIR ?= /tmp
 
 # Check that every tool is installed
@@ -92,7 +93,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(ROOT_DIR)/constraints/func.sdc
 # The flow's own rules do not follow its hooks, so each stage is cleaned
 # before it runs again.
 FLOORPLAN_INPUTS = $(addprefix $(ROOT_DIR)/flow/,config.mk floorplan.tcl scan.tcl pdn.tcl tracks.tcl)
-PLACE_INPUTS     = $(addprefix $(ROOT_DIR)/flow/,pins.tcl scan.tcl spares.tcl)
+PLACE_INPUTS     = $(addprefix $(ROOT_DIR)/flow/,pins.tcl regions.tcl scan.tcl spares.tcl)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOORPLAN_INPUTS)
 	$(FLOW_MAKE) clean_floorplan clean_place
@@ -106,6 +107,145 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 place: $(FLOW_RESULTS)/3_place.def
+
+# Clock tree, timing repair, routing and the final layout
+# Each stage is saved, and a change to a stage's scripts restarts the flow
+# from that stage.
+CTS_INPUTS   = $(addprefix $(ROOT_DIR)/flow/,pre_cts.tcl post_cts.tcl) $(ROOT_DIR)/constraints/flow.sdc
+GRT_INPUTS   = $(ROOT_DIR)/flow/global_route.tcl
+ROUTE_INPUTS = $(ROOT_DIR)/flow/post_route.tcl
+ROUTE_OUTPUTS = $(addprefix $(FLOW_RESULTS)/,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_INPUTS)
+	$(FLOW_MAKE) clean_cts
+	$(FLOW_MAKE) cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(GRT_INPUTS)
+	$(FLOW_MAKE) clean_route
+	$(FLOW_MAKE) grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_INPUTS)
+	rm -f $(ROUTE_OUTPUTS)
+	$(FLOW_MAKE) route
+
+# Clean the route against the sign-off checker
+# The router's own check passes a few shapes that OpenROAD's checker marks.
+# OpenROAD checks the routed DEF in strips side by side, and laypnr mends
+# what it marks, for up to five rounds.
+ROUTE_CHECK  = $(FLOW_BUILD)/route_check
+CHECK_STRIPS = 6
+
+$(ROUTE_CHECK)/clean: $(FLOW_RESULTS)/5_route.odb $(addprefix $(ROOT_DIR)/flow/,route_check.tcl route_repair.tcl)
+	rm -rf $(ROUTE_CHECK)
+	mkdir -p $(ROUTE_CHECK)
+	for round in 1 2 3 4 5; do \
+	  ODB_FILE=$(FLOW_RESULTS)/5_route.odb DEF_FILE=$(ROUTE_CHECK)/route.def \
+	    $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(ROUTE_CHECK)/write_def.log 2>&1 || exit 1; \
+	  rm -f $(ROUTE_CHECK)/strip*.marks; \
+	  for strip in $$(seq 0 $$(($(CHECK_STRIPS) - 1))); do \
+	    $(FLOW_MAKE) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(ROOT_DIR)/flow/route_check.tcl \
+	      RUN_LOG_NAME_STEM=route_check_$$strip CHECK_DEF=$(ROUTE_CHECK)/route.def CHECK_STRIP=$$strip \
+	      CHECK_STRIPS=$(CHECK_STRIPS) CHECK_OUTPUT=$(ROUTE_CHECK)/strip$$strip > /dev/null 2>&1 & \
+	  done; \
+	  wait; \
+	  test $$(ls $(ROUTE_CHECK)/strip*.marks | wc -l) -eq $(CHECK_STRIPS) || { echo "a strip of the routing check failed"; exit 1; }; \
+	  grep -h "^Strip" $(FLOW_LOGS)/route_check_*.log; \
+	  cat $(ROUTE_CHECK)/strip*.marks > $(ROUTE_CHECK)/marks; \
+	  if [ ! -s $(ROUTE_CHECK)/marks ]; then echo "routing check clean after round $$round"; touch $@; exit 0; fi; \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(ROOT_DIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=route_repair_$$round \
+	    ROUTE_MARKS=$(ROUTE_CHECK)/marks ROUTE_ROUND=$$round > /dev/null || exit 1; \
+	  grep -h "^Route repair" $(FLOW_LOGS)/route_repair_$$round.log; \
+	done; \
+	echo "routing check still marks shapes after five rounds"; exit 1
+
+$(FLOW_RESULTS)/6_final.gds: $(ROUTE_CHECK)/clean
+	$(FLOW_MAKE) clean_finish
+	$(FLOW_MAKE) finish
+
+.PHONY: cts grt route route-check final
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+route-check: $(ROUTE_CHECK)/clean
+
+final: $(FLOW_RESULTS)/6_final.gds
+
+# Hand-off views
+# Each Liberty view is written in a session of its own corner, from the
+# functional constraints without driving cells, on parasitics extracted at
+# the kit's nominal rules and scaled to the corner. The nominal rules hold
+# no corners, and the scale is the spread of the kit's other rule sets.
+VIEWS_DIR  = $(FLOW_BUILD)/views
+VIEW_SDC   = $(VIEWS_DIR)/timing_model.sdc
+RC_SCALE   = max:1.12 nominal:1 min:0.88
+LIB_RC     = slow:max typ:nominal fast:min
+VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v _func.sdc _shift.sdc \
+	$(foreach corner,slow typ fast,_$(corner).lib) $(foreach rc,max nominal min,_$(rc).spef))
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_nominal.spef: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT_DIR)/flow/extract.tcl RUN_LOG_NAME_STEM=views_extract VIEWS_DIR=$(VIEWS_DIR)
+
+$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME)_,max.spef min.spef): $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_DIR)/$(DESIGN_NAME)_nominal.spef
+	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF/*C_UNIT $(patsubst $*:%,%,$(filter $*:%,$(RC_SCALE))) PF/' $< > $@
+
+$(VIEW_SDC): $(ROOT_DIR)/constraints/func.sdc
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_SDC) $(VIEWS_DIR)/$(DESIGN_NAME)_max.spef $(VIEWS_DIR)/$(DESIGN_NAME)_min.spef
+	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT_DIR)/flow/timing_model.tcl RUN_LOG_NAME_STEM=views_lib_$* \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_RC=$(patsubst $*:%,%,$(filter $*:%,$(LIB_RC))) VIEW_SDC=$(VIEW_SDC)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(ROOT_DIR)/constraints/%.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_max.spef
+	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT_DIR)/flow/mode_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
+	  VIEWS_DIR=$(VIEWS_DIR) MODE=$* MODE_SDC=$<
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT_DIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_abstract VIEWS_DIR=$(VIEWS_DIR)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_RESULTS)/6_final.v $@
+
+.PHONY: views
+views: $(VIEWS)
+	ls -l $(VIEWS)
+
+# Keep TopMetal2 free for the chip
+.PHONY: check-topmetal2 test-check-topmetal2
+check-topmetal2: $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON_EXE) $(ROOT_DIR)/flow/check_topmetal2.py $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def
+
+# Show that the check fails on a strap drawn on TopMetal2
+BAD_TOPMETAL2 = $(FLOW_BUILD)/tests/topmetal2
+
+test-check-topmetal2: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(BAD_TOPMETAL2)
+	$(PYTHON_EXE) $(ROOT_DIR)/tests/cases/topmetal2_strap.py $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def \
+	  $(BAD_TOPMETAL2)/strap.gds $(BAD_TOPMETAL2)/strap.def
+	if $(PYTHON_EXE) $(ROOT_DIR)/flow/check_topmetal2.py $(BAD_TOPMETAL2)/strap.gds $(BAD_TOPMETAL2)/strap.def; then \
+	  echo "check passed a strap on TopMetal2"; exit 1; fi
+	@echo "check failed on a strap on TopMetal2, as it must"
+
+# Report the clock tree at both corners
+# The report fails if an SRAM clock pin's slew passes 0.2 ns at the slow
+# corner. The final layout is read with its extracted parasitics, maximum RC
+# at the slow corner and minimum at the fast one, and an earlier stage
+# (CLOCK_STAGE=4_cts) with wires estimated from placement.
+CLOCK_STAGE ?= 6_final
+CLOCK_SPEF_slow = $(if $(filter 6_final,$(CLOCK_STAGE)),$(VIEWS_DIR)/$(DESIGN_NAME)_max.spef)
+CLOCK_SPEF_fast = $(if $(filter 6_final,$(CLOCK_STAGE)),$(VIEWS_DIR)/$(DESIGN_NAME)_min.spef)
+
+.PHONY: clock-report
+clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb $(CLOCK_SPEF_slow) $(CLOCK_SPEF_fast)
+	$(foreach corner,slow fast,$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT_DIR)/flow/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$(corner) CLOCK_CORNER=$(corner) CLOCK_STAGE=$(CLOCK_STAGE) \
+	  CLOCK_SPEF=$(CLOCK_SPEF_$(corner)) &&) true
 
 # Write each saved stage as DEF for the open tools
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
