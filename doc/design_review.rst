@@ -26,7 +26,7 @@ reading of the plan. The test names are testbench runs.
      - The counters run on ``clk`` and are read by the register file over
        synchronous paths.
      - ``peak_counters``
-     - designed in; test written
+     - fixed; the test passes on the RTL
    * - R2
      - A lane loses a conflict in the cycle in which it takes an event into an
        empty input buffer. The stall also held the buffer's write side, so the
@@ -37,7 +37,7 @@ reading of the plan. The test names are testbench runs.
      - ``conflicts`` and ``workload``, whose scoreboard finds every taken
        event in the map or in ``REJECTED``, and an assertion that every
        handshake writes the input buffer
-     - designed in; test written
+     - fixed; the test passes on the RTL
    * - R3
      - Two updates to one bin are dispatched three cycles apart. The later
        port A read meets the earlier port B write on the same edge and
@@ -49,7 +49,7 @@ reading of the plan. The test names are testbench runs.
      - ``same_bin`` with updates 1, 2, 3 and 4 cycles apart on one bank, and
        an assertion in the bank that port A never reads the word that port B
        writes on the same edge
-     - designed in; test written
+     - fixed; the test passes on the RTL
    * - R4
      - The bank was taken from ``energy_bin[2:0]`` in one place and from the
        bin's three low bits in another. Lane 0 at bin 0x020 and lane 1 at bin
@@ -60,7 +60,7 @@ reading of the plan. The test names are testbench runs.
        ``{energy_bin[6:3], q_bin[4:0]}``.
      - ``conflicts`` with this case, and the per-cycle trace against the
        reference model
-     - designed in; test written
+     - fixed; the test passes on the RTL
    * - R5
      - ``ctrl_rst_n`` falls 0.1 ns before a ``clk`` edge while events stream.
        The run bit cleared through its asynchronous reset inside the setup
@@ -72,7 +72,7 @@ reading of the plan. The test names are testbench runs.
        the synchronizer cycles.
      - ``reset_ctrl``, ``reset_core``, ``reset_both`` and the sign-off
        crossings check
-     - designed in; test written
+     - fixed; the test passes on the RTL
    * - R6
      - Software stops a run and writes the table at once. An event still in
        an input buffer reads the single-port table at the core edge at which
@@ -81,7 +81,7 @@ reading of the plan. The test names are testbench runs.
      - Table writes are refused with SLVERR from the start of a run until its
        drain has ended, during readout and during core reset.
      - ``axi``
-     - designed in; test written
+     - fixed; the test passes on the RTL
    * - R7
      - A control-to-core strobe lasts two core cycles. A readout command was
        seen in both, restarted the readout and streamed bin 0 twice.
@@ -89,7 +89,7 @@ reading of the plan. The test names are testbench runs.
      - The core acts on a control strobe only in the core cycle that the
        divider phase marks.
      - ``readout`` (exactly 4,096 words, ``rdo_last`` on the last)
-     - designed in; test written
+     - fixed; the test passes on the RTL
    * - R8
      - The stage table added up to 32 cycles while the text put the bank
        write at n+2, which is 31. With the write at n+3 one delayed copy of
@@ -100,7 +100,7 @@ reading of the plan. The test names are testbench runs.
        40-cycle drain.
      - ``latency`` (exactly 32) and the conflict-free latency figure of
        ``workload`` (at most 40)
-     - designed in; test written
+     - fixed; the test passes on the RTL
    * - R9
      - Only ten SRAM clock pins were on the early branch, but every bank has
        ``A_CLK`` and ``B_CLK``, so there are 18. The write-port inputs of all
@@ -110,7 +110,7 @@ reading of the plan. The test names are testbench runs.
        buffers.
      - clock tree report of the SRAM clock pins (arrival against the register
        mean at the slow and fast corners), not yet run
-     - designed in; report not yet run
+     - fixed; the clock report passes on the routed layout (SRAM pins 0.41 to 0.45 ns early, slew at most 0.08 ns at the slow corner)
    * - R10
      - The SRAM pin figures were too low. At the table's largest clock slew
        the address hold is 1.38 ns at the slow corner and 0.64 ns at the fast
@@ -120,7 +120,7 @@ reading of the plan. The test names are testbench runs.
        pins are held to that slew at the slow corner.
      - clock tree report of the SRAM clock pins (slew at every pin), not yet
        run, and hold slack at the SRAM inputs in sign-off
-     - designed in; report not yet run
+     - open; SRAM clock slew is at most 0.08 ns at the slow corner, but the first sign-off run missed hold at two table SRAM data inputs by 12 ps at the fast corner
    * - R11
      - The floorplan drawing put a 191.34 um table in a 190 um slot and
        219.77 um banks in 220 um rows, leaving no room for halos.
@@ -129,7 +129,7 @@ reading of the plan. The test names are testbench runs.
        140 um of rows, 137 um with the floorplan's 20 um halos.
      - floorplan check (overlaps, halos, keep-out, utilization) on the placed
        design
-     - designed in; check not yet run
+     - fixed; the floorplan check passes on the placed design
    * - C1
      - A register write to a run constant, or a control reset, during a run
        changed the constants that the lanes use, so one run's events went
@@ -139,7 +139,7 @@ reading of the plan. The test names are testbench runs.
        the next ``START``. A control reset ends a run through the normal
        drain.
      - ``reset_ctrl``
-     - designed in; test written
+     - fixed; the test passes on the RTL
    * - C2
      - Both resets are low. Holding the divider in this joint reset stopped
        ``ctrl_clk``, so the control registers, which reset on a clock edge,
@@ -149,7 +149,7 @@ reading of the plan. The test names are testbench runs.
        both are active, and the control reset is held for two ``ctrl_clk``
        edges after the divider restarts.
      - ``reset_both``
-     - designed in; test written
+     - fixed; the test passes on the RTL
    * - C3
      - The control side answered a table write with OKAY when it passed the
        write to the core. A core reset beginning during that crossing dropped
@@ -158,7 +158,7 @@ reading of the plan. The test names are testbench runs.
      - The response is given only after the core confirms the write, and is
        SLVERR when the core reset is active or begins first.
      - ``axi`` and ``reset_core``
-     - designed in; test written
+     - fixed; the test passes on the RTL
    * - C4
      - The outcome of ``START`` during readout or clear was not defined. If it
        were carried out, the run would add events to bins that the readout
@@ -168,7 +168,7 @@ reading of the plan. The test names are testbench runs.
        core is ``IDLE``, and ``STOP`` unless it is in ``RUN``. A refused
        command changes nothing.
      - ``axi``
-     - designed in; test written
+     - fixed; the test passes on the RTL
 
 The review recomputed these budgets and found them to close: utilization of
 52.3% for a 2,380 x 1,830 um core less the keep-out at a ratio of 1.30, pins

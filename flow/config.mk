@@ -49,27 +49,59 @@ export DIE_AREA  = $(shell awk 'BEGIN { printf "0 0 %.2f %.2f", \
 	2 * $(CORE_MARGIN_X) + $(CORE_WIDTH), 2 * $(CORE_MARGIN_Y) + $(CORE_HEIGHT) }')
 export KEEPOUT_SIZE
 
+# Share of the width left between the tables and bank columns that goes to
+# the gap between the columns. Global routing of the placed design put most
+# of the overflow in the column gap and little at the table corners, so the
+# gap beside the tables keeps only its two halos.
+export COLUMN_GAP_SHARE ?= 1.0
+
 # Floorplan and grid
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scan.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
 export MACRO_PLACE_HALO    = 20 20
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
 # Placement
-# Chains are stitched after the first placement, spares are added after the
-# second, and the detailed placer legalizes both.
+# The bank accumulators get their regions before the first placement, chains
+# are stitched after it, spares are added after the second, the regions are
+# dissolved before repair, and the detailed placer legalizes all.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/spares.tcl
+export PRE_RESIZE_TCL                = $(FLOW_DIR)/regions.tcl
 export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Clock tree
+# The tree is built from buffers of drive 2 to 8 with clusters of at most 8
+# sinks, the library's fanout limit, and the skew is bounded so that the
+# tree spends none on timing. The SRAM clock pins are taken off clk before
+# the tree and hung on an early branch after it, and timing is repaired once,
+# after that branch, against the layout constraints.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -root_buf sg13g2_buf_16 \
+	-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+export PRE_CTS_TCL  = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC   = $(ROOT_DIR)/constraints/flow.sdc
+
 # Routing layers
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL ?= $(FLOW_DIR)/global_route.tcl
+
+# Detailed routing and fill
+# Fill cells carry no decap, whose layout breaks the kit's M1.b rule.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+export EXTRACTION_RULES      = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.1

@@ -88,16 +88,28 @@ lappend placed_macros [place_sram [find_macro $table_master u_lane0.*] $core_x0 
     [expr {$core_y1 - $table_height}] south]
 
 # Place the banks in two columns of facing pairs
-# Column B is flush with the east edge and column A stands 109 um west of it.
-# Rows 1 and 2 share the south channel, rows 3 and 4 the north one, and row 4
-# ends 20 um below the keep-out.
+# Column B is flush with the east edge and the tables hold the west corners,
+# so the width left over sets two gaps, table to column A and column A to
+# column B. Each keeps both halos, so that no halo covers another macro. The
+# column gap carries the nets between the middle band and both columns'
+# channels, while west of column A only the table corners are narrow, so the
+# column gap takes the share COLUMN_GAP_SHARE of the rest.
 set bank_master RM_IHPSG13_2P_512x32*
 set bank_width 685.49
 set bank_height 219.77
-set column_gap 109.0
+set table_width 784.48
 set channel 180.0
+set column_share $::env(COLUMN_GAP_SHARE)
+set spare_width [expr {$core_x1 - $core_x0 - $table_width - 2 * $bank_width - 4 * $halo - 2 * $site_width}]
+if {$spare_width < 0} {
+    utl::error FLW 902 [format "The core is %.1f um short of width for the tables and two bank columns with their halos." \
+        [expr {-$spare_width}]]
+}
+set column_gap [expr {2 * $halo + $column_share * $spare_width}]
 set column_b [snap_x [expr {$core_x1 - $bank_width}]]
 set column_a [snap_x [expr {$column_b - $column_gap - $bank_width}]]
+set column_gap [expr {$column_b - $column_a - $bank_width}]
+set table_gap [expr {$column_a - $core_x0 - $table_width}]
 set row_1 $core_y0
 set row_2 [expr {$row_1 + $bank_height + $channel}]
 set row_4 [expr {$keepout_y0 - 20.0 - $bank_height}]
@@ -110,6 +122,7 @@ foreach {bank_first column} [list 0 $column_a 4 $column_b] {
         incr bank
     }
 }
+puts [format "Gaps: table to column A %.2f um, column A to column B %.2f um" $table_gap $column_gap]
 
 # Keep cells off a halo around every macro
 foreach inst $placed_macros {
@@ -140,12 +153,9 @@ foreach {row pins} $bank_rows {
 
 # Report the bands left for logic
 set middle_band [expr {$row_3 - $row_2 - $bank_height}]
-set west_zone [expr {$column_a - $core_x0}]
-puts [format "Middle band %.1f um high, west zone %.1f um wide, channels %.1f um" \
-    $middle_band $west_zone $channel]
-set table_width [expr {[[[lindex $placed_macros 0] getMaster] getWidth] / double($dbu)}]
-if {$west_zone < $table_width + 2 * $halo} {
-    utl::error FLW 902 "Column A at $column_a leaves the pixel tables no room in the west zone."
+puts [format "Middle band %.1f um high, channels %.1f um" $middle_band $channel]
+if {$table_gap < 2 * $halo || $column_gap < 2 * $halo} {
+    utl::error FLW 904 [format "A gap is narrower than two halos: %.2f and %.2f um." $table_gap $column_gap]
 }
 if {$middle_band < 2 * $halo} {
     utl::error FLW 903 "The bank rows overlap: the middle band is $middle_band um."

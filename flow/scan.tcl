@@ -204,7 +204,7 @@ if {[llength $plain_flops]} {
         for {set start 0} {$start < [llength $ordered]} {incr start 8} {
             set group [lrange $ordered $start [expr {$start + 7}]]
             set name "scan_en_tree_${level}_[expr {$start / 8}]"
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block "${name}_net"]
             set buffer [odb::dbInst_create $block $master $name]
             [$buffer findITerm X] connect $net
             set x 0.0

@@ -37,10 +37,12 @@ proc place_spare {inst} {
 }
 
 # Tie a spare's inputs to one tie cell of its own
+# Nets take a _net suffix: an instance and a net of one name make the written
+# netlist illegal Verilog.
 proc tie_inputs {inst tie_master} {
     upvar block block
     set name [$inst getName]
-    set net [odb::dbNet_create $block "${name}_tie"]
+    set net [odb::dbNet_create $block "${name}_tie_net"]
     set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
     foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -83,7 +85,7 @@ foreach {master count} $gates {
 # the shift clock.
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set enable_net [odb::dbNet_create $block spare_scan_enable]
+set enable_net [odb::dbNet_create $block spare_scan_enable_net]
 set enable_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] spare_scan_enable]
 [$enable_buffer findITerm A] connect $scan_enable
 [$enable_buffer findITerm X] connect $enable_net
@@ -126,8 +128,8 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     [$flop findITerm Q] connect $output
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm SCE] connect $enable_net
-    set low [odb::dbNet_create $block "spare_flop_${index}_low"]
-    set high [odb::dbNet_create $block "spare_flop_${index}_high"]
+    set low [odb::dbNet_create $block "spare_flop_${index}_low_net"]
+    set high [odb::dbNet_create $block "spare_flop_${index}_high_net"]
     set tie [odb::dbInst_create $block $tie_low "spare_flop_${index}_low"]
     [$tie findITerm L_LO] connect $low
     [$flop findITerm D] connect $low

@@ -1,12 +1,20 @@
 # nemours_rbn base revision
-include = "signoff/nemours_rbn.limits.toml"
+include = ["signoff/nemours_rbn.limits.toml", "signoff/nemours_rbn.power.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/nemours_rbn/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/nemours_rbn/base/1_2_yosys.v"
-def = "build/flow/results/ihp-sg13g2/nemours_rbn/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/nemours_rbn/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# The extra rules take most of an hour on this die and are left out of a
+# release over 10,000 cells in any case
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -27,6 +35,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement; functional mode holds both test inputs at 0"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["shift"]
+reason = "shift mode bypasses both reset synchronizers by their pins, which are held inactive while shifting"
 
 [[crossing]]
 scheme = "reset"

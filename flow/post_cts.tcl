@@ -1,0 +1,145 @@
+# SRAM clock branch and timing repair of nemours_rbn
+
+# The flow sources this file inside a procedure, so the procedure below
+# reaches the pins as a global.
+global sram_pins
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the SRAM clock pins left off the tree
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach name {A_CLK B_CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+            lappend sram_pins $iterm
+        }
+    }
+}
+if {[llength $sram_pins] != 18} {
+    utl::error FLW 951 "Found [llength $sram_pins] SRAM clock pins off the tree, not 18."
+}
+
+# Start the SRAM branch at the clock port
+set port_net [[$block findBTerm clk] getNet]
+set branch_net [odb::dbNet_create $block sram_clock]
+$branch_net setSigType CLOCK
+set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] sram_clock_root]
+[$root findITerm A] connect $port_net
+[$root findITerm X] connect $branch_net
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+$root setLocation [expr {[$pin_box xMax] + 5 * $dbu}] [$pin_box yMin]
+$root setPlacementStatus PLACED
+foreach iterm $sram_pins {
+    $iterm connect $branch_net
+}
+global_connect
+
+# Build the branch with a leaf for each facing pair of banks and each table
+# The four clock pins of a pair lie within 30 x 180 um in their channel.
+clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size 4 -sink_clustering_max_diameter 250 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Give the mean latency of the SRAM clock pins at the slow corner
+proc sram_latency {} {
+    global sram_pins
+    set sum 0.0
+    foreach iterm $sram_pins {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+        regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+        set sum [expr {$sum + ($early + $late) / 2.0}]
+    }
+    return [expr {$sum / [llength $sram_pins]}]
+}
+
+# Delay the branch to its lead on the registers
+# The branch is shorter than the register tree, so buffers at its root bring
+# it to about 0.5 ns ahead of the register mean at the slow corner. A buffer
+# goes in while the gap left exceeds half of what the last one gained.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+set lead 0.5
+set register_mean [mean_clock_arrival clk slow]
+set target [expr {$register_mean - $lead}]
+set arrival [sram_latency]
+set gain 0.2
+set delays 0
+while {$target - $arrival > $gain / 2 && $delays < 8} {
+    insert_buffer -net $branch_net -buffer_cell sg13g2_buf_4 \
+        -buffer_name sram_clock_delay_$delays -net_name sram_clock_delay_$delays
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [sram_latency]
+    set gain [expr {$arrival - $previous}]
+    incr delays
+}
+puts [format "SRAM clock: %d delay buffers, pins at %.3f ns against a register mean of %.3f ns (%+.3f)" \
+    $delays $arrival $register_mean [expr {$arrival - $register_mean}]]
+
+# Put a buffer at every port that meets logic
+# Placement buffers the ports, but timing-driven placement took the buffer
+# of evt0_valid out again. Buffers added here are kept from later removal.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 \
+        -buffer_name port_buffer_$port_buffers -net_name port_buffer_$port_buffers]
+    set_dont_touch $buffer
+    puts "Port [$bterm getName]: buffer added"
+    incr port_buffers
+}
+
+# Read the layout constraints against the built tree
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# Report the repaired timing over both corners
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# Count chains of rebuffer cells
+# Setup repair can string rebuffer cells along a side path and then fail on
+# it, so the longest chain is reported.
+set longest 0
+set rebuffers 0
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    incr rebuffers
+    set length 1
+    set current $inst
+    while {1} {
+        set driver NULL
+        set input [[$current findITerm A] getNet]
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match rebuffer* [$driver getName]]} break
+        set current $driver
+        incr length
+    }
+    set longest [expr {max($longest, $length)}]
+}
+puts "Rebuffer cells: $rebuffers, longest chain $longest"

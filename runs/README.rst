@@ -1,0 +1,91 @@
+Runs
+====
+
+Each layout run that decided something has a record here. Figures are from
+the flow's own reports unless marked as sign-off, and WNS, TNS and hold are
+over both corners. Overflow is in tracks of global routing, DRC counts the
+router's violations, and area is the cell area without fill and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm²)
+   * - 001 Floorplan at KIN_WIDTH 14
+     - placement, trial global route
+     - -0.08 (ideal clocks)
+     - -0.16
+     -
+     - 7,011
+     -
+     -
+   * - 002 Width moved to the column gap
+     - placement, trial global route
+     -
+     -
+     -
+     - 7,199
+     -
+     -
+   * - 003 Bank logic held in the channels
+     - placement, trial global route
+     -
+     -
+     -
+     - 3,896, and 203 with less reserve
+     -
+     -
+   * - 004 Clock tree, gates and regions
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 005 Repair with scan_en free
+     - clock tree and repair
+     - -0.777, then +1.001
+     - -17.47, then 0
+     - +0.100
+     -
+     -
+     - 0.743
+   * - 006 First routed layout
+     - GDS
+     - +1.034 (sign-off)
+     - 0
+     - +0.022 (sign-off)
+     - 0, and 88 with the flow's reserve
+     - 0
+     - 0.755
+   * - 007 Port buffers
+     - GDS
+     - +0.73
+     - 0
+     - -0.012 (sign-off)
+     - 59
+     - 0
+     - 0.755
+   * - 008 Hold repair on the routed layout
+     - GDS and views
+     - +0.634 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 59
+     - 0
+     - 0.755
+   * - 009 Routing checked by the sign-off checker
+     - GDS and views
+     - +0.634 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 59
+     - 11, then 0 (OpenROAD's checker)
+     - 0.755
