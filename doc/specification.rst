@@ -897,3 +897,8 @@ The RTL at commit ``e94db5c`` is the trial-netlist RTL. It is the first full
 RTL at ``KIN_WIDTH`` 14 that passes every testbench run, and ``make
 trace-compare`` holds every later RTL to identical per-cycle traces of ports
 and SRAM writes on the sustained workload.
+
+The RTL is frozen as it stands at that commit. No layout run called for an RTL
+change, so the signed-off layout is built from the trial-netlist RTL itself.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, and must keep the traces identical.

@@ -51,5 +51,7 @@ checks all passed on it:
     figures: die_area_um2=4.1158e+06 core_area_um2=4.0297e+06 cell_area_um2=7.5508e+05
              wire_length_um=2.645e+06 period_ns=8.695 setup_slack_ns=0.63442 hold_slack_ns=0.06958
 
-The sign-off DRC and LVS decks, power, IR drop, equivalence and gate-level
-simulation were not part of these runs.
+Sign-off's DRC deck then passed on the final GDS (``PASS drc 3 of 3 items
+passed, 992 s``), with the kit's extra rules left out above 10,000 cells, the
+macros as black boxes and density unchecked. LVS, power, IR drop,
+equivalence and gate-level simulation were not part of these runs.

@@ -87,5 +87,13 @@ router's violations, and area is the cell area without fill and macros.
      - 0
      - +0.070 (sign-off)
      - 59
-     - 11, then 0 (OpenROAD's checker)
+     - 11, then 0 (OpenROAD's checker); DRC deck clean
+     - 0.755
+   * - 010 Renamed nets, whole sign-off
+     - GDS, views and sign-off
+     - +0.634 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 59
+     - 0
      - 0.755

@@ -1,0 +1,17 @@
+name,figure,value
+nemours_rbn,bench_conflict_free_latency_cycles,32
+nemours_rbn,bench_cycles,12092
+nemours_rbn,bench_sustained_events_per_cycle,1.8713
+nemours_rbn,cell_area_um2,755084
+nemours_rbn,core_area_um2,4.0297e+06
+nemours_rbn,die_area_um2,4.11584e+06
+nemours_rbn,excepted_endpoints,8
+nemours_rbn,exceptions,6
+nemours_rbn,hold_slack_ns,0.06958
+nemours_rbn,max_delays_ns,4.3475
+nemours_rbn,period_ns,8.695
+nemours_rbn,power_mw,28.2229
+nemours_rbn,setup_slack_ns,0.634421
+nemours_rbn,synth_cells,31717
+nemours_rbn,timed_endpoints,29478
+nemours_rbn,wire_length_um,2.64497e+06
