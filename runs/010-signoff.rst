@@ -63,3 +63,11 @@ Not checked in ``full2``: the kit's extra DRC rules and density (the extra
 rules passed in ``full1`` on the run 007 layout), the inside of the SRAM
 macros, and glitch power. The rtl check rests on random cycles for 106 of its
 23,000 compare points.
+
+``make signoff`` was then run from a clean checkout of commit ``968fe15``. It
+rebuilt the layout and the views, passed the project's own checks (clock
+report, TopMetal2, floorplan, scan shift, four-state check, trace and model
+comparisons, each with its failing demonstration where it has one) and ended
+in ``SIGNOFF PASS nemours_rbn: 30 passed``, its figures within 2% of
+``runs/signoff.csv``, in 35 min 43 s.
+

@@ -46,7 +46,10 @@ or a failing test, and identical traces under `make trace-compare`. All twelve
 testbench runs pass on the RTL and on both netlists (gate-level simulation from
 three random starts and from all ones), with 99% line and 98% branch coverage
 and both mutant bars met. Sign-off run `full2` ends in **SIGNOFF PASS** for the base revision: all 29
-checks that apply pass, DRC and LVS included.
+checks that apply pass, DRC and LVS included. `make signoff` from a clean
+checkout of commit `968fe15` rebuilt the layout and views, passed every own
+check and ended in SIGNOFF PASS with 30 checks, the record check among them,
+in 36 minutes.
 
 **Open.**
 
