@@ -67,7 +67,8 @@ in 36 minutes.
 - Two mutants survive in control logic; tb/README.rst argues that neither can
   be seen at the ports.
 - The locked limits plan 64,000 cells, twice the specification's estimate of
-  about 32,000; signoff/pending lists it.
+  about 32,000. signoff/pending lists it and every other open item above
+  under keys of the project's own.
 - The integration notes give the block 1% of the 3% IR budget. The sign-off
   check holds the locked 3%; the measured 0.036% meets both.
 
