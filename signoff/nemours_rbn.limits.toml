@@ -85,3 +85,9 @@ min = 1.6
 [[goal]]
 figure = "bench_conflict_free_latency_cycles"
 max = 40
+
+# Outline at RTL freeze: synthesized cells and the ten macros at 52%
+# utilization, plus the 200 x 200 um keep-out, at 1.3:1 (die 2,306.88 x 1,784.16 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4116000
