@@ -63,3 +63,42 @@ feed-points-check: $(FLOW_RESULTS)/6_final.def
 signoff: handoff feed-points-check clock-report check-topmetal2 test-check-topmetal2 \
 	check-floorplan test-check-floorplan scan-shift test-scan-shift xcheck test-xcheck trace-compare model-compare
 	$(SIGNOFF) run $(CONFIG)
+
+# DRC with the kit's extra rules on the final layout
+# The everyday configuration leaves the extra rules out, as a release over
+# 10,000 cells does. This target writes a copy of it with them turned on and
+# runs only the drc check (about an hour on this die). Set DRC_RESULTS to
+# check a saved layout.
+DRC_FULL_DIR = build/signoff/drc_full_deck
+DRC_RESULTS ?= build/flow/results/ihp-sg13g2/nemours_rbn/base
+
+.PHONY: drc-full-deck
+drc-full-deck:
+	mkdir -p build/config
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > build/config/nemours_rbn.toml
+	grep -q '^extra_rules = true$$' build/config/nemours_rbn.toml
+	$(SIGNOFF) run build/config/nemours_rbn.toml --only drc -D results=$(DRC_RESULTS) --out $(DRC_FULL_DIR)
+
+# ECO revision: the new arbitration rule
+# The base's rtl/ is copied and eco/arbitration.patch applied to the copy;
+# the base's files are never changed. The ECO's design description is the
+# base's with the copy's files and +eco on every bench run.
+ECO_CONFIG = signoff/nemours_rbn_eco.toml
+ECO_DIR    = build/eco
+ECO_RTL    = $(ECO_DIR)/rtl
+
+$(ECO_RTL)/.patched: $(wildcard rtl/*.v) eco/arbitration.patch
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp rtl/*.v $(ECO_RTL)/
+	patch -s -p1 -d $(ECO_DIR) < eco/arbitration.patch
+	touch $@
+
+$(ECO_DIR)/design.json: $(ECO_RTL)/.patched design.json eco/design_json.py
+	$(PYTHON) eco/design_json.py design.json $(ECO_RTL) $@
+
+.PHONY: eco-rtl eco-bench
+eco-rtl: $(ECO_DIR)/design.json
+
+eco-bench: eco-rtl
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
