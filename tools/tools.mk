@@ -80,7 +80,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	SYNTH_DIR=$(SYNTH_DIR) \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(NUM_CORES) \
-	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_MAKE_EXTRA)
 
 # Start the layout afresh from each new netlist
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(ROOT_DIR)/constraints/func.sdc
@@ -317,11 +317,12 @@ image: $(FLOW_RESULTS)/3_place.def
 # since the RTL has no chains. eqcheck wants its inputs one folder below a
 # working folder that is no link.
 EQUIV_DIR = $(FLOW_BUILD)/equiv
+EQUIV_ODB = $(FLOW_RESULTS)/3_place.odb
 EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
 .PHONY: equiv
-equiv: $(FLOW_RESULTS)/3_place.odb
+equiv: $(EQUIV_ODB)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/inputs
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
