@@ -262,14 +262,55 @@ Both lanes reach the arbiter in the same pipeline stage. In each cycle:
    * - a rejected event or no event on a lane
      - no arbitration for that lane
 
-Priority after reset and at the start of each run is with lane 0. In the base
-revision it passes to the other lane after every conflict. In the ECO revision
-lane 0 wins every conflict unless lane 1 lost each of its last two conflicts,
-in which case lane 1 wins; a win by lane 1 clears that history.
-
 A stall holds every pipeline register of the losing lane, from the read side of
 its input buffer to the binning stage, for that cycle. The lane's input buffer
 still takes an event offered while ``evtN_ready`` is 1.
+
+A conflict is a cycle in which both lanes bring a valid event to the arbiter
+and the two events are for different bins of one bank. A cycle with only one
+valid event is not a conflict, and neither is a merge of two events for the
+same bin. A rejected event is not valid at the arbiter. The loser offers the
+same event again in the next cycle, so a conflict that lasts over several
+consecutive cycles is one conflict in each of them. Each is decided on its
+own and counted once in ``STALLED``.
+
+The winner of a conflict follows from the priority state, which is reset by
+a core reset and by ``START``. It changes at the edge that ends a conflict
+cycle and at no other time, so cycles without a conflict, ``STOP``, the drain
+and a control-domain reset leave it as it is. Conflicts in the drain count
+like those of the run. In the base revision lane 0 wins the first conflict
+after the reset state and the lanes then take turns, each conflict going to
+the lane that lost the one before.
+
+ECO revision
+^^^^^^^^^^^^
+
+The ECO revision keeps the definition of a conflict and replaces the rule.
+Its priority state is a count of lane 1's losses since its last win, which
+takes the values 0, 1 and 2. The count is 0 after a core reset and after the
+edge that carries out ``START``, and it moves at every conflict as the table
+gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count before the conflict
+     - Winner
+     - Count after the conflict
+   * - 0
+     - lane 0
+     - 1
+   * - 1
+     - lane 0
+     - 2
+   * - 2
+     - lane 1
+     - 0
+
+Lane 1 therefore wins after exactly two consecutive losses, whether or not
+other cycles lie between those conflicts. A persistent conflict between one
+pair of bins gives lane 1 exactly one win in every three cycles, and lane 0
+the other two.
 
 Updates to one bin
 ~~~~~~~~~~~~~~~~~~
