@@ -174,47 +174,149 @@ route-check: $(ROUTE_CHECK)/clean
 final: $(FLOW_RESULTS)/6_final.gds
 
 # Hand-off views
-# Each Liberty view is written in a session of its own corner, from the
-# functional constraints without driving cells, on parasitics extracted at
-# the kit's nominal rules and scaled to the corner. The nominal rules hold
-# no corners, and the scale is the spread of the kit's other rule sets.
-VIEWS_DIR  = $(FLOW_BUILD)/views
-VIEW_SDC   = $(VIEWS_DIR)/timing_model.sdc
-RC_SCALE   = max:1.12 nominal:1 min:0.88
-LIB_RC     = slow:max typ:nominal fast:min
-VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v _func.sdc _shift.sdc \
-	$(foreach corner,slow typ fast,_$(corner).lib) $(foreach rc,max nominal min,_$(rc).spef))
+# Each revision's views are written from its own final layout into a folder
+# of their own, by sessions whose FLOW_VARIANT points RESULTS_DIR at that
+# revision's results. Each Liberty view is written in a session of its own
+# corner, from the functional constraints without driving cells. The kit's
+# reference extraction rules are nominal only. Its minimum and maximum sets
+# come with a nominal set that gives 2.45 times the reference capacitance, so
+# only their spread is taken, as sign-off does, and the nominal extraction's
+# capacitance is scaled by it. The clock report reads the base's folder.
+VIEWS_ROOT     = $(FLOW_BUILD)/views
+VIEWS_DIR      = $(VIEWS_ROOT)/base
+VIEWS_TEST     = $(FLOW_BUILD)/views_test
+VIEW_CORNERS   = slow typ fast
+RC_SCALE       = max:1.12 min:0.88
+LIB_RC         = slow:max typ:nominal fast:min
+value_of       = $(patsubst $(1):%,%,$(filter $(1):%,$(2)))
+STA           ?= sta
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_nominal.spef: $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(VIEWS_DIR)
-	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT_DIR)/flow/extract.tcl RUN_LOG_NAME_STEM=views_extract VIEWS_DIR=$(VIEWS_DIR)
+# A model may ask at most 5 ps less of the chip than its block needs, which
+# covers the interpolation of its tables at the check's load, and at most
+# 50 ps more. laypnr's timer writes the models and OpenROAD times the block,
+# and their delays differ by a few tens of ps at some gates on the AXI4-Lite
+# inputs, always towards a longer hold in the model.
+VIEW_TOLERANCE = --optimistic-ps 5 --pessimistic-ps 50
+MODEL_TIMING   = CHECK_SIDE=model $(STA) -no_init -exit $(ROOT_DIR)/flow/check_views.tcl
 
-$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME)_,max.spef min.spef): $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_DIR)/$(DESIGN_NAME)_nominal.spef
-	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF/*C_UNIT $(patsubst $*:%,%,$(filter $*:%,$(RC_SCALE))) PF/' $< > $@
+define REVISION_VIEWS
+$(1)_FINAL = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/$(1)
+$(1)_FILES = $(addprefix $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME),.gds .lef .v _func.sdc _shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach rc,max nominal min,_$(rc).spef))
+$(1)_RUN   = $$(FLOW_MAKE) run FLOW_VARIANT=$(1) LOG_DIR=$(VIEWS_ROOT)/$(1)/logs \
+	VIEWS_DIR=$(VIEWS_ROOT)/$(1) VIEW_REVISION=$(1)
 
-$(VIEW_SDC): $(ROOT_DIR)/constraints/func.sdc
-	mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $< > $@
+# Copy the final layout and netlist
+$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME).gds: $$($(1)_FINAL)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_SDC) $(VIEWS_DIR)/$(DESIGN_NAME)_max.spef $(VIEWS_DIR)/$(DESIGN_NAME)_min.spef
-	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT_DIR)/flow/timing_model.tcl RUN_LOG_NAME_STEM=views_lib_$* \
-	  VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_RC=$(patsubst $*:%,%,$(filter $*:%,$(LIB_RC))) VIEW_SDC=$(VIEW_SDC)
+$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME).v: $$($(1)_FINAL)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$($(1)_FINAL)/6_final.v $$@
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(ROOT_DIR)/constraints/%.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_max.spef
-	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT_DIR)/flow/mode_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
-	  VIEWS_DIR=$(VIEWS_DIR) MODE=$* MODE_SDC=$<
+# Extract at nominal and scale to the corners
+$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_nominal.spef: $$($(1)_FINAL)/6_final.gds $(ROOT_DIR)/flow/extract.tcl
+	mkdir -p $$(@D)
+	$$($(1)_RUN) RUN_SCRIPT=$(ROOT_DIR)/flow/extract.tcl RUN_LOG_NAME_STEM=extract
+	test -s $$@
 
-$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(VIEWS_DIR)
-	$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT_DIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_abstract VIEWS_DIR=$(VIEWS_DIR)
+$(addprefix $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_,max.spef min.spef): $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_%.spef: \
+	$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_nominal.spef
+	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF/*C_UNIT $$(call value_of,$$*,$(RC_SCALE)) PF/' $$< > $$@
+	grep -q '^\*C_UNIT $$(call value_of,$$*,$(RC_SCALE)) PF' $$@
 
-$(VIEWS_DIR)/$(DESIGN_NAME).v: $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_RESULTS)/6_final.v $@
+# Write one Liberty model a session
+$(VIEWS_ROOT)/$(1)/timing_model.sdc: $(ROOT_DIR)/constraints/func.sdc
+	mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
 
-.PHONY: views
-views: $(VIEWS)
-	ls -l $(VIEWS)
+$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_%.lib: $(VIEWS_ROOT)/$(1)/timing_model.sdc $(ROOT_DIR)/flow/timing_model.tcl \
+	$(addprefix $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_,max.spef nominal.spef min.spef)
+	$$($(1)_RUN) RUN_SCRIPT=$(ROOT_DIR)/flow/timing_model.tcl RUN_LOG_NAME_STEM=lib_$$* \
+	  VIEW_CORNER=$$* VIEW_RC=$$(call value_of,$$*,$(LIB_RC)) VIEW_SDC=$$<
+	test -s $$@
+
+$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_%.sdc: $(ROOT_DIR)/constraints/%.sdc $(ROOT_DIR)/flow/mode_sdc.tcl \
+	$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_max.spef
+	$$($(1)_RUN) RUN_SCRIPT=$(ROOT_DIR)/flow/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$* MODE=$$* MODE_SDC=$$<
+	test -s $$@
+
+$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME).lef: $$($(1)_FINAL)/6_final.gds $(ROOT_DIR)/flow/abstract.tcl
+	mkdir -p $$(@D)
+	$$($(1)_RUN) RUN_SCRIPT=$(ROOT_DIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract
+	test -s $$@
+
+# Keep the views and the check's tables, which the check alone names
+.SECONDARY: $$($(1)_FILES) $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS_ROOT)/$(1)/check/,block_$(corner).txt \
+	model_$(corner).txt))
+
+.PHONY: views-$(1)
+views-$(1): $$($(1)_FILES)
+	ls -l $$($(1)_FILES)
+
+# Time the block's ports at each corner, then its model's
+$(VIEWS_ROOT)/$(1)/check/block_%.txt: $$($(1)_FINAL)/6_final.gds $(ROOT_DIR)/flow/check_views.tcl \
+	$(VIEWS_ROOT)/$(1)/timing_model.sdc $(addprefix $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_,max.spef nominal.spef min.spef)
+	$$(FLOW_MAKE) run OPENROAD_EXE=$$(OPENROAD) FLOW_VARIANT=$(1) LOG_DIR=$(VIEWS_ROOT)/$(1)/logs \
+	  RUN_SCRIPT=$(ROOT_DIR)/flow/check_views.tcl RUN_LOG_NAME_STEM=check_block_$$* CHECK_SIDE=block \
+	  VIEW_CORNER=$$* VIEW_SDC=$(VIEWS_ROOT)/$(1)/timing_model.sdc CHECK_DEF=$$($(1)_FINAL)/6_final.def \
+	  CHECK_SPEF=$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_$$(call value_of,$$*,$(LIB_RC)).spef \
+	  CHECK_OUTPUT=$$@ CHECK_WRAPPER=$$(@D)/top_$$*.v > /dev/null
+	grep "^Block:" $(VIEWS_ROOT)/$(1)/logs/check_block_$$*.log
+
+$(VIEWS_ROOT)/$(1)/check/model_%.txt: $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_%.lib $(VIEWS_ROOT)/$(1)/check/block_%.txt
+	VIEW_CORNER=$$* CHECK_LIB=$$< CHECK_WRAPPER=$$(@D)/top_$$*.v VIEW_SDC=$(VIEWS_ROOT)/$(1)/timing_model.sdc \
+	  CHECK_OUTPUT=$$@ $$(MODEL_TIMING) > $$(@D)/model_$$*.log 2>&1 || { tail -20 $$(@D)/model_$$*.log; exit 1; }
+	grep "^Model:" $$(@D)/model_$$*.log
+
+# Hold each model to its block, and the abstract's pins to the DEF's
+.PHONY: views-check-$(1)
+views-check-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEWS_ROOT)/$(1)/check/model_$(corner).txt) \
+	$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME).lef
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  echo "$(1) revision, $$$$corner corner"; \
+	  $$(PYTHON_EXE) $(ROOT_DIR)/flow/check_views.py timing $(VIEWS_ROOT)/$(1)/check/block_$$$$corner.txt \
+	    $(VIEWS_ROOT)/$(1)/check/model_$$$$corner.txt $$(VIEW_TOLERANCE) || status=1; \
+	done; \
+	echo "$(1) revision, abstract"; \
+	$$(PYTHON_EXE) $(ROOT_DIR)/flow/check_views.py pins $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME).lef \
+	  $$($(1)_FINAL)/6_final.def || status=1; \
+	exit $$$$status
+endef
+
+$(foreach revision,base eco,$(eval $(call REVISION_VIEWS,$(revision))))
+
+.PHONY: views views-check
+views: views-base views-eco
+
+views-check: views-check-base views-check-eco
+
+# Show that the check fails on a model with one arc 20% longer and on an
+# abstract with one pin moved to another edge
+BAD_VIEWS = $(VIEWS_TEST)/bad
+
+.PHONY: test-views-check
+test-views-check: $(VIEWS_DIR)/check/block_slow.txt $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME).lef
+	rm -rf $(BAD_VIEWS)
+	mkdir -p $(BAD_VIEWS)
+	$(PYTHON_EXE) $(ROOT_DIR)/tests/cases/bad_views.py $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(BAD_VIEWS)/scaled_arc.lib \
+	  $(VIEWS_DIR)/$(DESIGN_NAME).lef $(BAD_VIEWS)/moved_pin.lef
+	VIEW_CORNER=slow CHECK_LIB=$(BAD_VIEWS)/scaled_arc.lib CHECK_WRAPPER=$(VIEWS_DIR)/check/top_slow.v \
+	  VIEW_SDC=$(VIEWS_DIR)/timing_model.sdc CHECK_OUTPUT=$(BAD_VIEWS)/model_slow.txt \
+	  $(MODEL_TIMING) > $(BAD_VIEWS)/model_slow.log 2>&1 || { tail -20 $(BAD_VIEWS)/model_slow.log; exit 1; }
+	if $(PYTHON_EXE) $(ROOT_DIR)/flow/check_views.py timing $(VIEWS_DIR)/check/block_slow.txt \
+	  $(BAD_VIEWS)/model_slow.txt $(VIEW_TOLERANCE) > $(BAD_VIEWS)/timing.log; then \
+	  cat $(BAD_VIEWS)/timing.log; echo "check passed a model with one arc 20% longer"; exit 1; fi
+	cat $(BAD_VIEWS)/timing.log
+	grep -q "^FAIL evt0_valid setup: " $(BAD_VIEWS)/timing.log
+	if $(PYTHON_EXE) $(ROOT_DIR)/flow/check_views.py pins $(BAD_VIEWS)/moved_pin.lef \
+	  $(FLOW_RESULTS)/6_final.def > $(BAD_VIEWS)/pins.log; then \
+	  cat $(BAD_VIEWS)/pins.log; echo "check passed an abstract with a pin on another edge"; exit 1; fi
+	cat $(BAD_VIEWS)/pins.log
+	grep -q "^FAIL rdo_valid: on the east edge in the DEF, the west edge in the LEF" $(BAD_VIEWS)/pins.log
+	@echo "check failed on a model with one arc 20% longer and on a pin moved to another edge, as it must"
 
 # Keep TopMetal2 free for the chip
 .PHONY: check-topmetal2 test-check-topmetal2
