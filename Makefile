@@ -32,7 +32,7 @@ model-compare: trace-compare
 
 # Synthesis, placement, equivalence, the early constraint check and the
 # floorplan check come from the tool include
-ci: bench-mutants trace-compare model-compare place check-floorplan test-check-floorplan equiv early scan-shift test-scan-shift xcheck test-xcheck
+ci: bench-mutants eco-bench-mutants test-eco-bench trace-compare model-compare eco-model-compare test-eco-model-compare place check-floorplan test-check-floorplan equiv early scan-shift test-scan-shift xcheck test-xcheck
 
 # Layout picture of the final design for the README
 LAYOUT_IMAGE = doc/images/layout.png
@@ -47,9 +47,20 @@ layout-image: $(FLOW_RESULTS)/6_final.def
 	  $(OPENROAD) -exit -no_init flow/draw_layout.tcl > build/images/draw.log 2>&1
 	convert build/images/layout_full.png -resize 640x640 -colors 64 $(LAYOUT_IMAGE)
 
-# Hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC
-.PHONY: handoff
-handoff: final views
+# Hand-off views of each revision: GDS, LEF abstract, Liberty per corner,
+# netlist, SPEF per corner, SDC per mode and a copy of the revision's RTL
+.PHONY: handoff handoff-base handoff-eco
+handoff: handoff-base handoff-eco
+
+handoff-base: views-base
+	rm -rf $(VIEWS_ROOT)/base/rtl
+	mkdir -p $(VIEWS_ROOT)/base/rtl
+	cp rtl/*.v $(VIEWS_ROOT)/base/rtl/
+
+handoff-eco: eco-rtl views-eco
+	rm -rf $(VIEWS_ROOT)/eco/rtl
+	mkdir -p $(VIEWS_ROOT)/eco/rtl
+	cp $(ECO_RTL)/*.v $(VIEWS_ROOT)/eco/rtl/
 
 # Full sign-off from a clean checkout: the layout, the views, the project's
 # own checks, then the sign-off command on every check
@@ -60,9 +71,23 @@ feed-points-check: $(FLOW_RESULTS)/6_final.def
 	cmp build/signoff/feed_points.toml signoff/nemours_rbn.power.toml \
 	  || { echo "signoff/nemours_rbn.power.toml is stale: regenerate it with flow/feed_points.py"; exit 1; }
 
-signoff: handoff feed-points-check clock-report check-topmetal2 test-check-topmetal2 \
+# Both revisions are signed off, the base first, whose routed database the
+# ECO starts from. The ECO's run goes on when the base's fails, so that one
+# run gives the verdicts of both.
+.PHONY: signoff-base signoff-eco
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: handoff-base feed-points-check clock-report check-topmetal2 test-check-topmetal2 \
 	check-floorplan test-check-floorplan scan-shift test-scan-shift xcheck test-xcheck trace-compare model-compare
 	$(SIGNOFF) run $(CONFIG)
+
+signoff-eco: handoff-eco eco-equiv eco-scan-shift eco-supply-check test-eco-supply-check \
+	test-eco-bench eco-model-compare test-eco-model-compare
+	$(SIGNOFF) run $(ECO_CONFIG)
 
 # DRC with the kit's extra rules on the final layout
 # The everyday configuration leaves the extra rules out, as a release over
@@ -80,25 +105,165 @@ drc-full-deck:
 	$(SIGNOFF) run build/config/nemours_rbn.toml --only drc -D results=$(DRC_RESULTS) --out $(DRC_FULL_DIR)
 
 # ECO revision: the new arbitration rule
-# The base's rtl/ is copied and eco/arbitration.patch applied to the copy;
-# the base's files are never changed. The ECO's design description is the
-# base's with the copy's files and +eco on every bench run.
+# The base's rtl/ and bench files are copied and eco/arbitration.patch and
+# eco/bench.patch applied to the copies; the base's files are never changed.
+# The ECO's design description is the base's with the copies' files and +eco
+# on every bench run.
 ECO_CONFIG = signoff/nemours_rbn_eco.toml
 ECO_DIR    = build/eco
 ECO_RTL    = $(ECO_DIR)/rtl
+ECO_TB     = $(ECO_DIR)/tb
+
+# Patch a fresh copy in a staging folder and move over only the files whose
+# text changed, so that synthesis of the ECO's RTL is not redone for a copy
+# with the same text
+ECO_STAGE = $(ECO_DIR)/stage
+define patch_copy
+	rm -rf $(ECO_STAGE)/$(1)
+	mkdir -p $(ECO_STAGE)/$(1) $(ECO_DIR)/$(1)
+	cp $(2) $(ECO_STAGE)/$(1)/
+	patch -s -p1 -d $(ECO_STAGE) < $(3)
+	for file in $(ECO_STAGE)/$(1)/*; do \
+	  cmp -s $$file $(ECO_DIR)/$(1)/$${file##*/} || cp $$file $(ECO_DIR)/$(1)/; \
+	done
+	touch $(ECO_DIR)/$(1)/.patched
+endef
 
 $(ECO_RTL)/.patched: $(wildcard rtl/*.v) eco/arbitration.patch
-	rm -rf $(ECO_RTL)
-	mkdir -p $(ECO_RTL)
-	cp rtl/*.v $(ECO_RTL)/
-	patch -s -p1 -d $(ECO_DIR) < eco/arbitration.patch
-	touch $@
+	$(call patch_copy,rtl,rtl/*.v,eco/arbitration.patch)
 
-$(ECO_DIR)/design.json: $(ECO_RTL)/.patched design.json eco/design_json.py
-	$(PYTHON) eco/design_json.py design.json $(ECO_RTL) $@
+$(ECO_TB)/.patched: $(wildcard tb/*.sv) eco/bench.patch
+	$(call patch_copy,tb,tb/*.sv,eco/bench.patch)
 
-.PHONY: eco-rtl eco-bench
+$(ECO_DIR)/design.json: $(ECO_RTL)/.patched $(ECO_TB)/.patched design.json eco/design_json.py
+	$(PYTHON) eco/design_json.py design.json $(ECO_RTL) $(ECO_TB) $@
+
+.PHONY: eco-rtl eco-bench eco-bench-mutants test-eco-bench eco-model-compare test-eco-model-compare eco-trace-diff
 eco-rtl: $(ECO_DIR)/design.json
 
 eco-bench: eco-rtl
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
+
+eco-bench-mutants: eco-rtl
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/eco_mutants
+
+# Show that the ECO's arbitration test passes on the ECO's RTL and fails on
+# the base's
+ECO_BENCH_CHECK  = $(ECO_TB)/check
+ECO_BENCH_MODELS = tb/cells/sg13g2_slgcp_1.v \
+	$(addprefix /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+ECO_BENCH_RUN    = +test=eco_arbitration +eco +period_ns=8.695 +max_errors=50
+
+test-eco-bench: eco-rtl
+	rm -rf $(ECO_BENCH_CHECK)
+	mkdir -p $(ECO_BENCH_CHECK)
+	for revision in eco base; do \
+	  rtl=$(ECO_RTL); [ $$revision = base ] && rtl=rtl; \
+	  echo "building the ECO bench on $$rtl"; \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 6 +define+FUNCTIONAL \
+	    --top-module tb_nemours_rbn -Mdir $(ECO_BENCH_CHECK)/obj_$$revision -o bench \
+	    $(ECO_TB)/rbn_ref_pkg.sv $(ECO_TB)/tb_nemours_rbn.sv $$rtl/*.v $(ECO_BENCH_MODELS) \
+	    > $(ECO_BENCH_CHECK)/build_$$revision.log 2>&1 \
+	    || { tail -20 $(ECO_BENCH_CHECK)/build_$$revision.log; exit 1; }; \
+	  $(ECO_BENCH_CHECK)/obj_$$revision/bench $(ECO_BENCH_RUN) > $(ECO_BENCH_CHECK)/run_$$revision.log 2>&1; \
+	  grep -E '^(ERROR|BENCH)' $(ECO_BENCH_CHECK)/run_$$revision.log | head -8; \
+	done
+	grep -qx 'BENCH PASS' $(ECO_BENCH_CHECK)/run_eco.log && ! grep -q '^ERROR' $(ECO_BENCH_CHECK)/run_eco.log \
+	  || { echo "the arbitration test did not pass on the ECO's RTL"; exit 1; }
+	grep -q '^BENCH FAIL' $(ECO_BENCH_CHECK)/run_base.log \
+	  && grep -q '^ERROR \[eco_arbitration\].*must win' $(ECO_BENCH_CHECK)/run_base.log \
+	  && grep -q '^ERROR \[eco_arbitration\] .*persistent pair' $(ECO_BENCH_CHECK)/run_base.log \
+	  || { echo "the arbitration test did not fail on the base's RTL"; exit 1; }
+	@echo "the arbitration test passed on the ECO's RTL and failed on the base's, as it must"
+
+# Per-cycle traces of both revisions on stimuli with conflicts, the ECO's
+# against the model with the ECO's rule
+ECO_TRACE   = build/trace_eco
+ECO_STIMULI = tests/cases/conflicts.stim tests/cases/sustained.stim
+ECO_TRACE_INPUTS = $(ECO_STIMULI) tb/trace/tb_trace.sv tb/trace/trace_compare.sh
+
+$(ECO_TRACE)/eco/.traced: $(ECO_RTL)/.patched $(ECO_TRACE_INPUTS)
+	tb/trace/trace_compare.sh --rtl $(ECO_RTL) --build $(ECO_TRACE)/eco --trace-only $(ECO_STIMULI)
+	touch $@
+
+$(ECO_TRACE)/base/.traced: $(wildcard rtl/*.v) $(ECO_TRACE_INPUTS)
+	tb/trace/trace_compare.sh --rtl rtl --build $(ECO_TRACE)/base --trace-only $(ECO_STIMULI)
+	touch $@
+
+eco-model-compare: $(ECO_TRACE)/eco/.traced
+	for stimulus in $(basename $(notdir $(ECO_STIMULI))); do \
+	  $(PYTHON) model/compare_trace.py --rule eco $(ECO_TRACE)/eco/$$stimulus.trace || exit 1; \
+	done
+
+# Show that the comparison fails on the base's trace
+test-eco-model-compare: $(ECO_TRACE)/base/.traced
+	$(PYTHON) model/compare_trace.py --rule eco --limit 4 $(ECO_TRACE)/base/conflicts.trace \
+	  > $(ECO_TRACE)/base/compare_eco.log; \
+	  status=$$?; tail -n 8 $(ECO_TRACE)/base/compare_eco.log; \
+	  [ $$status -eq 1 ] && grep -Eq '^FAIL: [0-9]+ cycles compared, [1-9][0-9]* mismatches' $(ECO_TRACE)/base/compare_eco.log \
+	  || { echo "the comparison with the ECO's rule did not fail on the base's trace"; exit 1; }
+	@echo "the comparison with the ECO's rule failed on the base's trace, as it must"
+
+# Where the two revisions' traces part
+eco-trace-diff: $(ECO_TRACE)/base/.traced $(ECO_TRACE)/eco/.traced
+	for stimulus in $(basename $(notdir $(ECO_STIMULI))); do \
+	  $(PYTHON) tb/trace/trace_diff.py $(ECO_TRACE)/base/$$stimulus.trace $(ECO_TRACE)/eco/$$stimulus.trace \
+	    > $(ECO_TRACE)/$$stimulus.diff.txt || { cat $(ECO_TRACE)/$$stimulus.diff.txt; exit 1; }; \
+	  cat $(ECO_TRACE)/$$stimulus.diff.txt; \
+	done
+
+include tools/eco.mk
+
+# Hold the ECO's supply nets and macros to the base's layout
+ECO_BASE_DEF = $(BASE_RESULTS)/6_final.def
+ECO_DEF      = $(ECO_RESULTS)/6_final.def
+
+.PHONY: eco-supply-check test-eco-supply-check
+eco-supply-check: $(ECO_DEF)
+	$(PYTHON) flow/check_supply.py $(ECO_BASE_DEF) $(ECO_DEF)
+
+# Show that the supply check fails on a moved stripe and a mirrored SRAM
+test-eco-supply-check: $(ECO_DEF)
+	mkdir -p $(ECO_DIR)/supply_test
+	$(PYTHON) tests/cases/shift_supply.py $(ECO_DEF) $(ECO_DIR)/supply_test/changed.def
+	if $(PYTHON) flow/check_supply.py $(ECO_BASE_DEF) $(ECO_DIR)/supply_test/changed.def; then \
+	  echo "check passed a moved stripe and a mirrored SRAM"; exit 1; fi
+	@echo "check failed on a moved stripe and a mirrored SRAM, as it must"
+
+# Timing budget of the signed-off layout
+# Each mode and corner is timed in a session of its own on the DEF, the
+# parasitics and the report of one sign-off run, and every session stops if
+# its worst slacks differ from that run's. Set SIGNOFF_RUN to read another
+# run's folder.
+SIGNOFF_RUN    ?= build/signoff/nemours_rbn
+TIMING_DIR      = build/timing/$(notdir $(SIGNOFF_RUN))
+TIMING_CORNERS  = slow_1p08V_125C fast_1p32V_m40C
+TIMING_SESSIONS = $(foreach mode,func shift,$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
+TIMING_REPORTS  = $(foreach session,$(TIMING_SESSIONS),$(TIMING_DIR)/$(session).log)
+TIMING_ENV      = SIGNOFF_RUN=$(SIGNOFF_RUN) ROOT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" TIMING_OUT=$(TIMING_DIR)
+
+$(TIMING_DIR)/%.log: flow/timing_budget.tcl constraints/func.sdc constraints/shift.sdc $(SIGNOFF_RUN)/report.json
+	mkdir -p $(TIMING_DIR)
+	$(TIMING_ENV) TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(patsubst $(word 1,$(subst _, ,$*))_%,%,$*) \
+	  $(OPENROAD) -no_splash -threads 1 -exit flow/timing_budget.tcl > $@.tmp 2>&1 \
+	  || { grep -v "^\[" $@.tmp | tail -20; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: timing-budget test-timing-budget
+timing-budget: $(TIMING_REPORTS)
+	@for report in $(TIMING_REPORTS); do grep -v "^\[" $$report; echo; done
+
+# Show that a session stops on parasitics that are not sign-off's
+# The slow corner is read with the fast corner's wires, whose worst setup
+# slack is not sign-off's.
+test-timing-budget: $(SIGNOFF_RUN)/report.json
+	mkdir -p $(TIMING_DIR)/tests
+	if $(TIMING_ENV) TIMING_OUT=$(TIMING_DIR)/tests TIMING_MODE=func TIMING_CORNER=slow_1p08V_125C \
+	  TIMING_SPEF=$(SIGNOFF_RUN)/parasitics/fast_1p32V_m40C.spef \
+	  $(OPENROAD) -no_splash -threads 1 -exit flow/timing_budget.tcl > $(TIMING_DIR)/tests/wrong_spef.log 2>&1; then \
+	  echo "timing budget passed on the fast corner's wires"; exit 1; fi
+	grep "^FAIL worst setup slack differs" $(TIMING_DIR)/tests/wrong_spef.log
+	@echo "timing budget stopped on the fast corner's wires, as it must"

@@ -1,30 +1,59 @@
 Integration notes
 =================
 
-nemours_rbn is a hard block of about 2,400 x 1,850 um that holds ten SRAM
+nemours_rbn is a hard block of 2,306.88 x 1,784.16 um that holds ten SRAM
 macros and about 32,000 standard cells. It takes detector events from the
 ingest block on its west edge, streams the binned map to the host-link block
 on its east edge, and is controlled over AXI4-Lite on its north edge. The
 ports and registers are specified in the Interface specification, and the
-block's own floorplan in the Design specification, Floorplan. No layout has
-been run yet. The figures below are planned, and the LEF abstract will give
-the final outline, pin positions and strap positions.
+block's own floorplan in the Design specification, Floorplan. The figures
+below are from the base revision's routed layout (flow run 010), its sign-off
+run ``full2`` and the hand-off views that ``make handoff-base`` built from it.
+
+Revisions
+---------
+
+The block comes in two revisions, which differ only in how the arbiter
+decides a conflict between the two event lanes for one bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Conflict rule
+     - Layout
+     - Status
+   * - base
+     - the lanes take turns, each conflict going to the lane that lost the
+       one before
+     - flow run 010
+     - signed off (``full2``), views built and committed
+   * - ECO
+     - lane 0 wins unless lane 1 lost its last two conflicts, so a
+       persistent conflict gives lane 0 two cycles in three
+     - the base's routed layout with the new rule wired from spare cells
+     - layout not built yet, so no views exist
+
+Choose the base unless your system needs lane 0 to be favoured in conflicts.
+The ECO keeps the base's ports, pin positions, outline, power grid, clock tree
+and the placement of every cell, and adds or moves at most 300 instances, so
+you can swap one revision for the other without changing the chip's
+floorplan or power grid. Only the GDS, netlist, SPEF and Liberty views change.
+The two revisions read the same ``ID`` register value, so software cannot
+tell them apart.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle, the core of about 2,380 x 1,830 um (a ratio of
-1.3) with a margin of 9.6 um on the west and east and 11.34 um on the south
-and north, so about 2,400 x 1,850 um. The core is sized from the synthesized
-area, so the final figures come with the LEF abstract. The positions below
-are for that outline, measured from its south-west corner. The block uses
-Metal1 to Metal5 for signals and TopMetal1 for its supply. TopMetal2 is left
-entirely to you.
+The outline is a rectangle of 2,306.88 x 1,784.16 um, a core of 2,287.68 x
+1,761.48 um with margins of 9.6 um on the west and east and 11.34 um on the
+south and north. The block uses Metal1 to Metal5 for signals and TopMetal1
+for its supply. TopMetal2 is left entirely to you, and the LEF abstract has
+no obstruction on it.
 
-The north-east corner of the outline, 200 x 200 um, is kept out for the
-chip's process and temperature monitor beside the core supply pads. The
-block places no cell, wire or strap there, and the LEF abstract will leave
-it free of obstructions.
+The positions below are the centres of the pins in the LEF abstract, measured
+from the outline's south-west corner. West and east pins are on Metal3, north
+pins on Metal2.
 
 .. list-table::
    :header-rows: 1
@@ -32,21 +61,21 @@ it free of obstructions.
    * - Edge
      - Ports
      - Pins
-     - Span (planned)
+     - Span
    * - West
      - event lanes 0 and 1, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
      - 90
-     - y 223 to 1628, with the clock, reset and test pins in y 865 to 985,
-       lane 0 above and lane 1 below
+     - lane 1 at y 231.4 to 517.9, the clock, reset and test pins at y 832.0
+       to 951.3 with ``clk`` at 875.7, lane 0 at y 952.1 to 980.7
    * - East
      - ``rdo_valid``, ``rdo_ready``, ``rdo_data[31:0]``, ``rdo_last``
      - 35
-     - y 648 to 993
+     - y 648.1 to 684.2
    * - North
      - ``s_axi_*``, ``irq``, ``ctrl_rst_n``, ``ctrl_phase``
      - 109
-     - x 814 to 2179
+     - x 814.6 to 918.2
    * - South
      - none
      - 0
@@ -56,28 +85,50 @@ Place the block with its west edge next to the ingest block, because the
 event budget assumes that block is adjacent. The readout budget allows for a
 route across the die to the host-link block.
 
+Keep-out
+--------
+
+The north-east corner of the outline, 200 x 200 um, is kept out for the
+chip's process and temperature monitor beside the core supply pads. The block
+places no cell, wire or strap there, and the LEF abstract leaves it free of
+obstructions on every layer, so your monitor and its wiring can use Metal1 to
+TopMetal2 inside it.
+
 Power
 -----
 
 The block's supply pins are its TopMetal1 straps. They run north to south
 over the full height of the core, stopping at the keep-out, and are 5 um
-wide with a VDD and VSS pair every 50 um. The SRAM array supply is joined to
-VDD inside the block, so there are only two nets, VDD and VSS.
+wide with a VDD and VSS pair every 50 um. The VSS straps are centred at
+x = 24.6 + 50k um and the VDD straps at x = 49.6 + 50k um. The SRAM array
+supply is joined to VDD inside the block, so there are only two nets, VDD and
+VSS.
 
 Feed the block with TopMetal2 VDD and VSS straps running east to west across
-it, at most 200 um apart, with TopVia2 onto every block TopMetal1 strap of the
-same net that they cross. The feed points are then every TopMetal1 strap, at
-the 50 um pair pitch, along each of your straps. The block's IR analysis uses
-exactly these points, so send the final y positions of your straps to the
-block owner. Your TopMetal2 straps must keep the kit's TM2.bR spacing of 5 um
-where a line wider than 5 um runs beside another for more than 50 um.
+it, with TopVia2 onto every block TopMetal1 strap of the same net that they
+cross. The block's IR analysis assumes VDD straps at y = 100, 300, ... 1,700 um
+and VSS straps at y = 200, 400, ... 1,600 um, so each net's straps are 200 um
+apart. The feed points are then every crossing of those straps with the
+block's TopMetal1 straps. If your straps lie elsewhere, send their final y
+positions to the block owner so that the analysis can be repeated on them.
+Your TopMetal2 straps must keep the kit's TM2.bR spacing of 5 um where a line
+wider than 5 um runs beside another for more than 50 um.
 
 The static IR drop limit of 3% on each rail covers the whole path from the
 pads to a cell, and the drops of the two levels add. The block's share is 1%
 from its feed points, which leaves 2% for your grid from the pads to the feed
-points. An estimate of the block's own drop with this feeding is well under
-1%. Fed only at its north and south edges, the block would lose about 3 mV
-in its TopMetal1 straps alone (estimate).
+points. Sign-off run ``full2`` measured 0.43 mV (0.036%) on the worse rail,
+fed at the points above, at 28.2 mW on the workload. Fed only at its north
+and south edges, the block would lose about 3 mV in its TopMetal1 straps
+alone (estimate).
+
+Metal density
+-------------
+
+Metal density is a chip-level step for this block. Its GDS holds no metal
+fill, and sign-off ran DRC without the density rules. Run the kit's fill and
+density rules on the chip's GDS with the block in place, and fill over the
+block as over the rest of the die.
 
 Clocks
 ------
@@ -92,7 +143,32 @@ The AXI4-Lite ports and ``irq`` are timed on ``ctrl_clk``. Clock your AXI
 master with ``clk`` and let it launch and capture only on the edges that
 ``ctrl_phase`` marks. In your constraints, give those paths two ``clk``
 periods for setup and none extra for hold, or define a generated clock of
-``clk`` divided by two whose edges match ``ctrl_phase``.
+``clk`` divided by two whose edges match ``ctrl_phase``. The Liberty views
+refer every arc, AXI4-Lite ones included, to ``clk``, and they cannot show
+which ``clk`` edges are ``ctrl_clk`` edges, so the exception is needed with
+them too.
+
+The Liberty views give the latency from the ``clk`` pin to the block's
+registers, for a rising edge with no slew at the pin. Every setup, hold and
+clock-to-output arc of the views already includes it. When you build your
+clock tree, give the block's ``clk`` pin this latency as its insertion delay,
+so that the block's registers are balanced with yours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Shortest latency (ns)
+     - Longest latency (ns)
+   * - slow, 1.08 V, 125 °C
+     - 1.341
+     - 1.914
+   * - typical, 1.20 V, 25 °C
+     - 0.834
+     - 1.210
+   * - fast, 1.32 V, -40 °C
+     - 0.549
+     - 0.809
 
 Resets
 ------
@@ -125,12 +201,18 @@ ready and valid outputs and ``irq`` are 0 during a control reset. While both
 resets are low ``ctrl_clk`` stops, and it restarts from a fixed phase. A reset
 of one domain alone never stops or shifts it.
 
+The wire from each reset pin to its synchronizer is held to half a ``clk``
+period. The views give both resets a setup arc and no hold arc. Route the
+resets as asynchronous signals at the chip's level.
+
 Port budgets
 ------------
 
-Each figure is the share of the period used outside the block. Your side of
-every path must fit within it. Inputs are assumed to be driven by
-``sg13g2_buf_2``, outputs to drive 20 fF, and minimum delays are 0 ns.
+The block was laid out and signed off with these budgets. Each figure is the
+share of the period used outside the block, counted from the mean arrival of
+the clock at the block's registers, and your side of every path must fit
+within it. Inputs are assumed to be driven by ``sg13g2_buf_2``, outputs to
+drive 20 fF, and minimum delays are 0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -155,12 +237,65 @@ every path must fit within it. Inputs are assumed to be driven by
      - ``clk``, 40 ns
      - 25% of the period
 
-Scan
-----
+With the Liberty views you time your side from the ``clk`` pin instead. The
+table gives the worst arcs of each interface as the views state them, with
+no slew at the inputs, 20 fF on the outputs and the functional constraints'
+5% derates. Setup and latest output are at the slow corner, hold and earliest
+output at the fast corner, all in ns from the ``clk`` edge at the pin.
 
-Every flop of the block is on one of eight balanced chains, from
-``scan_in[i]`` to ``scan_out[i]``, about 880 flops each (estimate). The block
-is constrained and signed off in two modes.
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup
+     - Hold
+     - Latest output
+     - Earliest output
+   * - ``evt0_*``
+     - 2.384
+     - 0.561
+     - 2.951
+     - 1.066
+   * - ``evt1_*``
+     - 2.251
+     - 0.609
+     - 3.082
+     - 1.082
+   * - ``rdo_*``
+     - 1.073
+     - 0.541
+     - 3.825
+     - 0.992
+   * - ``s_axi_*``, ``irq``
+     - 2.821
+     - 0.440
+     - 4.161
+     - 1.118
+   * - ``ctrl_phase``
+     -
+     -
+     - 3.559
+     - 1.243
+   * - ``rst_n``, ``ctrl_rst_n``
+     - -0.447
+     -
+     -
+     -
+   * - ``scan_*``
+     - -0.257
+     - 0.526
+     - 4.052
+     - 0.958
+
+``scan_en`` and ``test_mode`` have no arcs in these figures, because the
+functional constraints hold both at 0.
+
+Scan and test mode
+------------------
+
+Every flop of the block is on one of eight chains, from ``scan_in[i]`` to
+``scan_out[i]``, 6,627 scan flops in chains of 828 or 829 (``make
+scan-shift``). The block is constrained and signed off in two modes.
 
 .. list-table::
    :header-rows: 1
@@ -182,44 +317,89 @@ is constrained and signed off in two modes.
      - every clock gate open, ``ctrl_clk`` equal to ``clk``, both resets
        taken straight from their pins
 
-In ``shift`` the reset pins reach the flops directly, so hold ``rst_n`` and
-``ctrl_rst_n`` high while you shift. ``scan_out`` is 0 in the RTL and is
-driven by the chains only in the stitched netlist.
+Tie ``test_mode`` and ``scan_en`` to 0 in functional operation, or drive
+them from your test controller. In ``shift`` the reset pins reach the flops
+directly, so hold ``rst_n`` and ``ctrl_rst_n`` high while you shift.
+``scan_out`` is 0 in the RTL and is driven by the chains only in the
+stitched netlist, so simulate the chains with the hand-off netlist.
 
 Hand-off views
 --------------
 
-The Makefile will build these views for both revisions, base and ECO, from a
-clean checkout. None has been built yet. The two revisions differ only in
-the arbiter's priority rule and have the same outline, pins, power grid and
-clock tree, so you can swap one for the other without changing the chip's
-floorplan.
+``make handoff`` builds the views of both revisions from their final
+layouts, ``make handoff-base`` and ``make handoff-eco`` one each, into
+``build/flow/views/base/`` and ``build/flow/views/eco/``. The LEF abstract and
+the Liberty models are committed in ``views/base/`` and ``views/eco/``, and
+sign-off compares the committed copies with the ones just built. The base's
+views were built twice from the flow run 010 layout and came out identical
+byte for byte. The ECO's views will be built once its layout exists.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
+     - File
+     - How it is made
    * - GDS
-     - the full layout with the SRAM macros merged in
+     - ``nemours_rbn.gds``
+     - the final layout with the SRAM macros merged in, as the flow wrote it
    * - LEF abstract
-     - outline, pins, TopMetal1 supply pins, obstructions, free keep-out
-       corner
+     - ``nemours_rbn.lef``
+     - written by the router from the final layout, with the full-outline
+       obstructions cut back to leave the keep-out free
    * - Liberty
-     - timing model at slow 1.08 V 125 °C, typical 1.20 V 25 °C and fast
-       1.32 V -40 °C
+     - ``nemours_rbn_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - written by the router in one session for each corner, with only that
+       corner's libraries loaded, from the functional constraints without
+       their driving cells
    * - Netlist
-     - gate-level Verilog with the SRAM instances and scan chains
+     - ``nemours_rbn.v``
+     - the final gate-level Verilog with the SRAM instances and scan chains
    * - SPEF
-     - extracted parasitics at the maximum, nominal and minimum RC corners
+     - ``nemours_rbn_max.spef``, ``_nominal.spef``, ``_min.spef``
+     - extracted from the final layout, as described below
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - ``nemours_rbn_func.sdc``, ``_shift.sdc``
+     - each mode's constraints read on the final layout at the slow corner
+       and written with the reference register of the port budgets named
    * - RTL
-     - the Verilog of each revision
+     - ``rtl/*.v``
+     - a copy of the revision's Verilog
 
-The SRAM vendor models have no -40 °C corner, so the fast-corner model uses
-the SRAM's -55 °C Liberty, the nearest available. The ``ID`` register gives
-``KIN_WIDTH`` of the delivered netlist, which is set after trial synthesis.
+The slow model is made on the maximum SPEF, the typical one on the nominal
+SPEF and the fast one on the minimum SPEF. The SRAM vendor models have no
+-40 °C corner, so the fast model uses the SRAM's -55 °C Liberty, the nearest
+available. The delivered netlist has ``KIN_WIDTH`` 14, so ``ID`` reads
+0x5242_4E0E.
+
+The kit has one set of reference extraction rules, for the nominal corner.
+It also ships minimum, nominal and maximum sets for LibreLane, but in a trial
+extraction of the flow run 010 layout their nominal set gave 911 pF of total
+capacitance against the reference set's 372 pF, so they were not used. The nominal SPEF is extracted with the
+reference rules, with each via at the technology LEF's resistance (20 ohm
+from Via1 to Via4). The maximum and minimum SPEFs are the same extraction
+with every capacitance scaled by 1.12 and 0.88, the spread of the kit's other
+sets, which is what sign-off does too. They leave out the following:
+
+* the resistance spread. The other sets move resistance by about 11.5% along
+  with capacitance, and the corner SPEFs keep the nominal resistance.
+* any difference between layers, widths and spacings. Ground and coupling
+  capacitance scale together by one factor.
+* the effect of temperature on wire resistance.
+
+``make views-check-base`` times every port of the routed block in OpenROAD on
+each corner's SPEF and functional constraints, and the same ports of the
+Liberty model in OpenSTA, and compares setup, hold and clock-to-output port
+by port. A model may be at most 5 ps optimistic, which covers the
+interpolation of its tables, and at most 50 ps pessimistic, since the router's
+timer that writes the models and OpenROAD differ at a few gates. On the base
+no figure was more than 1.2 ps optimistic. The largest pessimism was on the
+AXI4-Lite input hold, 37.6 ps at slow, 24.2 ps at typical and 16.2 ps at fast
+(``s_axi_awaddr[3]``), and everything else was within 8.1 ps. The same target
+holds the LEF's 236 pins to the DEF's by name, layer, edge and position, and
+found no difference. ``make test-views-check`` shows the check failing on a
+model with one arc 20% longer and on an abstract with one pin moved to
+another edge.
 
 After power-up
 --------------

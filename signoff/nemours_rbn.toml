@@ -47,3 +47,12 @@ scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and pass through two-flop synchronizers on clk"
+
+# The committed hand-off views are the ones that make handoff-base writes
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/flow/views/base/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/flow/views/base/*.lib"

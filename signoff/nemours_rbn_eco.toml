@@ -62,3 +62,12 @@ reason = "the new arbitration rule is wired from spare cells beside the arbiter 
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 300
+
+# The committed hand-off views are the ones that make handoff-eco writes
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "build/flow/views/eco/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/flow/views/eco/*.lib"
