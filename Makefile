@@ -94,15 +94,16 @@ signoff-eco: handoff-eco eco-equiv eco-scan-shift eco-supply-check test-eco-supp
 # 10,000 cells does. This target writes a copy of it with them turned on and
 # runs only the drc check (about an hour on this die). Set DRC_RESULTS to
 # check a saved layout.
-DRC_FULL_DIR = build/signoff/drc_full_deck
+DRC_CONFIG  ?= $(CONFIG)
 DRC_RESULTS ?= build/flow/results/ihp-sg13g2/nemours_rbn/base
+DRC_FULL_DIR = build/signoff/drc_full_deck_$(basename $(notdir $(DRC_CONFIG)))
 
 .PHONY: drc-full-deck
 drc-full-deck:
 	mkdir -p build/config
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > build/config/nemours_rbn.toml
-	grep -q '^extra_rules = true$$' build/config/nemours_rbn.toml
-	$(SIGNOFF) run build/config/nemours_rbn.toml --only drc -D results=$(DRC_RESULTS) --out $(DRC_FULL_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_CONFIG) > build/config/$(notdir $(DRC_CONFIG))
+	grep -q '^extra_rules = true$$' build/config/$(notdir $(DRC_CONFIG))
+	$(SIGNOFF) run build/config/$(notdir $(DRC_CONFIG)) --only drc -D results=$(DRC_RESULTS) --out $(DRC_FULL_DIR)
 
 # ECO revision: the new arbitration rule
 # The base's rtl/ and bench files are copied and eco/arbitration.patch and
