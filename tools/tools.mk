@@ -334,20 +334,29 @@ test-check-topmetal2: $(FLOW_RESULTS)/6_final.gds
 	  echo "check passed a strap on TopMetal2"; exit 1; fi
 	@echo "check failed on a strap on TopMetal2, as it must"
 
-# Report the clock tree at both corners
-# The report fails if an SRAM clock pin's slew passes 0.2 ns at the slow
-# corner. The final layout is read with its extracted parasitics, maximum RC
-# at the slow corner and minimum at the fast one, and an earlier stage
-# (CLOCK_STAGE=4_cts) with wires estimated from placement.
+# Report the clock tree at each corner
+# The report fails where a clock figure passes the specification's limit,
+# after every corner has been reported. The final layout is read with its
+# extracted parasitics, maximum RC at the slow corner, nominal at the typical
+# and minimum at the fast one, and an earlier stage (CLOCK_STAGE=4_cts) with
+# wires estimated from placement.
 CLOCK_STAGE ?= 6_final
 CLOCK_SPEF_slow = $(if $(filter 6_final,$(CLOCK_STAGE)),$(VIEWS_DIR)/$(DESIGN_NAME)_max.spef)
+CLOCK_SPEF_typ  = $(if $(filter 6_final,$(CLOCK_STAGE)),$(VIEWS_DIR)/$(DESIGN_NAME)_nominal.spef)
 CLOCK_SPEF_fast = $(if $(filter 6_final,$(CLOCK_STAGE)),$(VIEWS_DIR)/$(DESIGN_NAME)_min.spef)
+CLOCK_RUN = $(FLOW_MAKE) run RUN_SCRIPT=$(ROOT_DIR)/flow/clock_report.tcl CLOCK_STAGE=$(CLOCK_STAGE)
 
-.PHONY: clock-report
-clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb $(CLOCK_SPEF_slow) $(CLOCK_SPEF_fast)
-	$(foreach corner,slow fast,$(FLOW_MAKE) run RUN_SCRIPT=$(ROOT_DIR)/flow/clock_report.tcl \
-	  RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$(corner) CLOCK_CORNER=$(corner) CLOCK_STAGE=$(CLOCK_STAGE) \
-	  CLOCK_SPEF=$(CLOCK_SPEF_$(corner)) &&) true
+.PHONY: clock-report test-clock-report
+clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb $(CLOCK_SPEF_slow) $(CLOCK_SPEF_typ) $(CLOCK_SPEF_fast)
+	status=0; $(foreach corner,slow typ fast,$(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$(corner) \
+	  CLOCK_CORNER=$(corner) CLOCK_SPEF=$(CLOCK_SPEF_$(corner)) || status=1;) exit $$status
+
+# Show that the report fails on an SRAM slew limit below the measured slew
+test-clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb $(CLOCK_SPEF_slow)
+	if $(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_tight_slew CLOCK_CORNER=slow CLOCK_SPEF=$(CLOCK_SPEF_slow) \
+	  CLOCK_SLEW_LIMIT=0.05 > /dev/null; then echo "clock report passed a 0.05 ns slew limit"; exit 1; fi
+	grep "^FAIL" $(FLOW_LOGS)/clock_tight_slew.log
+	@echo "clock report failed on a 0.05 ns slew limit, as it must"
 
 # Write each saved stage as DEF for the open tools
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
