@@ -759,20 +759,108 @@ Clock tree
 ----------
 
 The tree is rooted at ``clk`` on the west edge and balanced for the
-registers. Clusters hold at most 8 sinks, the library's fanout limit.
+registers. Clusters hold at most 8 sinks, the library's fanout limit. The
+``ctrl_clk`` gate sits near the register file, and its leaves are balanced
+with ``clk``'s leaves, so hold between the two clocks needs few buffers.
 
 The 18 SRAM clock pins (``A_CLK`` and ``B_CLK`` of every bank, ``A_CLK`` of
-both tables) are on a branch built about 0.5 ns earlier than the register
-mean at the slow corner. The early clock gives the read data path time and
-covers most of the SRAM input hold, while the SRAM input setup of at most
-0.80 ns has ample room. The fanout limit asks for at least three leaf buffers
-on the branch. Because the pins lie hundreds of microns apart, one leaf
-buffer is planned for each facing pair of banks, in its channel (four pins),
-and one for each table, six in all. The slew at every SRAM clock pin is at
-most 0.2 ns at the slow corner.
+both tables) are on a branch of their own that arrives ahead of the register
+mean. The early clock covers part of the SRAM input hold and gives the read
+data more time, while the SRAM input setup of at most 0.80 ns has ample room.
+The branch is built to lead by 0.5 ns at the slow corner, and its lead must
+stay within the range derived below. The fanout limit asks for at least three
+leaf buffers on the branch. Because the pins lie hundreds of microns apart,
+one leaf buffer is planned for each facing pair of banks, in its channel
+(four pins), and one for each table, six in all.
 
-The ``ctrl_clk`` gate sits near the register file. Its leaves are balanced
-with ``clk``'s leaves, so hold between the two clocks needs few buffers.
+The clock figures below are limited. ``make clock-report`` measures them on
+the final layout at the slow, typical and fast corners and fails where one is
+outside its limit. At the typical corner only the count of SRAM clock pins is
+judged. The report also gives each clock's insertion delay and register
+skew, which have no limit of their own, because every path is timed with the
+propagated tree and the port budgets count from the registers' mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+     - Reason
+   * - Lead of every SRAM clock pin over the ``clk`` register mean
+     - 0.29 to 3.71 ns
+     - 0.14 to 2.28 ns
+     - the setup and hold margins of the SRAM paths, derived below
+   * - ``ctrl_clk`` register mean less the ``clk`` register mean
+     - -0.59 to +0.33 ns
+     - -0.19 to +0.10 ns
+     - the setup and hold margins between the two clocks, derived below
+   * - Slew at every SRAM clock pin
+     - at most 0.20 ns
+     -
+     - the SRAM hold figures are read at 0.2 ns of clock slew (Memories)
+   * - SRAM clock pins on the branch
+     - 18
+     - 18
+     - two on every bank, one on every table
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The lead of an SRAM clock pin is the ``clk`` register mean less the pin's
+clock arrival, both taken midway between the early and the late arrival. A
+larger lead launches the read data earlier and captures the SRAM inputs
+earlier. With the 5% derates, moving a pin by d moves its late arrival by
+1.05 d and its early arrival by 0.95 d, so every worst slack S measured at
+the present lead L0 bounds the lead L of that pin:
+
+* read data setup and SRAM input hold: L >= L0 - S / 1.05
+* SRAM input setup and read data hold: L <= L0 + S / 0.95
+
+Each pin's bounds come from the worst paths through the data pins of its own
+port. The range in the table above is the tightest over the 18 pins, rounded
+inwards to 10 ps. The slacks are those of the signed-off layout in ``func``
+(sign-off run ``full2``, measured by ``make timing-budget``), where ``shift``
+has the same hold and more setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Measured lead (ns)
+     - Least lead (ns), set by
+     - Most lead (ns), set by
+   * - slow
+     - 0.415 to 0.462
+     - 0.288, hold +0.182 ns at ``B_DIN`` of bank A1, lead 0.462
+     - 3.716, setup +3.122 ns at the read enable of table T0, lead 0.430
+   * - fast
+     - 0.191 to 0.208
+     - 0.136, hold +0.074 ns at the inputs of table T1, lead 0.207
+     - 2.285, hold +1.985 ns of the read data of table T0, lead 0.195
+
+The read data do not need the lead. The worst read path (bank A3, +0.995 ns
+at a lead of 0.439 ns) would still meet setup with the SRAM clock 0.5 ns
+behind the register mean. The least lead is set by the SRAM input hold, so a
+shorter lead would need more hold buffers at the SRAM inputs. The most lead is
+set by the table's read enable, which the stall drives, and by the read data
+hold. The measured lead lies within the range at both corners, 0.127 ns above
+the least lead at the slow corner and 0.055 ns above it at the fast one, and
+so does the 0.5 ns that the branch is built to. The range holds for the data
+paths of this layout, so a new layout is derived again with
+``make timing-budget``.
+
+The ``ctrl_clk`` registers are bounded the same way. Moving them later by d
+helps setup from ``clk`` and hold into ``clk``, and costs hold from ``clk``
+and setup into ``clk``:
+
+* setup from ``clk`` and hold into ``clk``: offset >= offset0 - S / 0.95
+* hold from ``clk`` and setup into ``clk``: offset <= offset0 + S / 1.05
+
+At the slow corner the offset is +0.009 ns, and the holds of +0.339 ns from
+``clk`` and +0.575 ns into ``clk`` give -0.596 to +0.333 ns. At the fast
+corner the offset is +0.004 ns, and the holds of +0.110 ns and +0.186 ns give
+-0.192 to +0.109 ns. The setups (at least +2.40 ns) do not bind.
 
 Scan and clock gating
 ---------------------
@@ -809,6 +897,12 @@ clock to output (0.40 ns) and the clock gate setup (0.20 ns) are from the
 Liberty models at 0.2 ns of clock slew. The logic delays of the two loops and
 the 0.5 ns by which a clock gate's clock leads its leaves are estimates.
 
+The last column is the worst slack of each group on the signed-off layout,
+measured by ``make timing-budget`` on sign-off run ``full2`` in ``func``,
+with the propagated tree and the extracted wires of each corner. It takes in
+all that the derivation estimates, so it is read against the planned margin
+and not added to it.
+
 .. list-table::
    :header-rows: 1
 
@@ -816,52 +910,108 @@ the 0.5 ns by which a clock gate's clock leads its leaves are estimates.
      - Derivation
      - Needed (ns)
      - Available (ns)
-     - Margin (ns)
+     - Planned margin (ns)
+     - Measured slack (ns)
    * - SRAM read data to register
      - 6.70 x 1.05 + 0.26 + 0.30
      - 7.60
      - 8.695, and 0.5 more from the early SRAM clock
      - 1.1, or 1.6 with the early clock
+     - +0.995 (bank A3), +1.006 (table T0), at a lead of 0.42 to 0.46
    * - Register to SRAM input
      - SRAM setup 0.80 + 0.26, capture clock 0.5 early
      - 1.56
      - 8.695
      - 7.1 for clock to output and wire
+     - +3.122 (read enable of T0, from the stall), +3.843 at the banks
    * - SRAM input hold
      - 1.11 + 0.05, less 0.5 from the early clock
      - 0.66
      - 0.40 clock to output of the launching flop
      - 0.26 short, made up by wire and hold buffers
+     - +0.175 slow, +0.070 fast
    * - Accumulate loop, placed within about 350 um of the bank's pins
      - 4.7 x 1.05 + 0.26 + 0.30
      - 5.50
      - 8.695
      - 3.2
+     - +0.641 (B4), +1.176 to +1.846 in the other banks
    * - Stall loop, buffer tree of depth 4 across the west zone
      - 4.6 x 1.05 + 0.26 + 0.20, and 0.5 for the gate's clock ahead of its
        leaves
      - 5.79
      - 8.695
      - 2.9
+     - +2.962 (lane 0), +3.301 (lane 1)
    * - Event ports
      - 3.5 outside, 0.26 uncertainty
-     - insertion, clock to output, wire
+     - clock to output or input logic, wire
      - 4.94
-     - to be measured
+     -
+     - +0.634 in, +3.764 out
    * - Readout ports
      - 4.3 outside, 0.26 uncertainty
-     - insertion, clock to output, wire
+     - clock to output or input logic, wire
      - 4.14
-     - to be measured
+     -
+     - +1.138 in, +2.214 out
    * - AXI ports
      - 7.8 of 17.39 outside, 0.26 uncertainty
-     - insertion, clock to output, wire
+     - clock to output or input logic, wire
      - 9.33
-     - to be measured
+     -
+     - +4.712 in, +7.092 out
 
 The readout ports have the smallest share, so the readout output buffer sits
-in the middle band next to the east pins. The clock insertion delay counts
-against every port row and is not known before the clock tree is built.
+in the middle band next to the east pins. The port budgets count from the
+registers' mean clock arrival, where the constraints place them, so the clock
+insertion delay does not count against the port rows, but a port register
+that lies away from the mean does.
+
+The accumulate loop came out well short of plan. In bank B4 its path from
+the forward select to the saturation flag passes 35 cells over 1.4 mm of
+wire. Four drive-1 buffers fan the select out to the 32 bits (1.06 ns), about
+25 cells form the carry chain of the add, and three more buffers carry the
+carry-out to the saturation logic (0.49 ns). In banks A1, A3, B2 and B3 the
+farthest result register lies 389 to 644 um from its ``B_DIN`` pin, beyond
+the planned 350 um (the mean over each bank's 32 bits is 98 to 294 um), yet
+those loops keep 1.2 to 1.8 ns. The event inputs hold the block's worst setup
+slack, +0.634 ns, because the accepted-event counters count in the cycle in
+which ``evtN_valid`` arrives, 3.5 ns into the period, and the 32-bit
+increment after it takes 22 cells. The stall reaches registers up to 1.9 mm
+from the priority register in lane 0 (1.6 mm in lane 1), against the planned
+1.6 mm, and still keeps 2.96 ns.
+
+Faster speed grade
+~~~~~~~~~~~~~~~~~~
+
+A shorter period takes its change once from every ``clk`` path and twice
+from every ``ctrl_clk`` path. With the worst slack at +0.634 ns, the layout
+as it stands would therefore close at about 8.06 ns (124 MHz) with the same
+budgets outside the block. That figure is arithmetic on the measured slacks,
+not a timing run at the shorter period. To gain margin beyond it, you would
+change these, in the order in which they limit:
+
+#. Event inputs (seven of the ten worst endpoints): register the
+   accepted-event strobe before the counters, so that the increment leaves
+   the port path. The counts then lag the accepted events by one cycle.
+#. Accumulate loop (+0.641 ns): size up the buffers that fan out the
+   forward select, and build the add as a parallel-prefix adder in synthesis
+   to shorten its carry chain. Keep each bank's result registers within
+   about 350 um of its pins.
+#. Products and binning (+0.732 ns and +0.786 ns, 37 and 40 cells): split
+   each over one more pipeline stage. The drain's 7 cycles of margin
+   (Pipeline and latency) cover two more stages, and the throughput does not
+   change.
+#. SRAM read data (+0.995 ns): lengthen the SRAM clock lead, which may reach
+   3.7 ns at the slow corner before the table's read enable misses setup.
+   Each 0.1 ns of lead gives the read data 0.105 ns.
+#. Readout input (+1.138 ns): ``rdo_ready`` selects the shift of every word
+   in the output buffer, so register it and deepen the buffer by one entry.
+
+The first, third and fifth items change the RTL and its cycle timing, which
+the frozen RTL allows only with a reason from a report and new reference
+traces. The second and fourth are changes to synthesis and the layout.
 
 Sizing parameter
 ----------------

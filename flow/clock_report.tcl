@@ -2,9 +2,22 @@
 
 set corner $::env(CLOCK_CORNER)
 set stage $::env(CLOCK_STAGE)
-set slew_limit 0.2
-set lead_target 0.5
 puts "Clock report of $stage at the $corner corner"
+
+# Limits of the specification, Clock tree
+# The SRAM lead and the ctrl_clk offset are ranges derived from the setup and
+# hold margins of the signed-off layout at the slow and fast corners. The
+# typical corner has neither range nor slew limit. A test tightens the slew
+# limit.
+set limits {
+    slow {slew 0.2 lead {0.29 3.71} offset {-0.59 0.33}}
+    typ {}
+    fast {lead {0.14 2.28} offset {-0.19 0.10}}
+}
+set limits [dict get $limits $corner]
+if {[info exists ::env(CLOCK_SLEW_LIMIT)] && [dict exists $limits slew]} {
+    dict set limits slew $::env(CLOCK_SLEW_LIMIT)
+}
 
 # Load one corner with the functional constraints
 # The saved stages' constraints name the slow library in their drivers, so
@@ -74,11 +87,13 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 
 set means {}
+set spreads {}
 dict for {clock pins} $register_pins {
     set times [lmap pin $pins {latency $pin}]
     set sorted [lsort -real $times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     dict set means $clock $mean
+    dict set spreads $clock [list [lindex $sorted 0] $mean [lindex $sorted end]]
     puts [format "%-8s %5d registers, insertion delay min %.3f mean %.3f max %.3f ns, skew %.3f ns" \
         $clock [llength $pins] [lindex $sorted 0] $mean [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
 }
@@ -103,30 +118,78 @@ foreach item [concat [lrange $ranked 0 2] [lrange $ranked end-2 end]] {
     puts [format "  %+.3f  %-50s %4d" {*}$item]
 }
 
+# Tell whether a value lies outside a range, where there is one
+proc outside {value range} {
+    expr {[llength $range] && ($value < [lindex $range 0] || $value > [lindex $range 1])}
+}
+
 # Measure the SRAM clock pins against the register mean
-set failures 0
-puts [format "%-34s %9s %9s %9s" "SRAM clock pin" "arrival" "offset" "slew"]
+# The lead is the register mean less the pin's arrival.
+set failures {}
+puts [format "%-34s %9s %9s %9s" "SRAM clock pin" "arrival" "lead" "slew"]
+set leads {}
+set slews {}
 foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $sram_pins] {
     set arrival [latency $pin]
+    set lead [expr {$register_mean - $arrival}]
     set slew [get_property $pin slew_max]
-    set offset [expr {$arrival - $register_mean}]
-    set flag ""
-    if {$corner eq "slow" && $slew > $slew_limit} {
-        set flag " FAIL slew"
-        incr failures
+    lappend leads $lead
+    lappend slews $slew
+    set flags ""
+    if {[dict exists $limits lead] && [outside $lead [dict get $limits lead]]} {
+        append flags " FAIL lead"
     }
-    puts [format "%-34s %9.3f %+9.3f %9.3f%s" [get_full_name $pin] $arrival $offset $slew $flag]
+    if {[dict exists $limits slew] && $slew > [dict get $limits slew]} {
+        append flags " FAIL slew"
+    }
+    puts [format "%-34s %9.3f %9.3f %9.3f%s" [get_full_name $pin] $arrival $lead $slew $flags]
 }
-set offsets [lmap pin $sram_pins {expr {[latency $pin] - $register_mean}}]
-puts [format "SRAM pins: %d, offset from the register mean %+.3f to %+.3f ns (aim -%.1f at the slow corner)" \
-    [llength $sram_pins] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $lead_target]
 
-if {[llength $sram_pins] != 18} {
-    puts "FAIL [llength $sram_pins] SRAM clock pins found, not 18"
-    incr failures
+# List every clock figure and judge those that the specification limits
+proc figure {name measured limit verdict} {
+    puts [format "%-40s %-20s %-16s %s" $name $measured $limit $verdict]
+    if {$verdict eq "FAIL"} {
+        lappend ::failures $name
+    }
 }
-if {$failures} {
-    puts "FAILED: $failures faults"
+
+# Write a limit's range, or none
+proc range_text {range {number %.2f}} {
+    if {![llength $range]} {
+        return none
+    }
+    format "$number to $number" {*}$range
+}
+
+puts ""
+puts "Clock figures at the $corner corner (ns)"
+puts [format "%-40s %-20s %-16s %s" "Figure" "Measured" "Limit" "Verdict"]
+dict for {clock spread} $spreads {
+    figure "$clock insertion delay, min mean max" [format "%.3f %.3f %.3f" {*}$spread] none -
+    figure "$clock register skew" [format %.3f [expr {[lindex $spread 2] - [lindex $spread 0]}]] none -
+}
+if {[dict exists $means ctrl_clk]} {
+    set offset [expr {[dict get $means ctrl_clk] - $register_mean}]
+    set range [expr {[dict exists $limits offset] ? [dict get $limits offset] : {}}]
+    figure "ctrl_clk registers from the clk mean" [format %+.3f $offset] [range_text $range %+.2f] \
+        [expr {![llength $range] ? "-" : [outside $offset $range] ? "FAIL" : "pass"}]
+}
+set least [tcl::mathfunc::min {*}$leads]
+set most [tcl::mathfunc::max {*}$leads]
+set range [expr {[dict exists $limits lead] ? [dict get $limits lead] : {}}]
+figure "SRAM clock lead over the clk mean" [format "%.3f to %.3f" $least $most] [range_text $range] \
+    [expr {![llength $range] ? "-" : [outside $least $range] || [outside $most $range] ? "FAIL" : "pass"}]
+set slew [tcl::mathfunc::max {*}$slews]
+if {[dict exists $limits slew]} {
+    figure "SRAM clock-pin slew, largest" [format %.3f $slew] [format "at most %.2f" [dict get $limits slew]] \
+        [expr {$slew > [dict get $limits slew] ? "FAIL" : "pass"}]
+} else {
+    figure "SRAM clock-pin slew, largest" [format %.3f $slew] none -
+}
+figure "SRAM clock pins on the branch" [llength $sram_pins] "exactly 18" [expr {[llength $sram_pins] == 18 ? "pass" : "FAIL"}]
+
+if {[llength $failures]} {
+    puts "FAIL [join $failures {; }]"
     exit 1
 }
 puts "PASSED"

@@ -97,3 +97,11 @@ router's violations, and area is the cell area without fill and macros.
      - 59
      - 0
      - 0.755
+   * - 011 Timing budget of the signed-off layout
+     - timing of the run 010 layout by path group, no new layout
+     - +0.634 (sign-off ``full2``, timed again)
+     - 0
+     - +0.070 (sign-off ``full2``, timed again)
+     -
+     -
+     -
