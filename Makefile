@@ -81,11 +81,13 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
-signoff-base: handoff-base feed-points-check clock-report check-topmetal2 test-check-topmetal2 \
-	check-floorplan test-check-floorplan scan-shift test-scan-shift xcheck test-xcheck trace-compare model-compare
+signoff-base: handoff-base views-check-base test-views-check feed-points-check clock-report test-clock-report \
+	check-topmetal2 test-check-topmetal2 check-floorplan test-check-floorplan scan-shift test-scan-shift \
+	xcheck test-xcheck trace-compare model-compare
 	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) --no-print-directory timing-budget test-timing-budget
 
-signoff-eco: handoff-eco eco-equiv eco-scan-shift eco-supply-check test-eco-supply-check \
+signoff-eco: handoff-eco views-check-eco eco-equiv eco-scan-shift eco-supply-check test-eco-supply-check \
 	test-eco-bench eco-model-compare test-eco-model-compare
 	$(SIGNOFF) run $(ECO_CONFIG)
 

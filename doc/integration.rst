@@ -152,7 +152,11 @@ The Liberty views give the latency from the ``clk`` pin to the block's
 registers, for a rising edge with no slew at the pin. Every setup, hold and
 clock-to-output arc of the views already includes it. When you build your
 clock tree, give the block's ``clk`` pin this latency as its insertion delay,
-so that the block's registers are balanced with yours.
+so that the block's registers are balanced with yours. The port budgets count
+from the mean arrival at the registers that the ports reach, which sign-off
+measured at 1.991, 1.254 and 0.823 ns at the slow, typical and fast corners
+(run ``full2`` of the base, and the same to 1 ps in run ``eco_full1`` of the
+ECO revision).
 
 .. list-table::
    :header-rows: 1

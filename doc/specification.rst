@@ -16,9 +16,9 @@ stall loop, which must reach both lanes in one cycle, and would not shorten
 the run time.
 
 What is seen at the ports and registers is given in the Interface
-specification. No layout has been run yet, so every figure below is planned,
-taken from the RAM datasheets and Liberty models, or estimated, and is marked
-as such unless it is plain arithmetic.
+specification. Figures below are planned, taken from the RAM datasheets and
+Liberty models, or estimated, unless they are plain arithmetic or marked as
+measured on the routed layout (timing budget and clock tree).
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ on the sizing parameter.
    * - Accumulate
      - ``rbn_bank``
      - bank
-     - forward select, three-input add, saturation and result register
+     - forward select, add of the summed weights, saturation and result register
      - 1
    * - Bank write
      - ``rbn_bank``
@@ -264,10 +264,10 @@ same bin takes its base as follows, the newest match first.
 At three cycles the read would fall on the same edge and address as the
 earlier write. The macro has no conflict handling (datasheet, introduction),
 so that read is suppressed. The one-cycle loop runs from the result register
-through the forward select, the three-input add (base, weight of lane 0,
-weight of lane 1) and saturation at 2^32 - 1 back to the result register. The
-address compares are made one stage early and registered, so they are not in
-the loop.
+through the forward select, the add of the base and the weight sum, and
+saturation at 2^32 - 1 back to the result register. The weights of the two
+lanes are summed one stage earlier and registered, as are the address
+compares, so neither is in the loop.
 
 Readout and clear
 ~~~~~~~~~~~~~~~~~
