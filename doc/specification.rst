@@ -561,6 +561,13 @@ and rounds it up to whole sites (0.48 um) and rows (3.78 um). For the
 estimate above that gives 2,385.60 x 1,837.08 um. The outline adds 9.6 um
 (20 sites) on the west and east and 11.34 um (3 rows) on the south and north.
 
+At RTL freeze the synthesized cells (566,658 um², KIN_WIDTH 14) and the ten
+macros (1,505,406 um²) divided by 0.52, plus the keep-out, give 4,024,738 um².
+At 1.3:1 that is 2,287.4 x 1,759.5 um, rounded up to a core of
+2,287.68 x 1,761.48 um (4,029,703 um²) and a die of 2,306.88 x 1,784.16 um
+(4,115,843 um²). The die is the outline goal of the sign-off limits (at most
+4,116,000 um²), and both revisions keep it.
+
 The macros are placed by script from these rules, snapped down to the site
 and row grid:
 

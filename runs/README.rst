@@ -105,3 +105,22 @@ router's violations, and area is the cell area without fill and macros.
      -
      -
      -
+   * - 013 ECO revision on the routed base
+     - ECO stage, GDS, views and sign-off of the ECO revision
+     - +0.634 (sign-off ``eco_full2``)
+     - 0
+     - +0.070 (sign-off ``eco_full2``)
+     - 0 (incremental route of 20 nets)
+     - 0
+     - 0.755
+   * - 014 Full DRC deck on the final layouts
+     - DRC with the kit's extra rules, no new layout
+     -
+     -
+     -
+     -
+     - 0 markers (base; ECO in the record)
+     -
+
+Record 012 covers the verification of the ECO revision's RTL (bench, mutants,
+coverage and traces) and made no layout.

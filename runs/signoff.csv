@@ -15,3 +15,20 @@ nemours_rbn,setup_slack_ns,0.634421
 nemours_rbn,synth_cells,31717
 nemours_rbn,timed_endpoints,29478
 nemours_rbn,wire_length_um,2.64497e+06
+nemours_rbn_eco,bench_conflict_free_latency_cycles,32
+nemours_rbn_eco,bench_cycles,12092
+nemours_rbn_eco,bench_sustained_events_per_cycle,1.8705
+nemours_rbn_eco,cell_area_um2,755084
+nemours_rbn_eco,core_area_um2,4.0297e+06
+nemours_rbn_eco,die_area_um2,4.11584e+06
+nemours_rbn_eco,eco_cells_added_or_moved,0
+nemours_rbn_eco,excepted_endpoints,8
+nemours_rbn_eco,exceptions,6
+nemours_rbn_eco,hold_slack_ns,0.069592
+nemours_rbn_eco,max_delays_ns,4.3475
+nemours_rbn_eco,period_ns,8.695
+nemours_rbn_eco,power_mw,28.1164
+nemours_rbn_eco,setup_slack_ns,0.634313
+nemours_rbn_eco,synth_cells,31753
+nemours_rbn_eco,timed_endpoints,29482
+nemours_rbn_eco,wire_length_um,2.64738e+06

@@ -11,91 +11,106 @@ and clears the map, and software controls the block over AXI4-Lite.
 
 The picture is the routed layout of flow run 010 (`make layout-image`).
 
+## Revisions
+
+The block is delivered in two revisions with the same ports, pins, outline,
+SRAMs, power grid and clock tree:
+
+- **Base.** Bank conflicts are won by the lanes in turn. Its RTL is `rtl/`,
+  frozen since commit `e94db5c`, and `make final` rebuilds its routed layout.
+- **ECO.** Lane 0 wins bank conflicts unless lane 1 has lost its last two, in
+  which case lane 1 wins (interface specification, Bank conflicts and merges).
+  Its RTL is `rtl/` with `eco/arbitration.patch`, and its layout is the base's
+  routed database changed by the scripted stage `flow/eco.tcl`, which wires the
+  new rule from seven spare cells beside the arbiter (`make eco-layout`).
+
+The integration notes tell you how to choose between them.
+
 ## Targets and results
 
-Figures are from the sign-off run `full2` (`signoff run signoff/nemours_rbn.toml`
-on the routed database of flow run 010, made by commit `860a811`) unless another run
-is named. Runs are recorded in [runs/](runs/README.rst).
+Figures are from sign-off run `full2` of the base (`signoff run
+signoff/nemours_rbn.toml` on the layout of flow run 010, made by commit
+`860a811`) and run `eco_full2` of the ECO revision (`signoff run
+signoff/nemours_rbn_eco.toml` on the ECO stage of commit `d11145c`), unless
+another run is named. Runs are recorded in [runs/](runs/README.rst).
 
-| Target (specification) | Measured | Source |
-|---|---|---|
-| Core clock 115 MHz (8.695 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | setup slack +0.634 ns (func, slow) | sign-off `full2` |
-| Hold at the slow and fast corners, 0.05 ns uncertainty | hold slack +0.070 ns (worst over modes and corners) | sign-off `full2` |
-| Control clock 57.5 MHz, divided and synchronous | generated on the clock gate, 17.39 ns, timed with `clk` | sign-off `full2` (sdc, clocks) |
-| Scan shift 25 MHz | setup slack +22.7 ns in `shift` | sign-off `full2` |
-| Full scan and clock gating | 6,627 scan flops in 8 chains of 828 or 829; 116 clock gates; shift simulation passes | `make scan-shift` |
-| Event inputs and outputs 3.5 ns, readout 4.3 ns, AXI4-Lite 7.8 ns | budgets from the mean clock arrival in `constraints/func.sdc`; port skew 0.10 ns | sign-off `full2` (sdc, clocks) |
-| Outline about 1.3:1 at 52% starting utilization | core 2,287.68 x 1,761.48 um (1.299:1); cells and macros fill 51.9% of the core less the keep-out; 56.1% after layout | synthesis, sign-off placement |
-| Keep-out 200 x 200 um north-east | empty; the floorplan check passes | `make check-floorplan` |
-| Pin edges: events west, readout east, AXI north | held by the floorplan check | `make check-floorplan` |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no signal wire above Metal5; nothing on TopMetal2 | sign-off routing, `make check-topmetal2` |
-| Static IR drop 3% per rail | 0.43 mV (0.036%) on the worse rail, fed at the points of the integration notes; 28.2 mW on the workload | sign-off `full2` |
-| About 32,000 cells, KIN_WIDTH 14 to 18 | 31,717 cells at KIN_WIDTH 14 (31,137 logic cells) | synthesis |
-| Sustained throughput at least 1.6 events per cycle | 1.871 | testbench `workload` |
-| Acceptance to map write at most 40 cycles | 32 | testbench `latency` |
-| Identical per-cycle traces against the trial-netlist RTL | 27,346 cycles, 0 mismatches | `make trace-compare` |
-
+| Target (specification) | Base | ECO | Source |
+|---|---|---|---|
+| Core clock 115 MHz (8.695 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | +0.634 ns | +0.634 ns | sign-off slack |
+| Hold at every corner, 0.05 ns uncertainty | +0.070 ns | +0.070 ns | sign-off slack |
+| Control clock 57.5 MHz, divided and synchronous | generated on the clock gate, timed with `clk` | same | sign-off sdc, clocks |
+| Scan shift 25 MHz | setup +22.7 ns in `shift` | +22.7 ns | sign-off slack |
+| Full scan and clock gating | 6,627 scan flops in 8 chains of 828 or 829; 116 clock gates; shift simulation passes | same chains; shift passes | `make scan-shift`, `make eco-scan-shift` |
+| Port budgets: events 3.5 ns, readout 4.3 ns, AXI4-Lite 7.8 ns | met, port skew 0.10 ns; worst port path +0.634 ns (event inputs) | same | sign-off sdc, clocks; run 011 |
+| SRAM clock lead 0.29 to 3.71 ns (slow), 0.14 to 2.28 ns (fast); SRAM clock slew 0.2 ns (slow) | 0.415 to 0.462 ns, 0.191 to 0.208 ns; 0.080 ns | clock tree unchanged (frozen) | `make clock-report`, run 011 |
+| Outline: die at most 4,116,000 um2 (2,306.88 x 1,784.16 um) | 4,115,843 um2 | 4,115,843 um2 | sign-off goals |
+| Keep-out 200 x 200 um north-east; pin edges | empty; held | unchanged (frozen pins, pin order) | `make check-floorplan`, sign-off frozen |
+| Signals on Metal1 to Metal5, TopMetal2 left to the chip | no signal above Metal5; nothing on TopMetal2 | same | sign-off routing, `make check-topmetal2` |
+| Static IR drop 3% per rail (1% share, integration notes) | 0.43 mV (0.036%); 28.2 mW on the workload | 0.43 mV (0.036%); 28.1 mW | sign-off ir, power |
+| DRC with no marker, LVS clean | 0 markers, the kit's extra rules included (run `drc_full_deck`); LVS clean | 0 markers; LVS clean | sign-off drc, lvs |
+| About 32,000 cells, KIN_WIDTH 14 to 18 | 31,717 cells at KIN_WIDTH 14 | 31,753 synthesized from its RTL; layout 0 cells added | synthesis |
+| ECO: at most 300 instances added or moved; SRAMs, pins, grid, clock tree unchanged | | 0 added, 0 moved, 0 removed, 0 resized; 21 nets rerouted; supply and macros unchanged | sign-off frozen, goals; `make eco-supply-check` |
+| Equivalence with the RTL | proved (placed netlist, in CI) | ECO final netlist proved equal to the ECO RTL | `make equiv`, `make eco-equiv`, sign-off equiv |
+| Sustained throughput at least 1.6 events per cycle | 1.871 | 1.871 | testbench `workload` |
+| Acceptance to map write at most 40 cycles | 32 | 32 | testbench `latency` |
+| ECO rule: lane 1 wins after exactly two consecutive losses | | one win in three on a persistent conflict | testbench `eco_arbitration` |
+| Coverage 90% lines, 90% branches; mutant bars | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | sign-off coverage, mutants |
+| Identical per-cycle traces against the trial-netlist RTL | 27,346 cycles, 0 mismatches | differs from the second conflict on, as the rule says (run 012) | `make trace-compare`, `make eco-trace-diff` |
 
 ## Closed and open
 
-**Closed.** The RTL, the testbench, the reference model and the layout are
-complete at full size for the base revision. The RTL is frozen: `rtl/` has not
-changed since the trial-netlist commit `e94db5c`, because no layout run called
-for an RTL change, and any later change needs a reason from a report, a review
-or a failing test, and identical traces under `make trace-compare`. All twelve
-testbench runs pass on the RTL and on both netlists (gate-level simulation from
-three random starts and from all ones), with 99% line and 98% branch coverage
-and both mutant bars met. Sign-off run `full2` ends in **SIGNOFF PASS** for the base revision: all 29
-checks that apply pass, DRC and LVS included. `make signoff` from a clean
-checkout of commit `968fe15` rebuilt the layout and views, passed every own
-check and ended in SIGNOFF PASS with 30 checks, the record check among them,
-in 36 minutes.
+**Closed.** Both revisions end in **SIGNOFF PASS**: the base in run `full2`
+(29 checks), the ECO in run `eco_full2` (31 checks, frozen, goals and rebuilt
+among them). The RTL, the testbench, the reference model and the layout are
+complete at full size, and all testbench runs pass on the RTL and on both
+netlists of each revision. The hand-off views of both revisions (GDS, LEF,
+Liberty at three corners, netlist, SPEF per corner, SDC per mode, RTL) are
+built by `make handoff`; the LEF and Liberty files are committed under
+`views/` and held by the sign-off `rebuilt` check, and each model is checked
+against its routed block by `make views-check`. The base's final GDS passed
+DRC with the kit's extra rules (run `drc_full_deck`, 56 minutes).
 
-**Open.**
+**Open and known limits.**
 
-- The functional ECO (the new arbitration rule) and its own sign-off
-  configuration are not started. The priority state sits alone in
-  `rbn_priority`, and 145 spare cells stand beside the arbiter for it.
-- The hand-off views are built by `make handoff` but are not yet compared with
-  committed copies (no `[[rebuilt]]` entry), and have not been handed over.
-- The sign-off DRC of `full2` left out the kit's extra rules and density, as a
-  release over 10,000 cells does. The extra rules passed on the run 007 layout
-  (`full1`) and were not rerun on run 010.
-- The SRAM clock branch arrives 0.41 to 0.45 ns ahead of the register mean at
-  the slow corner, short of the plan's 0.5 ns. Hold and setup at the SRAM pins
-  pass at both corners.
-- Two mutants survive in control logic; tb/README.rst argues that neither can
-  be seen at the ports.
-- The locked limits plan 64,000 cells, twice the specification's estimate of
-  about 32,000. signoff/pending lists it and every other open item above
-  under keys of the project's own.
-- The integration notes give the block 1% of the 3% IR budget. The sign-off
-  check holds the locked 3%; the measured 0.036% meets both.
+- Two mutants survive in control logic in both revisions; tb/README.rst
+  argues that neither can be seen at the ports.
+- At the ports, a core reset and a `START` both return the ECO's loss count
+  to 0, so the bench cannot tell the two apart; a copy of the ECO's
+  `rbn_priority` without its register resets passed the bench.
+- The corner SPEFs of the views, like sign-off's, are one nominal extraction
+  with its capacitance scaled by 1.12 and 0.88; resistance keeps its nominal
+  value (integration notes).
+- The view check compares functional mode only, at zero input slew and one
+  load, and allows a model to be up to 50 ps pessimistic.
+- The rtl check rests on random cycles for about 110 of 23,000 compare points
+  in each revision.
+- Everyday sign-off leaves out the kit's extra DRC rules and density, as a
+  release over 10,000 cells does. Density is a chip-level step.
 
-The outline at RTL freeze: the synthesized cells (566,658 um2) and the ten
-macros (1,505,406 um2) divided by 0.52, plus the 200 x 200 um keep-out, give a
-core of 4,024,738 um2. At 1.3:1 that is 2,287.4 x 1,759.5 um, rounded up to
-whole sites (0.48 um) and rows (3.78 um): a core of 2,287.68 x 1,761.48 um
-(4,029,703 um2), and with the margins of 9.6 um and 11.34 um a die of
-2,306.88 x 1,784.16 um (4,115,843 um2).
+signoff/pending lists every item that a check still fails, and is empty. The outline is derived in the specification (Floorplan) and held by the locked die goal.
 
 ## Using the repository
 
 | Target | What it does |
 |---|---|
-| `make bench` | the sign-off testbench on the RTL (`signoff run --only lock,design,bench`) |
-| `make bench-mutants` | the testbench and the mutant bar |
-| `make trace-compare` | per-cycle traces of ports and SRAM writes against the trial-netlist RTL |
-| `make model-compare` | the same trace against the cycle-level reference model |
+| `make bench`, `make bench-mutants` | the sign-off testbench, coverage and mutant bars on the base RTL |
+| `make eco-bench`, `make eco-bench-mutants`, `make test-eco-bench` | the same on the ECO's RTL, and the arbitration test failing on the base's |
+| `make trace-compare`, `make model-compare` | per-cycle traces against the trial-netlist RTL and the cycle-level model |
+| `make eco-model-compare`, `make eco-trace-diff` | the ECO's trace against the model's ECO rule; where the revisions' traces part |
 | `make synth`, `make place` | synthesis, then floorplan, grid, scan and placement |
-| `make check-floorplan` | the placed design against the floorplan and scan targets |
-| `make equiv` | the placed netlist proved equal to the RTL |
-| `make early` | `signoff run --early` on the placed design |
-| `make scan-shift`, `make xcheck` | scan shift through every chain; unknown control outputs after reset |
-| `make final`, `make handoff` | routing to GDS; the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) under `build/flow/views` |
-| `make signoff` | everything from a clean checkout to GDS and views, the project's own checks, then the whole `signoff run` |
+| `make check-floorplan`, `make equiv`, `make early` | the placed design against the floorplan targets, proved equal to the RTL, and `signoff run --early` |
+| `make final` | the base's routing to GDS |
+| `make eco-layout`, `make eco-equiv`, `make eco-supply-check` | the ECO stage on the base's routed database, its proof against the ECO's RTL, its supply nets and macros against the base's |
+| `make scan-shift`, `make eco-scan-shift`, `make xcheck` | scan shift through every chain; unknown control outputs after reset |
+| `make handoff`, `make views-check` | the hand-off views of both revisions under `build/flow/views/`, and each model against its routed block |
+| `make clock-report`, `make timing-budget` | clock figures at each corner; slack by path group from a sign-off run |
+| `make drc-full-deck` | DRC with the kit's extra rules (about an hour) |
+| `make signoff` | both revisions from a clean checkout to GDS and views, the project's own checks, then `signoff run` on each configuration |
 | `make layout-image` | the picture above |
 | `.ci/run` | what CI runs on every landing |
+
+Every check of the project's own has a `test-` target that shows it failing on
+a bad input.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off: only SIGNOFF PASS counts as signed off. The synthesis,
