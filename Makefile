@@ -81,9 +81,12 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
+# The scan shift reads the final database, which the make that parsed this
+# file may not have seen yet, so it is named here.
 signoff-base: handoff-base views-check-base test-views-check feed-points-check clock-report test-clock-report \
-	check-topmetal2 test-check-topmetal2 check-floorplan test-check-floorplan scan-shift test-scan-shift \
+	check-topmetal2 test-check-topmetal2 check-floorplan test-check-floorplan \
 	xcheck test-xcheck trace-compare model-compare
+	$(MAKE) --no-print-directory scan-shift test-scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) --no-print-directory timing-budget test-timing-budget
 
