@@ -42,7 +42,7 @@ another run is named. Runs are recorded in [runs/](runs/README.rst).
 | Scan shift 25 MHz | setup +22.7 ns in `shift` | +22.7 ns | sign-off slack |
 | Full scan and clock gating | 6,627 scan flops in 8 chains of 828 or 829; 116 clock gates; shift simulation passes | same chains; shift passes | `make scan-shift`, `make eco-scan-shift` |
 | Port budgets: events 3.5 ns, readout 4.3 ns, AXI4-Lite 7.8 ns | met, port skew 0.10 ns; worst port path +0.634 ns (event inputs) | same | sign-off sdc, clocks; run 011 |
-| SRAM clock lead 0.29 to 3.71 ns (slow), 0.14 to 2.28 ns (fast); SRAM clock slew 0.2 ns (slow) | 0.415 to 0.462 ns, 0.191 to 0.208 ns; 0.080 ns | clock tree unchanged (frozen) | `make clock-report`, run 011 |
+| SRAM clock lead 0.29 to 3.71 ns (slow), 0.14 to 2.28 ns (fast); SRAM clock slew 0.2 ns (slow) | 0.419 to 0.467 ns, 0.193 to 0.211 ns; 0.080 ns | clock tree unchanged (frozen) | `make clock-report` on the base's views |
 | Outline: die at most 4,116,000 um2 (2,306.88 x 1,784.16 um) | 4,115,843 um2 | 4,115,843 um2 | sign-off goals |
 | Keep-out 200 x 200 um north-east; pin edges | empty; held | unchanged (frozen pins, pin order) | `make check-floorplan`, sign-off frozen |
 | Signals on Metal1 to Metal5, TopMetal2 left to the chip | no signal above Metal5; nothing on TopMetal2 | same | sign-off routing, `make check-topmetal2` |
