@@ -119,7 +119,7 @@ router's violations, and area is the cell area without fill and macros.
      -
      -
      -
-     - 0 markers (base; ECO in the record)
+     - 0 markers on both revisions
      -
 
 Record 012 covers the verification of the ECO revision's RTL (bench, mutants,

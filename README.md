@@ -47,7 +47,7 @@ another run is named. Runs are recorded in [runs/](runs/README.rst).
 | Keep-out 200 x 200 um north-east; pin edges | empty; held | unchanged (frozen pins, pin order) | `make check-floorplan`, sign-off frozen |
 | Signals on Metal1 to Metal5, TopMetal2 left to the chip | no signal above Metal5; nothing on TopMetal2 | same | sign-off routing, `make check-topmetal2` |
 | Static IR drop 3% per rail (1% share, integration notes) | 0.43 mV (0.036%); 28.2 mW on the workload | 0.43 mV (0.036%); 28.1 mW | sign-off ir, power |
-| DRC with no marker, LVS clean | 0 markers, the kit's extra rules included (run `drc_full_deck`); LVS clean | 0 markers; LVS clean | sign-off drc, lvs |
+| DRC with no marker, LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | sign-off drc, lvs |
 | About 32,000 cells, KIN_WIDTH 14 to 18 | 31,717 cells at KIN_WIDTH 14 | 31,753 synthesized from its RTL; layout 0 cells added | synthesis |
 | ECO: at most 300 instances added or moved; SRAMs, pins, grid, clock tree unchanged | | 0 added, 0 moved, 0 removed, 0 resized; 21 nets rerouted; supply and macros unchanged | sign-off frozen, goals; `make eco-supply-check` |
 | Equivalence with the RTL | proved (placed netlist, in CI) | ECO final netlist proved equal to the ECO RTL | `make equiv`, `make eco-equiv`, sign-off equiv |
@@ -68,7 +68,7 @@ Liberty at three corners, netlist, SPEF per corner, SDC per mode, RTL) are
 built by `make handoff`; the LEF and Liberty files are committed under
 `views/` and held by the sign-off `rebuilt` check, and each model is checked
 against its routed block by `make views-check`. The base's final GDS passed
-DRC with the kit's extra rules (run `drc_full_deck`, 56 minutes).
+DRC with the kit's extra rules, and so did the ECO's (record 014).
 
 **Open and known limits.**
 
