@@ -121,6 +121,14 @@ router's violations, and area is the cell area without fill and macros.
      -
      - 0 markers on both revisions
      -
+   * - 015 Clean-checkout sign-off and release 1.0
+     - both layouts rebuilt, views, sign-off and release bars of both revisions
+     - +0.634 (sign-off, both)
+     - 0
+     - +0.070 (sign-off, both)
+     - 59 (base), 0 (ECO)
+     - 0
+     - 0.755
 
 Record 012 covers the verification of the ECO revision's RTL (bench, mutants,
 coverage and traces) and made no layout.

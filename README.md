@@ -28,11 +28,11 @@ The integration notes tell you how to choose between them.
 
 ## Targets and results
 
-Figures are from sign-off run `full2` of the base (`signoff run
-signoff/nemours_rbn.toml` on the layout of flow run 010, made by commit
-`860a811`) and run `eco_full2` of the ECO revision (`signoff run
-signoff/nemours_rbn_eco.toml` on the ECO stage of commit `d11145c`), unless
-another run is named. Runs are recorded in [runs/](runs/README.rst).
+Figures are from `make signoff` on a clean checkout of commit `d4ac875`
+(release 1.0, record 015), which rebuilt both layouts and signed both off,
+unless another run or record is named. The layouts are byte for byte those
+of sign-off runs `full2` (base) and `eco_full2` (ECO). Runs are recorded in
+[runs/](runs/README.rst).
 
 | Target (specification) | Base | ECO | Source |
 |---|---|---|---|
@@ -59,15 +59,17 @@ another run is named. Runs are recorded in [runs/](runs/README.rst).
 
 ## Closed and open
 
-**Closed.** Both revisions end in **SIGNOFF PASS**: the base in run `full2`
-(29 checks), the ECO in run `eco_full2` (31 checks, frozen, goals and rebuilt
-among them). The RTL, the testbench, the reference model and the layout are
-complete at full size, and all testbench runs pass on the RTL and on both
-netlists of each revision. The hand-off views of both revisions (GDS, LEF,
-Liberty at three corners, netlist, SPEF per corner, SDC per mode, RTL) are
-built by `make handoff`; the LEF and Liberty files are committed under
-`views/` and held by the sign-off `rebuilt` check, and each model is checked
-against its routed block by `make views-check`. The base's final GDS passed
+**Closed.** Release 1.0 is the design of commit `d4ac875`. `make signoff`
+from a clean checkout of it ended in **SIGNOFF PASS** for both revisions (base
+31 checks, ECO 32 checks, frozen, goals, rebuilt and record among them) in 69
+minutes, and `signoff run --release` passed on both (record 015). The RTL,
+the testbench, the reference model and the layout are complete at full size,
+and all testbench runs pass on the RTL and on both netlists of each revision.
+The hand-off views of both revisions (GDS, LEF, Liberty at three corners,
+netlist, SPEF per corner, SDC per mode, RTL) are built by `make handoff`; the
+LEF and Liberty files are committed under `views/` and held by the sign-off
+`rebuilt` check, and each model is checked against its routed block by
+`make views-check`. The base's final GDS passed
 DRC with the kit's extra rules, and so did the ECO's (record 014).
 
 **Open and known limits.**
