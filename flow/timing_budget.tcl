@@ -187,6 +187,18 @@ foreach lane {0 1} {
     puts "    farthest held register: $farthest_register"
 }
 
+# Priority state
+# The ECO revision holds lane 1's first loss in a spare scan flop, the only
+# spare flop whose data input is no longer tied off.
+set state_inputs [get_pins u_arbiter.u_priority.*/D]
+foreach pin [get_pins -quiet spare_flop_*/D] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[get_property [get_cells -of_objects $driver] ref_name] ne "sg13g2_tielo"} {
+        lappend state_inputs $pin
+    }
+}
+group "Priority state" "[llength $state_inputs] registers" -to $state_inputs
+
 # SRAM read data, SRAM inputs and their hold
 set tables [get_cells u_lane*.u_table.u_macro]
 set banks [get_cells u_bank*.u_sram.u_macro]

@@ -81,6 +81,28 @@ checks. Only ``rebuilt``, whose ECO views were not yet committed, and
      - 2,306.88 x 1,784.16
      - 2,306.88 x 1,784.16
 
+The new next-state logic lengthens the paths into the priority registers,
+and the 400 um to the spares adds wire, but they keep ample margin.
+``make timing-budget`` on each revision's sign-off run (``full2``,
+``eco_full2``) gives for the path group into the priority registers (one in
+the base, ``lane1_wins`` and ``spare_flop_3`` in the ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority state, ``func``
+     - Base
+     - ECO
+   * - Setup, slow (ns)
+     - +4.202
+     - +2.100
+   * - Hold, slow (ns)
+     - +1.734
+     - +0.786
+   * - Hold, fast (ns)
+     - +0.558
+     - +0.271
+
 The frozen table keeps ports, pins, pin order, outline, the clock tree and the
 placement of every cell of the base, with no exception. The supply nets and
 macros, which no frozen keep covers, were compared with the base's by
