@@ -110,7 +110,7 @@ reading of the plan. The test names are testbench runs.
        buffers.
      - clock tree report of the SRAM clock pins (arrival against the register
        mean at the slow and fast corners), not yet run
-     - fixed; the clock report passes on the routed layout (SRAM pins 0.41 to 0.45 ns early, slew at most 0.08 ns at the slow corner)
+     - fixed; the clock report passes on the routed layout (SRAM pins 0.419 to 0.467 ns early at the slow corner, within the derived range of the Design specification, Clock tree; slew at most 0.08 ns)
    * - R10
      - The SRAM pin figures were too low. At the table's largest clock slew
        the address hold is 1.38 ns at the slow corner and 0.64 ns at the fast
@@ -120,7 +120,7 @@ reading of the plan. The test names are testbench runs.
        pins are held to that slew at the slow corner.
      - clock tree report of the SRAM clock pins (slew at every pin), not yet
        run, and hold slack at the SRAM inputs in sign-off
-     - open; SRAM clock slew is at most 0.08 ns at the slow corner, but the first sign-off run missed hold at two table SRAM data inputs by 12 ps at the fast corner
+     - fixed; SRAM clock slew is at most 0.08 ns at the slow corner, and after the hold repair of run 008 every SRAM input meets hold at both corners in sign-off (worst hold +0.070 ns)
    * - R11
      - The floorplan drawing put a 191.34 um table in a 190 um slot and
        219.77 um banks in 220 um rows, leaving no room for halos.
@@ -178,4 +178,5 @@ forwarding depth for distances 1 to 3. It left the IR drop, clock insertion
 delay, ECO timing, scan chain balance and the vertical routing capacity of the
 gaps between bank columns without figures. The Design specification now
 derives the IR drop, chain balance and gap capacity as estimates. Insertion
-delay and ECO timing wait for the clock tree and the ECO run.
+delay is now measured by the clock report (2.006 ns mean at the slow corner),
+and the ECO's timing by its sign-off run (record 013).
