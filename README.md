@@ -41,7 +41,7 @@ of sign-off runs `full2` (base) and `eco_full2` (ECO). Runs are recorded in
 | Control clock 57.5 MHz, divided and synchronous | generated on the clock gate, timed with `clk` | same | sign-off sdc, clocks |
 | Scan shift 25 MHz | setup +22.7 ns in `shift` | +22.7 ns | sign-off slack |
 | Full scan and clock gating | 6,627 scan flops in 8 chains of 828 or 829; 116 clock gates; shift simulation passes | same chains; shift passes | `make scan-shift`, `make eco-scan-shift` |
-| Port budgets: events 3.5 ns, readout 4.3 ns, AXI4-Lite 7.8 ns | met, port skew 0.10 ns; worst port path +0.634 ns (event inputs) | same | sign-off sdc, clocks; run 011 |
+| Port budgets: events 3.5 ns, readout 4.3 ns, AXI4-Lite 7.8 ns | met, port skew 0.10 ns; worst port path +0.634 ns (event inputs) | same | sign-off sdc, clocks; record 011 |
 | SRAM clock lead 0.29 to 3.71 ns (slow), 0.14 to 2.28 ns (fast); SRAM clock slew 0.2 ns (slow) | 0.419 to 0.467 ns, 0.193 to 0.211 ns; 0.080 ns | clock tree unchanged (frozen) | `make clock-report` on the base's views |
 | Outline: die at most 4,116,000 um2 (2,306.88 x 1,784.16 um) | 4,115,843 um2 | 4,115,843 um2 | sign-off goals |
 | Keep-out 200 x 200 um north-east; pin edges | empty; held | unchanged (frozen pins, pin order) | `make check-floorplan`, sign-off frozen |
@@ -49,13 +49,13 @@ of sign-off runs `full2` (base) and `eco_full2` (ECO). Runs are recorded in
 | Static IR drop 3% per rail (1% share, integration notes) | 0.43 mV (0.036%); 28.2 mW on the workload | 0.43 mV (0.036%); 28.1 mW | sign-off ir, power |
 | DRC with no marker, LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | sign-off drc, lvs |
 | About 32,000 cells, KIN_WIDTH 14 to 18 | 31,717 cells at KIN_WIDTH 14 | 31,753 synthesized from its RTL; layout 0 cells added | synthesis |
-| ECO: at most 300 instances added or moved; SRAMs, pins, grid, clock tree unchanged | | 0 added, 0 moved, 0 removed, 0 resized; 21 nets rerouted; supply and macros unchanged | sign-off frozen, goals; `make eco-supply-check` |
-| Equivalence with the RTL | proved (placed netlist, in CI) | ECO final netlist proved equal to the ECO RTL | `make equiv`, `make eco-equiv`, sign-off equiv |
+| ECO: at most 300 instances added or moved; SRAMs, pins, grid, clock tree unchanged | not applicable | 0 added, 0 moved, 0 removed, 0 resized; 21 nets rerouted; supply and macros unchanged | sign-off frozen, goals; `make eco-supply-check` |
+| Equivalence with the RTL | sign-off equiv and rtl pass on the final netlist; placed netlist proved in CI | ECO final netlist proved equal to the ECO RTL | `make equiv`, `make eco-equiv`, sign-off equiv |
 | Sustained throughput at least 1.6 events per cycle | 1.871 | 1.871 | testbench `workload` |
 | Acceptance to map write at most 40 cycles | 32 | 32 | testbench `latency` |
-| ECO rule: lane 1 wins after exactly two consecutive losses | | one win in three on a persistent conflict | testbench `eco_arbitration` |
+| ECO rule: lane 1 wins after exactly two consecutive losses | not applicable (lanes take turns) | one win in three on a persistent conflict | testbench `eco_arbitration` |
 | Coverage 90% lines, 90% branches; mutant bars | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | sign-off coverage, mutants |
-| Identical per-cycle traces against the trial-netlist RTL | 27,346 cycles, 0 mismatches | differs from the second conflict on, as the rule says (run 012) | `make trace-compare`, `make eco-trace-diff` |
+| Identical per-cycle traces against the trial-netlist RTL | 27,346 cycles, 0 mismatches | differs from the second conflict on, as the rule says (record 012) | `make trace-compare`, `make eco-trace-diff` |
 
 ## Closed and open
 
