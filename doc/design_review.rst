@@ -109,7 +109,7 @@ reading of the plan. The test names are testbench runs.
      - All 18 pins are on the early branch, with at least three leaf
        buffers.
      - clock tree report of the SRAM clock pins (arrival against the register
-       mean at the slow and fast corners), not yet run
+       mean at the slow and fast corners)
      - fixed; the clock report passes on the routed layout (SRAM pins 0.419 to 0.467 ns early at the slow corner, within the derived range of the Design specification, Clock tree; slew at most 0.08 ns)
    * - R10
      - The SRAM pin figures were too low. At the table's largest clock slew
@@ -118,8 +118,8 @@ reading of the plan. The test names are testbench runs.
      - minor
      - The figures are quoted at 0.2 ns of clock slew, and the SRAM clock
        pins are held to that slew at the slow corner.
-     - clock tree report of the SRAM clock pins (slew at every pin), not yet
-       run, and hold slack at the SRAM inputs in sign-off
+     - clock tree report of the SRAM clock pins (slew at every pin), and
+       hold slack at the SRAM inputs in sign-off
      - fixed; SRAM clock slew is at most 0.08 ns at the slow corner, and after the hold repair of run 008 every SRAM input meets hold at both corners in sign-off (worst hold +0.070 ns)
    * - R11
      - The floorplan drawing put a 191.34 um table in a 190 um slot and

@@ -9,6 +9,8 @@ ports and registers are specified in the Interface specification, and the
 block's own floorplan in the Design specification, Floorplan. The figures
 below are from the base revision's routed layout (flow run 010), its sign-off
 run ``full2`` and the hand-off views that ``make handoff-base`` built from it.
+The ECO revision's layout (run record 013) gives the same figures wherever
+this text does not name it.
 
 Revisions
 ---------
@@ -27,16 +29,19 @@ decides a conflict between the two event lanes for one bank.
      - the lanes take turns, each conflict going to the lane that lost the
        one before
      - flow run 010
-     - signed off (``full2``), views built and committed
+     - signed off (``full2``, and release 1.0 in run record 015), views
+       built and committed
    * - ECO
      - lane 0 wins unless lane 1 lost its last two conflicts, so a
        persistent conflict gives lane 0 two cycles in three
      - the base's routed layout with the new rule wired from spare cells
-     - layout not built yet, so no views exist
+     - signed off (``eco_full2``, and release 1.0 in run record 015), views
+       built and committed
 
 Choose the base unless your system needs lane 0 to be favoured in conflicts.
 The ECO keeps the base's ports, pin positions, outline, power grid, clock tree
-and the placement of every cell, and adds or moves at most 300 instances, so
+and the placement of every cell, and adds or moves no instance (the limit is
+300), so
 you can swap one revision for the other without changing the chip's
 floorplan or power grid. Only the GDS, netlist, SPEF and Liberty views change.
 The two revisions read the same ``ID`` register value, so software cannot
@@ -336,7 +341,9 @@ layouts, ``make handoff-base`` and ``make handoff-eco`` one each, into
 the Liberty models are committed in ``views/base/`` and ``views/eco/``, and
 sign-off compares the committed copies with the ones just built. The base's
 views were built twice from the flow run 010 layout and came out identical
-byte for byte. The ECO's views will be built once its layout exists.
+byte for byte. The ECO's views are built the same way from its layout, and
+both revisions' views were rebuilt from a clean checkout for release 1.0 and
+matched the committed copies.
 
 .. list-table::
    :header-rows: 1

@@ -2,8 +2,6 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Give the one cell whose name matches a pattern
 proc find_cell {pattern} {

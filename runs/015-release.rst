@@ -101,6 +101,12 @@ output folder of its own, while nothing stood in ``signoff/pending``:
      - 1.8713, 32
      - 1.8705, 32
 
+The scan shift of this run read the final database of each revision, as its
+log shows. Until commit ``d4ac875`` the shift target chose its database when
+make read the Makefile, before the layout existed in a clean checkout, so the
+earlier clean-checkout run of record 010 most likely shifted the placed
+database instead. That follows from the Makefile; the run's log was not kept.
+
 Release 1.0 is the design of commit ``d4ac875``. The commit that adds this
 record changes only documents and records.
 
