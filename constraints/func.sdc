@@ -2,8 +2,18 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# A faster grade sets these in a file read ahead of this one. The 115 MHz
+# revisions take the defaults, and ctrl_phase keeps half their period.
+if {![info exists ::rbn_clk_period]} {
+    set ::rbn_clk_period 8.695
+}
+if {![info exists ::rbn_ctrl_phase_budget]} {
+    set ::rbn_ctrl_phase_budget [expr {$::rbn_clk_period / 2}]
+}
+
 # Core clock
-create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name clk -period $::rbn_clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -58,13 +68,17 @@ set_output_delay {*}$control -max 7.8 $axi_outputs
 set_output_delay {*}$control -min 0.0 $axi_outputs
 
 # Test and phase ports
-set half_period [expr {8.695 / 2}]
+set half_period [expr {$::rbn_clk_period / 2}]
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set core_outputs [get_ports {ctrl_phase scan_out*}]
 set_input_delay {*}$core -max $half_period $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
 set_output_delay {*}$core -max $half_period $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
+
+# Phase output
+# The chip logic that takes ctrl_phase keeps its own time at a faster grade.
+set_output_delay {*}$core -max $::rbn_ctrl_phase_budget [get_ports ctrl_phase]
 
 # Asynchronous resets
 # rst_n and ctrl_rst_n may change at any time and reach the logic only through

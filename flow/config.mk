@@ -85,6 +85,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # after that branch, against the layout constraints.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -root_buf sg13g2_buf_16 \
 	-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+export SRAM_CLOCK_LEAD ?= 0.5
 export PRE_CTS_TCL  = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -59,11 +59,11 @@ proc sram_latency {} {
 
 # Delay the branch to its lead on the registers
 # The branch is shorter than the register tree, so buffers at its root bring
-# it to about 0.5 ns ahead of the register mean at the slow corner. A buffer
-# goes in while the gap left exceeds half of what the last one gained.
+# it to SRAM_CLOCK_LEAD ahead of the register mean at the slow corner. A
+# buffer goes in while the gap left exceeds half of what the last one gained.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
-set lead 0.5
+set lead $::env(SRAM_CLOCK_LEAD)
 set register_mean [mean_clock_arrival clk slow]
 set target [expr {$register_mean - $lead}]
 set arrival [sram_latency]
