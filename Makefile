@@ -273,3 +273,56 @@ test-timing-budget: $(SIGNOFF_RUN)/report.json
 	  echo "timing budget passed on the fast corner's wires"; exit 1; fi
 	grep "^FAIL worst setup slack differs" $(TIMING_DIR)/tests/wrong_spef.log
 	@echo "timing budget stopped on the fast corner's wires, as it must"
+
+# 133 MHz grade
+# The grade's RTL is the ECO's RTL with grade/timing.patch applied to a copy,
+# and its bench is the ECO's. The constraints are the shared ones, read after
+# constraints/grade_133.sdc.
+GRADE_CONFIG = signoff/nemours_rbn_133.toml
+GRADE_DIR    = build/grade
+GRADE_RTL    = $(GRADE_DIR)/rtl
+GRADE_STAGE  = $(GRADE_DIR)/stage
+GRADE_PERIOD = 7.5
+GRADE_SDC    = constraints/grade_133.sdc
+
+$(GRADE_RTL)/.patched: $(ECO_RTL)/.patched grade/timing.patch
+	rm -rf $(GRADE_STAGE)
+	mkdir -p $(GRADE_STAGE)/rtl $(GRADE_RTL)
+	cp $(ECO_RTL)/*.v $(GRADE_STAGE)/rtl/
+	patch -s -p1 -d $(GRADE_STAGE) < grade/timing.patch
+	for file in $(GRADE_STAGE)/rtl/*; do \
+	  cmp -s $$file $(GRADE_RTL)/$${file##*/} || cp $$file $(GRADE_RTL)/; \
+	done
+	touch $@
+
+$(GRADE_DIR)/design.json: $(GRADE_RTL)/.patched $(ECO_DIR)/design.json grade/design_json.py
+	$(PYTHON) grade/design_json.py $(ECO_DIR)/design.json $(GRADE_RTL) $(GRADE_PERIOD) $@
+
+.PHONY: grade-rtl grade-bench grade-bench-mutants
+grade-rtl: $(GRADE_DIR)/design.json
+
+grade-bench: grade-rtl
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/grade_bench
+
+grade-bench-mutants: grade-rtl
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/grade_mutants
+
+# Endpoints of a signed-off layout that fail at the grade's periods
+# The layout is timed at the slow corner on its sign-off run's DEF and wires,
+# once at its own periods and once with the grade's constraints.
+GRADE_ENDPOINTS_RUN ?= build/signoff/nemours_rbn
+GRADE_ENDPOINTS_DIR  = $(GRADE_DIR)/endpoints/$(notdir $(GRADE_ENDPOINTS_RUN))
+GRADE_ENDPOINTS_ENV  = SIGNOFF_RUN=$(GRADE_ENDPOINTS_RUN) ROOT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" GRADE_PERIOD=$(GRADE_PERIOD)
+
+.PHONY: grade-endpoints
+grade-endpoints: $(GRADE_ENDPOINTS_RUN)/report.json flow/grade_endpoints.tcl flow/grade_endpoints.py
+	mkdir -p $(GRADE_ENDPOINTS_DIR)
+	$(GRADE_ENDPOINTS_ENV) GRADE_SDC=$(CURDIR)/$(GRADE_SDC) GRADE_OUTPUT=$(GRADE_ENDPOINTS_DIR)/grade.txt \
+	  $(OPENROAD) -no_splash -threads 4 -exit flow/grade_endpoints.tcl > $(GRADE_ENDPOINTS_DIR)/grade.log 2>&1 \
+	  || { tail -20 $(GRADE_ENDPOINTS_DIR)/grade.log; exit 1; }
+	$(GRADE_ENDPOINTS_ENV) GRADE_SDC= GRADE_OUTPUT=$(GRADE_ENDPOINTS_DIR)/bars.txt \
+	  $(OPENROAD) -no_splash -threads 4 -exit flow/grade_endpoints.tcl > $(GRADE_ENDPOINTS_DIR)/bars.log 2>&1 \
+	  || { tail -20 $(GRADE_ENDPOINTS_DIR)/bars.log; exit 1; }
+	grep -h -E "^(clk period|Worst|Endpoints)" $(GRADE_ENDPOINTS_DIR)/grade.log $(GRADE_ENDPOINTS_DIR)/bars.log
+	$(PYTHON) flow/grade_endpoints.py $(GRADE_ENDPOINTS_DIR)/grade.txt

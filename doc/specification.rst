@@ -1020,6 +1020,287 @@ The first, third and fifth items change the RTL and its cycle timing, which
 the frozen RTL allows only with a reason from a report and new reference
 traces. The second and fourth are changes to synthesis and the layout.
 
+133 MHz grade
+-------------
+
+The 133 MHz grade is the ECO revision's function (lane 0 wins a bank
+conflict unless lane 1 lost its last two) in a layout of its own, with
+``clk`` at 7.5 ns and ``ctrl_clk`` at 15.0 ns, generated on the same gate.
+Scan shift stays at 40 ns. The grade drops into the same chip floorplan as
+the 115 MHz revisions: ports, pin places and order, outline (die 2,306.88 x
+1,784.16 um), keep-out and TopMetal2 feed points are theirs, and the budgets
+outside the block stay absolute, because the neighbouring blocks do not get
+faster with the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the block, ``func``
+   * - ``evt0_*``, ``evt1_*``
+     - 3.5 ns
+   * - ``rdo_*``
+     - 4.3 ns
+   * - ``s_axi_*``, ``irq``
+     - 7.8 ns of ``ctrl_clk``
+   * - ``ctrl_phase``
+     - 4.35 ns
+   * - ``scan_*``, ``test_mode``, resets
+     - half the ``clk`` period, as at 115 MHz
+
+Uncertainty, OCV, corners, routing layers, the 3% IR drop, 1.6 events per
+cycle, 40 cycles from acceptance to the map write and the single cycle of
+both loops hold unchanged. The constraints of every mode are the 115 MHz
+ones, read after a file that sets the grade's period and ``ctrl_phase``
+budget (``constraints/grade_133.sdc``).
+
+Failing endpoints of the released layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A shorter period takes 1.195 ns from every ``clk`` path and 2.39 ns from
+every ``ctrl_clk`` path. The released base layout was timed again at the
+grade's periods, on the DEF and slow-corner wires of its sign-off run
+``full2``, and 204 endpoints in 23 registers fail (``make grade-endpoints``, run record
+Failing endpoints at 133 MHz). No ``ctrl_clk`` endpoint fails, the register
+file's included. Each row below is one register, with the worst slack at
+7.5 ns and its worst startpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack at 7.5 ns
+     - Endpoints
+     - Register, from
+     - Change
+   * - -0.561, -0.426
+     - 10, 10
+     - ``u_counters.accepted0_count``, ``accepted1_count``, from ``evt0_valid``, ``evt1_valid``
+     - 1
+   * - -0.380
+     - 5
+     - ``u_counters.saturated_count``, from ``u_bank2.saturated``
+     - 1
+   * - -0.554, -0.320
+     - 1, 19
+     - ``u_bank7.saturated``, ``result_data``, from ``u_bank7.forward_result``
+     - 2
+   * - -0.019
+     - 5
+     - ``u_bank1.result_data``, from ``u_bank1.forward_delayed1``
+     - 2
+   * - -0.463, -0.379
+     - 3, 3
+     - ``u_lane0.u_products.u_second``, ``u_first``
+     - 3
+   * - -0.402, -0.299
+     - 4, 2
+     - ``u_lane1.u_products.u_first``, ``u_second``
+     - 3
+   * - -0.409, -0.368
+     - 1, 1
+     - ``u_lane0.u_binning.u_output.rejected_out``, ``valid_out``
+     - 4
+   * - -0.284, -0.242
+     - 1, 1
+     - ``u_lane1.u_binning.u_output.rejected_out``, ``valid_out``
+     - 4
+   * - -0.239, -0.241
+     - 84, 38
+     - divider stage registers of lane 0 and lane 1, from the stage before
+     - 5
+   * - -0.189, -0.118
+     - 6, 1
+     - ``u_lane0.u_entry``, ``u_lane1.u_entry``, from the table's read data
+     - 6
+   * - -0.200
+     - 4
+     - ``u_bank2.read_data``, from the bank's read data
+     - 6
+   * - -0.057
+     - 2
+     - ``u_readout.buffer_data``, from ``rdo_ready``
+     - 7
+   * - -0.062 to -0.008
+     - 4
+     - time correction registers of both lanes, from ``u_run_control.tinc``
+     - 5
+
+The divider and time correction rows were not among the ten worst endpoints
+(Timing budget) and are found only by the full list.
+
+Timing budget at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row takes the worst slack of its path group in the released layout
+(run record Timing budget of the signed-off layout, slow corner, ``func``)
+less the period's change. The port rows lose the whole change, since their
+outside budgets stay. The test inputs, scan outputs and reset pins are bound
+to half a period and lose half the change. Hold does not depend on the
+period and keeps its released slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - At 8.695 ns
+     - At 7.5 ns
+     - Target in the grade
+   * - Accumulate loop A1, A2, A3, A4
+     - +1.846, +1.176, +1.768, +1.593
+     - +0.651, -0.019, +0.573, +0.398
+     - +0.15 in every bank (change 2)
+   * - Accumulate loop B1, B2, B3, B4
+     - +1.302, +1.278, +1.204, +0.641
+     - +0.107, +0.083, +0.009, -0.554
+     - +0.15 in every bank (change 2)
+   * - Stall loop, lane 0 and lane 1
+     - +2.962, +3.301
+     - +1.767, +2.106
+     - +0.5, with two more held stages a lane
+   * - Table read data to registers
+     - +1.006
+     - -0.189
+     - met, by the SRAM clock lead (change 6)
+   * - Bank read data to registers
+     - +0.995
+     - -0.200
+     - met, by the SRAM clock lead (change 6)
+   * - Registers to table inputs, bank inputs
+     - +3.122, +3.843
+     - +1.927, +2.648
+     - met at a lead of up to 2.45 ns
+   * - ``clk`` to ``ctrl_clk``, ``ctrl_clk`` to ``clk``
+     - +2.401, +4.686
+     - +1.206, +3.491
+     - met
+   * - Event inputs, outputs
+     - +0.634, +3.764
+     - -0.561, +2.569
+     - met (change 1)
+   * - Readout input, outputs
+     - +1.138, +2.214
+     - -0.057, +1.019
+     - met (change 7)
+   * - AXI4-Lite inputs, outputs and ``irq``
+     - +4.712, +7.092
+     - +2.322, +4.702
+     - met
+   * - Test inputs, phase and scan outputs
+     - +1.972, +1.972
+     - +1.375, +0.775 (``ctrl_phase`` loses 1.198 ns)
+     - met
+   * - Reset inputs, reset release
+     - +0.905, +2.270
+     - +0.308, +1.075
+     - met
+   * - Products, binning (ten worst endpoints)
+     - +0.732, +0.786
+     - -0.463, -0.409
+     - met (changes 3, 4)
+
+Changes
+~~~~~~~
+
+#. Event counters. The accepted, rejected, merged, stalled and saturated
+   strobes are registered before the counters, so the 32-bit increments
+   leave the port paths and the banks' saturation paths. Every count lags its
+   event by one cycle more, which the drain covers. Reason:
+   ``-0.561 clk u_counters.accepted0_count[29]$_DFF_PP0_/D evt0_valid``.
+#. Accumulate loop, all eight banks. The forward select moves behind the
+   add: the result register is added to the weight sum on an adder of its
+   own, and the three other bases (the two delayed results and the read
+   data) share a second adder. Each adder saturates, and a 2:1 select on
+   ``forward_result`` loads the result. The loop then runs from the result
+   register through one add and one select back to it, without the 4:1 base
+   select and its fan-out, and stays one cycle. The saturation flag is taken
+   from the selected carry. Every bank must keep +0.15 ns at 7.5 ns. Reason:
+   ``-0.554 clk u_bank7.saturated$_DFF_PP0_/D u_bank7.forward_result$_DFF_PP0_/Q``
+   and A2 at -0.019 ns, whose result registers already lie within 350 um of
+   their pins.
+#. Products, three stages. The first stage keeps the square and the
+   incident-velocity product. The second registers the cross term's two
+   partial products, of the high and low byte of the cosine. The third adds
+   them and scales. Reason:
+   ``-0.463 clk u_lane0.u_products.u_second.data_out[...]``.
+#. Binning, three stages. The offsets stay in the first stage, the second
+   registers the energy and momentum products with their scales, and the
+   third makes the range test and the bin. Reason:
+   ``-0.409 clk u_lane0.u_binning.u_output.rejected_out``.
+#. Divider and time correction. No change to the RTL. Their stages had
+   about 0.95 ns to spare at 8.695 ns, so neither synthesis nor repair sized
+   them. Synthesis and repair at 7.5 ns must close them, and the first
+   placement shows whether they do.
+#. SRAM clock lead. The early branch is built to lead by 0.8 ns at the slow
+   corner, in place of 0.5 ns, within the range below. Reason:
+   ``-0.200 clk u_bank2.read_data[4]`` from the bank's ``A_DOUT``.
+#. Readout output. ``rdo_valid``, ``rdo_data`` and ``rdo_last`` come from a
+   head register beside the east pins, and ``rdo_ready`` enables that
+   register alone. A skid register takes the word in flight when the head is
+   held, and the output buffer shifts on the skid register's state, never on
+   ``rdo_ready``. No word is then taken twice or dropped under any pattern
+   of ``rdo_ready``, and the buffer depth counts the skid register. Reason:
+   ``-0.057 clk u_readout.buffer_data[...]`` from ``rdo_ready``.
+
+The first, third, fourth and seventh changes are made to a copy of the ECO
+revision's RTL by a patch of the grade's own, so ``rtl/`` and the ECO patch
+stay as released. The second changes only the bank's datapath, the others
+add registers, and neither loop gains a cycle.
+
+SRAM clock lead at 7.5 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bounds of SRAM clock lead (above) are taken again with the read data and
+SRAM input setup slacks less 1.195 ns. Hold does not depend on the period,
+so the hold bounds stay. At the fast corner only the worst setup slack of
+the whole block (+2.939 ns, +1.744 ns at 7.5 ns) is known, so that bound
+takes it for every SRAM pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Least lead (ns), set by
+     - Most lead (ns), set by
+   * - slow
+     - 0.63, read data setup -0.200 ns of bank A3 at a lead of 0.439
+     - 2.45, setup +1.927 ns at the read enable of table T0, lead 0.430
+   * - fast
+     - 0.14, hold +0.074 ns at the inputs of table T1, lead 0.207
+     - 2.03, setup +1.744 ns or more at the SRAM inputs, lead 0.195
+
+A lead of 0.8 ns at the slow corner lies 0.17 ns above the least lead. At
+the fast corner the same branch leads by about half as much, which is within
+its range. The range holds for the released layout's data paths, so the
+grade's own layout is measured again with ``make clock-report``.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Changes 3 and 4 add one stage each before the arbiter, so an event taken at
+edge ``h`` without a conflict is written at h+34. The drain waits for 40
+cycles without a stall, which leaves 40 - 34 - 1 = 5 cycles of margin. The
+counter strobes and the readout's skid register lie outside the event path.
+
+The throughput does not change. The added registers are held by the stall
+like every stage before the arbiter, and the arbiter, the conflict rule and
+the one-cycle stall loop are those of the ECO revision, so the lanes take the
+same events in the same cycles and each event only arrives two cycles later.
+The stall now holds two more clock gates in each lane, and the stall loop
+keeps over 1.7 ns at 7.5 ns by the budget above.
+
+Floorplan
+~~~~~~~~~
+
+The macros, pins and regions stay where the released layout has them. The
+failing paths above are limited by logic depth and SRAM access inside each
+bank and lane, not by the distances between macros. Bank B4's select crosses
+1.4 mm of wire in the released layout, and change 2 takes that fan-out out of
+the loop. Should a bank's loop still be limited by wire at the grade's first
+placement, its result registers are placed in a region beside its pins.
+A check compares the grade's outline, pin names, places and order, keep-out
+and TopMetal2 feed points with the base's, because the die goal alone does
+not hold them.
+
 Sizing parameter
 ----------------
 

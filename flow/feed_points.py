@@ -43,6 +43,20 @@ def read_stripes(def_path):
     return stripes
 
 
+def feed_points(stripes, net):
+    """Return the (x, y) feed points in um of one supply net."""
+    if not stripes[net]:
+        sys.exit("no TopMetal1 stripes on %s" % net)
+    points = []
+    for x, low, high in sorted(stripes[net]):
+        y = FIRST_STRAP_UM[net]
+        while y <= high:
+            if y >= low:
+                points.append((x, y))
+            y += STRAP_PITCH_UM
+    return points
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -54,15 +68,7 @@ def main():
              "# Feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps.",
              "[power]"]
     for net in ("VDD", "VSS"):
-        if not stripes[net]:
-            sys.exit("no TopMetal1 stripes on %s" % net)
-        points = []
-        for x, low, high in sorted(stripes[net]):
-            y = FIRST_STRAP_UM[net]
-            while y <= high:
-                if y >= low:
-                    points.append('["TopMetal1", %.2f, %.2f]' % (x, y))
-                y += STRAP_PITCH_UM
+        points = ['["TopMetal1", %.2f, %.2f]' % point for point in feed_points(stripes, net)]
         print("%s: %d stripes, %d feed points" % (net, len(stripes[net]), len(points)))
         lines.append("sources.%s = [%s]" % (net, ", ".join(points)))
     with open(arguments.output, "w") as handle:

@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+"""Hold a layout to the base's place in the chip floorplan."""
+
+import argparse
+import re
+import sys
+
+from feed_points import feed_points, read_stripes
+
+KEEPOUT_UM = 200.0
+
+
+def read_def(path):
+    """Return the units, die box, pins and hard placement blockages of a DEF."""
+    units = None
+    die = None
+    pins = {}
+    blockages = []
+    section = None
+    pin = None
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith("UNITS DISTANCE MICRONS"):
+                units = int(text.split()[3])
+            elif text.startswith("DIEAREA"):
+                die = tuple(int(value) for value in re.findall(r"-?\d+", text))
+            elif re.match(r"(PINS|BLOCKAGES) \d+ ;", text):
+                section = text.split()[0]
+            elif text.startswith("END "):
+                section = None
+            elif section == "PINS":
+                start = re.match(r"- (\S+) \+ NET (\S+)", text)
+                if start:
+                    pin = start.group(1)
+                    pins[pin] = []
+                if pin is None:
+                    sys.exit("FAIL unparsed pin line in %s: %s" % (path, text))
+                pins[pin].append(text)
+                if text.endswith(";"):
+                    pin = None
+            elif section == "BLOCKAGES" and text.startswith("- PLACEMENT RECT"):
+                blockages.append(tuple(int(value) for value in re.findall(r"-?\d+", text)))
+    if units is None or die is None or not pins:
+        sys.exit("FAIL %s has no units, die area or pins" % path)
+    return units, die, {name: " ".join(lines) for name, lines in pins.items()}, blockages
+
+
+def pin_place(text):
+    """Return a pin's placed point and orientation."""
+    match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", text)
+    return (int(match.group(1)), int(match.group(2)), match.group(3)) if match else None
+
+
+def edge_order(pins, die):
+    """Return the signal pins of each edge, in order along it."""
+    edges = {"north": [], "south": [], "east": [], "west": []}
+    for name, text in pins.items():
+        place = pin_place(text)
+        if place is None:
+            continue
+        x, y, _ = place
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        edge = min(distances, key=distances.get)
+        along = x if edge in ("north", "south") else y
+        edges[edge].append((along, name))
+    return {edge: [name for _, name in sorted(entries)] for edge, entries in edges.items()}
+
+
+def keepout(blockages, die, units):
+    """Return the hard placement blockages that reach into the north-east keep-out."""
+    corner_x = die[2] - KEEPOUT_UM * units
+    corner_y = die[3] - KEEPOUT_UM * units
+    return sorted(box for box in blockages if box[2] > corner_x and box[3] > corner_y)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("base_def")
+    parser.add_argument("layout_def")
+    arguments = parser.parse_args()
+
+    failures = []
+
+    def compare(label, base, layout):
+        if base == layout:
+            print("PASS %s" % label)
+        else:
+            failures.append(label)
+            print("FAIL %s differs" % label)
+
+    print("Reading %s" % arguments.base_def)
+    base_units, base_die, base_pins, base_blockages = read_def(arguments.base_def)
+    print("Reading %s" % arguments.layout_def)
+    units, die, pins, blockages = read_def(arguments.layout_def)
+
+    # Compare outline and pins
+    compare("units (%d per um)" % base_units, base_units, units)
+    compare("die area %s" % (base_die,), base_die, die)
+    compare("pin names (%d pins)" % len(base_pins), sorted(base_pins), sorted(pins))
+    moved = [name for name in base_pins if name in pins and base_pins[name] != pins[name]]
+    for name in moved[:5]:
+        print("    %s: %s" % (name, pins[name]))
+    compare("pin shapes, places and directions", [], moved)
+    base_edges = edge_order(base_pins, base_die)
+    edges = edge_order(pins, die)
+    for edge in ("north", "east", "south", "west"):
+        compare("pin order on the %s edge (%d pins)" % (edge, len(base_edges[edge])), base_edges[edge], edges[edge])
+
+    # Compare keep-out
+    base_keepout = keepout(base_blockages, base_die, base_units)
+    if not base_keepout:
+        failures.append("keep-out")
+        print("FAIL the base has no hard blockage in the keep-out")
+    compare("keep-out blockages %s" % base_keepout, base_keepout, keepout(blockages, die, units))
+
+    # Compare feed points
+    base_stripes = read_stripes(arguments.base_def)
+    stripes = read_stripes(arguments.layout_def)
+    for net in ("VDD", "VSS"):
+        base_points = feed_points(base_stripes, net)
+        compare("%s feed points (%d)" % (net, len(base_points)), base_points, feed_points(stripes, net))
+
+    if failures:
+        print("FAIL %d of the checks above" % len(failures))
+        sys.exit(1)
+    print("PASS outline, pins, keep-out and feed points equal the base's")
+
+
+if __name__ == "__main__":
+    main()
