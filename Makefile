@@ -326,3 +326,21 @@ grade-endpoints: $(GRADE_ENDPOINTS_RUN)/report.json flow/grade_endpoints.tcl flo
 	  || { tail -20 $(GRADE_ENDPOINTS_DIR)/bars.log; exit 1; }
 	grep -h -E "^(clk period|Worst|Endpoints)" $(GRADE_ENDPOINTS_DIR)/grade.log $(GRADE_ENDPOINTS_DIR)/bars.log
 	$(PYTHON) flow/grade_endpoints.py $(GRADE_ENDPOINTS_DIR)/grade.txt
+
+# Hold the grade to the base's place in the chip floorplan
+GRADE_FLOW    = $(GRADE_DIR)/flow
+GRADE_RESULTS = $(GRADE_FLOW)/results/ihp-sg13g2/$(DESIGN_NAME)/base
+
+.PHONY: check-grade-outline test-check-outline
+check-grade-outline: $(GRADE_RESULTS)/6_final.def $(BASE_RESULTS)/6_final.def
+	$(PYTHON) flow/check_outline.py $(BASE_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.def
+
+# Show that the check fails on two event pins that trade places
+test-check-outline: $(BASE_RESULTS)/6_final.def
+	mkdir -p $(GRADE_DIR)/outline_test
+	$(PYTHON) tests/cases/swap_pins.py $< $(GRADE_DIR)/outline_test/swapped.def evt0_valid evt1_valid
+	if $(PYTHON) flow/check_outline.py $< $(GRADE_DIR)/outline_test/swapped.def > $(GRADE_DIR)/outline_test/check.log; then \
+	  cat $(GRADE_DIR)/outline_test/check.log; echo "check passed two pins that traded places"; exit 1; fi
+	grep "^FAIL" $(GRADE_DIR)/outline_test/check.log
+	grep -q "^FAIL pin order on the west edge" $(GRADE_DIR)/outline_test/check.log
+	@echo "check failed on two pins that traded places, as it must"
