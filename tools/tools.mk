@@ -19,6 +19,12 @@ NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 export TMPDIR ?= /tmp
 
+# Simulator of the testbench scripts
+# SIM_TOOL=verilator builds them in Verilator instead, with the same options.
+export SIMULATE := $(TOOLS_DIR)/simulate.sh
+export SIM_TOOL ?= poppy
+export POPPY
+
 # Check that every tool is installed
 .PHONY: tools-check
 tools-check:
