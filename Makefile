@@ -165,15 +165,16 @@ ECO_BENCH_RUN    = +test=eco_arbitration +eco +period_ns=8.695 +max_errors=50
 test-eco-bench: eco-rtl
 	rm -rf $(ECO_BENCH_CHECK)
 	mkdir -p $(ECO_BENCH_CHECK)
+	$(SIMULATE) check
 	for revision in eco base; do \
 	  rtl=$(ECO_RTL); [ $$revision = base ] && rtl=rtl; \
 	  echo "building the ECO bench on $$rtl"; \
-	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 6 +define+FUNCTIONAL \
-	    --top-module tb_nemours_rbn -Mdir $(ECO_BENCH_CHECK)/obj_$$revision -o bench \
+	  $(SIMULATE) build --define FUNCTIONAL tb_nemours_rbn $(ECO_BENCH_CHECK)/obj_$$revision \
 	    $(ECO_TB)/rbn_ref_pkg.sv $(ECO_TB)/tb_nemours_rbn.sv $$rtl/*.v $(ECO_BENCH_MODELS) \
 	    > $(ECO_BENCH_CHECK)/build_$$revision.log 2>&1 \
 	    || { tail -20 $(ECO_BENCH_CHECK)/build_$$revision.log; exit 1; }; \
-	  $(ECO_BENCH_CHECK)/obj_$$revision/bench $(ECO_BENCH_RUN) > $(ECO_BENCH_CHECK)/run_$$revision.log 2>&1; \
+	  $(SIMULATE) run $(ECO_BENCH_CHECK)/obj_$$revision/tb_nemours_rbn $(ECO_BENCH_RUN) \
+	    > $(ECO_BENCH_CHECK)/run_$$revision.log 2>&1; \
 	  grep -E '^(ERROR|BENCH)' $(ECO_BENCH_CHECK)/run_$$revision.log | head -8; \
 	done
 	grep -qx 'BENCH PASS' $(ECO_BENCH_CHECK)/run_eco.log && ! grep -q '^ERROR' $(ECO_BENCH_CHECK)/run_eco.log \
@@ -188,7 +189,7 @@ test-eco-bench: eco-rtl
 # against the model with the ECO's rule
 ECO_TRACE   = build/trace_eco
 ECO_STIMULI = tests/cases/conflicts.stim tests/cases/sustained.stim
-ECO_TRACE_INPUTS = $(ECO_STIMULI) tb/trace/tb_trace.sv tb/trace/trace_compare.sh
+ECO_TRACE_INPUTS = $(ECO_STIMULI) tb/trace/tb_trace.sv tb/trace/trace_compare.sh $(SIMULATE)
 
 $(ECO_TRACE)/eco/.traced: $(ECO_RTL)/.patched $(ECO_TRACE_INPUTS)
 	tb/trace/trace_compare.sh --rtl $(ECO_RTL) --build $(ECO_TRACE)/eco --trace-only $(ECO_STIMULI)

@@ -19,6 +19,7 @@ sram=/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 sram_models=("$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 clock_gate=$root/tb/cells/sg13g2_slgcp_1.v
+simulate=${SIMULATE:-$root/tools/simulate.sh}
 start=$SECONDS
 
 fail() {
@@ -31,9 +32,10 @@ for file in "$netlist" "$liberty" "$clock_gate" "${sram_models[@]}" \
         "$root/tb/scan/tb_scan_shift.sv" "$root/tb/scan/scan_chains.py"; do
     [ -f "$file" ] || fail "missing $file"
 done
-for tool in yosys verilator python3; do
+for tool in yosys python3; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
+simulator=$("$simulate" check) || { echo "$simulator"; fail "no simulator"; }
 mkdir -p "$work"
 rm -f "$work/lengths.args" "$work/netlist.v"
 
@@ -54,11 +56,9 @@ python3 "$root/tb/scan/scan_chains.py" "$netlist" --models "${models[@]}" \
 [ -s "$work/lengths.args" ] && [ -s "$work/netlist.v" ] || fail "no chains traced"
 
 # Build the shift testbench on the netlist
-echo "building the testbench, see $work/build.log"
-rm -rf "$work/obj" "$work/run.log"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
-    --x-assign unique --x-initial unique +define+FUNCTIONAL \
-    --top-module tb_scan_shift -Mdir "$work/obj" -o tb_scan_shift \
+echo "building the testbench in $simulator, see $work/build.log"
+rm -f "$work/run.log"
+"$simulate" build --threads "$threads" --random-start --define FUNCTIONAL tb_scan_shift "$work/obj" \
     "$root/tb/scan/tb_scan_shift.sv" "$work/netlist.v" "${models[@]}" \
     > "$work/build.log" 2>&1 || fail "build failed, see $work/build.log"
 echo "built in $((SECONDS - start)) s"
@@ -67,7 +67,7 @@ echo "built in $((SECONDS - start)) s"
 echo "shifting, see $work/run.log"
 run_status=0
 # shellcheck disable=SC2046
-"$work/obj/tb_scan_shift" +verilator+rand+reset+2 +verilator+seed+"$seed" $(cat "$work/lengths.args") \
+"$simulate" run --seed "$seed" "$work/obj/tb_scan_shift" $(cat "$work/lengths.args") \
     > "$work/run.log" 2>&1 || run_status=$?
 grep -E "^(chain|shifting|PASS|FAIL)" "$work/run.log" || true
 grep -q "^PASS: scan shift" "$work/run.log" || run_status=1

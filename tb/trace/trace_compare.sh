@@ -19,6 +19,7 @@ work_rtl=$root/rtl
 ref_rtl=
 trace_only=0
 build=$root/build/trace
+simulate=${SIMULATE:-$root/tools/simulate.sh}
 sram=/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 fail() {
@@ -60,7 +61,7 @@ for file in "$root/tb/trace/tb_trace.sv" "$root/tb/cells/sg13g2_slgcp_1.v" "$sti
         "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"; do
     [ -f "$file" ] || fail "missing $file"
 done
-command -v verilator > /dev/null || fail "verilator not found"
+simulator=$("$simulate" check) || { echo "$simulator"; fail "no simulator"; }
 mkdir -p "$build"
 
 # Extract the reference RTL
@@ -80,10 +81,8 @@ build_harness() {
     local name=$1
     local rtl=$2
     local sources=("$rtl"/*.v)
-    echo "building $name from $rtl"
-    rm -rf "$build/obj_$name"
-    verilator --binary --timing -Wno-fatal -j 2 +define+FUNCTIONAL \
-        --top-module tb_trace -Mdir "$build/obj_$name" -o tb_trace \
+    echo "building $name from $rtl in $simulator"
+    "$simulate" build --define FUNCTIONAL tb_trace "$build/obj_$name" \
         "$root/tb/trace/tb_trace.sv" "${sources[@]}" "$root/tb/cells/sg13g2_slgcp_1.v" \
         "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
         "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
@@ -96,7 +95,7 @@ run_harness() {
     local input=${2:-$stimulus}
     local output=${3:-$name}
     echo "running $name on $(basename "$input")"
-    "$build/obj_$name/tb_trace" +stim="$input" +trace="$build/$output.trace" > "$build/$output.run.log" 2>&1 \
+    "$simulate" run "$build/obj_$name/tb_trace" +stim="$input" +trace="$build/$output.trace" > "$build/$output.run.log" 2>&1 \
         || fail "run of $name failed, see $build/$output.run.log"
     [ -s "$build/$output.trace" ] || fail "no trace from $name"
 }

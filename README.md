@@ -117,8 +117,10 @@ a bad input.
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off: only SIGNOFF PASS counts as signed off. The synthesis,
 layout, simulation and equivalence tools, their versions and the step each
-one runs are listed in [tools/README.rst](tools/README.rst). OpenROAD-flow-scripts,
-Verilator, Yosys and Python 3 come from the machine.
+one runs are listed in [tools/README.rst](tools/README.rst). The traces, the
+scan shift and the ECO bench check run in the simulator listed there.
+OpenROAD-flow-scripts, Yosys and Python 3 come from the machine, and so does
+Verilator, in which the sign-off command runs the testbench.
 
 ## Documents
 
