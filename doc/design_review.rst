@@ -180,3 +180,190 @@ gaps between bank columns without figures. The Design specification now
 derives the IR drop, chain balance and gap capacity as estimates. Insertion
 delay is now measured by the clock report (2.006 ns mean at the slow corner),
 and the ECO's timing by its sign-off run (record 013).
+
+133 MHz grade
+-------------
+
+The plan of the 133 MHz grade (Design specification, 133 MHz grade) was
+reviewed against its budgets before any RTL change. Rows G1 to G5 are the
+findings of that review. Rows H1 to H15 were found by a second reader who was
+given only the requirements and the plan's section, and who worked the
+accumulate loop of the farthest bank, the stall of the farthest held
+register, SRAM read and write at both corners, the port paths and the drain
+after the last event through it. Nothing was run for either reading. The
+status column says what a run has shown so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The accumulate-loop change aimed at B4 alone, while at 7.5 ns A2 has
+       -0.019 ns and B1 to B3 have +0.107, +0.083 and +0.009 ns, and A2's
+       result registers already lie within 350 um of their pins.
+     - serious
+     - Change 2 in all eight banks, each with a slack target of its own.
+     - grade's timing budget, one row per bank
+     - open
+   * - G2
+     - A registered ``rdo_ready`` takes word W twice when ``rdo_ready`` is 1
+       now and was 0 in the cycle before, and drops one in the opposite case.
+     - serious
+     - A skid output stage in which ``rdo_ready`` enables only the head and
+       skid registers (change 7).
+     - ``readout`` and ``reset_core`` under random ``rdo_ready``, counting
+       4,096 words and checking every word and ``rdo_last``, on the grade's
+       RTL and netlist
+     - open
+   * - G3
+     - ``ctrl_phase`` fell under the 50% rule for other ports, 3.75 ns outside
+       at 7.5 ns in place of 4.35 ns.
+     - minor
+     - The grade's limits give it 4.35 ns, and the shared constraints take a
+       budget variable.
+     - sign-off ``sdc`` and port checks of the grade
+     - fixed in the constraints
+   * - G4
+     - The die goal bounds only the area, so another aspect ratio or pin
+       order would pass it.
+     - minor
+     - An own check of outline, pin names, places and order, keep-out and
+       TopMetal2 feed points against the base.
+     - ``make check-grade-outline``, shown failing by
+       ``make test-check-outline``
+     - check written, fails as it must
+   * - G5
+     - Only the ten worst endpoints were known, so any endpoint between
+       +0.786 and +1.195 ns, or any ``ctrl_clk`` path under 2.39 ns, was on
+       no list.
+     - serious
+     - Every failing endpoint of the released layout listed before the RTL
+       changes were chosen.
+     - run record Failing endpoints at 133 MHz (204 endpoints, 23 registers)
+     - done
+   * - H1
+     - A2's failing path starts at ``forward_delayed1``. Moving only the
+       ``forward_result`` select behind the add keeps a 3:1 select ahead of
+       the second adder, so A2 stays below zero.
+     - serious
+     - The base register of change 2 is loaded one cycle early from the
+       result, the first delayed copy or ``A_DOUT``, so both adders start at
+       a bare register. The SRAM clock lead pays for the select on the read
+       data.
+     - ``same_bin`` and ``workload`` on the grade's RTL, the grade's timing
+       budget per bank
+     - open
+   * - H2
+     - B4 needs 0.704 ns, and the saturation clamp still fans the carry out
+       to 32 bits inside the loop.
+     - serious
+     - Result registers of every bank placed beside their pins from the first
+       placement. A stored raw sum with a sticky flag was not taken, because
+       change 2 removes the select's fan-out and keeps the flag's timing.
+     - grade's B4 loop at placement and sign-off
+     - open
+   * - H3
+     - The +0.15 ns target had no derivation and no stage at which it is
+       measured.
+     - minor
+     - Every bank meets setup at sign-off, and is judged at placement
+       against +0.3 ns.
+     - grade's run records, loop groups per stage
+     - fixed in the plan
+   * - H4
+     - The grade changes cycle behaviour, and a source with gaps at fixed
+       cycles can meet a stall at other events than in the ECO revision.
+     - serious
+     - The grade has its own reference latency. Its traces are compared with
+       the model at the grade's latency and with the ECO revision's traces,
+       which show what differs.
+     - grade model comparison and trace comparison with the ECO revision
+     - open
+   * - H5
+     - A head register that loads only on ``rdo_ready`` deadlocks a sink that
+       waits for ``rdo_valid`` first, and the skid register needs
+       ``rdo_ready`` too.
+     - serious
+     - The head loads while empty or on ``rdo_ready``, the skid register
+       loads when the head is full and ``rdo_ready`` is low, and both sit at
+       the east pins within 2.94 ns of the port.
+     - ``readout`` with ``rdo_ready`` low until ``rdo_valid`` rises and at
+       60% random
+     - open
+   * - H6
+     - The done bit could rise while the last word is still held in the
+       head or skid register.
+     - minor
+     - The readout ends on the port handshake of the word with ``rdo_last``.
+     - ``readout``, which holds ``rdo_ready`` low with words pending
+     - open
+   * - H7
+     - The depth of the output buffer was not derived with the skid stage.
+     - minor
+     - With ``rdo_ready`` high the skid register stays empty and the buffer
+       moves a word a cycle, so its depth is unchanged.
+     - ``readout`` at 100% ``rdo_ready``, one word a cycle
+     - open
+   * - H8
+     - A strobe register held by the stall would count one event several
+       times.
+     - minor
+     - Strobe registers on the free clock, one cycle a strobe.
+     - ``peak_counters``, ``conflicts``
+     - open
+   * - H9
+     - The lead range lacked the read data hold bound and a build tolerance.
+     - minor
+     - Read data hold bounds added (6.30 ns slow, 2.28 ns fast), build
+       accepted at 0.7 ns or more. The reader's 1:1 arithmetic was not taken,
+       since the specification's bounds divide by the 5% derates.
+     - ``make clock-report`` on the grade at both corners
+     - open
+   * - H10
+     - Resets, test inputs and scan outputs keep half a period outside, 3.75
+       ns in place of 4.35 ns, unlike ``ctrl_phase``.
+     - serious
+     - Kept as the grade's limits state them (50% for other ports). The
+       integration notes give the chip the 3.75 ns.
+     - sign-off ``sdc`` and port checks of the grade
+     - as specified
+   * - H11
+     - Static IR drop was not derived again at 133 MHz.
+     - minor
+     - The released drop is 0.036%, about a hundredth of the 3% limit, so
+       the grade's drop is read from its sign-off run.
+     - grade's sign-off ``ir`` check
+     - open
+   * - H12
+     - The added cells raise the utilization of the fixed core above 52%.
+     - minor
+     - The outline is fixed by the chip, so the grade's utilization is
+       reported, not held to 52%.
+     - ``make check-floorplan`` on the grade
+     - open
+   * - H13
+     - The divider had no fallback if synthesis and repair do not close it.
+     - minor
+     - Split the failing stage, latency 35, drain margin 4.
+     - divider group at the grade's first placement
+     - open
+   * - H14
+     - A signed low byte or truncated partial products lose bit-exactness of
+       the cross term.
+     - minor
+     - Unsigned low byte, signed high byte, full-width sum before the shift.
+     - ``range`` and ``workload`` against the reference, equivalence of the
+       grade's netlist with its RTL
+     - open
+   * - H15
+     - The reset of the added registers was not stated.
+     - minor
+     - Added valid bits reset as their neighbours, data registers not.
+     - ``reset_core``, ``reset_both`` and the four-state check
+     - open

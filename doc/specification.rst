@@ -1203,24 +1203,37 @@ Changes
 
 #. Event counters. The accepted, rejected, merged, stalled and saturated
    strobes are registered before the counters, so the 32-bit increments
-   leave the port paths and the banks' saturation paths. Every count lags its
-   event by one cycle more, which the drain covers. Reason:
+   leave the port paths and the banks' saturation paths. The strobe
+   registers run on the free clock, never on a lane's stall-gated clock, and
+   hold each strobe for one cycle only. Every count therefore lags its event
+   by exactly one cycle, which the drain covers. Reason:
    ``-0.561 clk u_counters.accepted0_count[29]$_DFF_PP0_/D evt0_valid``.
-#. Accumulate loop, all eight banks. The forward select moves behind the
-   add: the result register is added to the weight sum on an adder of its
-   own, and the three other bases (the two delayed results and the read
-   data) share a second adder. Each adder saturates, and a 2:1 select on
-   ``forward_result`` loads the result. The loop then runs from the result
-   register through one add and one select back to it, without the 4:1 base
-   select and its fan-out, and stays one cycle. The saturation flag is taken
-   from the selected carry. Every bank must keep +0.15 ns at 7.5 ns. Reason:
-   ``-0.554 clk u_bank7.saturated$_DFF_PP0_/D u_bank7.forward_result$_DFF_PP0_/Q``
-   and A2 at -0.019 ns, whose result registers already lie within 350 um of
-   their pins.
+#. Accumulate loop, all eight banks. The base of an update is chosen one
+   cycle early wherever the choice does not need the update just ahead. A
+   new base register in each bank loads, at the edge that loads the read
+   data, the result register when the word repeats two updates apart, the
+   first delayed copy when it repeats three apart (the read that was skipped
+   on a write hazard), and the SRAM's ``A_DOUT`` otherwise. Two adders then
+   add the weight sum, one to the result register (the word repeats back to
+   back) and one to the base register. Each saturates, and a 2:1 select on
+   ``forward_result`` loads the result and the saturation flag. Both loop
+   paths now start at a bare register and pass one add and one select, and
+   the loop stays one cycle. The read data path gains a 3:1 select, which the
+   SRAM clock lead pays for (change 6). The result registers of every bank
+   are placed in a region beside the bank's ``B_DIN`` pins from the first
+   placement on. Every bank must meet setup at sign-off with OCV and
+   uncertainty, each with a row of its own in the grade's timing budget, and
+   is judged at placement against +0.3 ns, the released B4 loop's loss from
+   placement to sign-off being unknown. Reason:
+   ``-0.554 clk u_bank7.saturated$_DFF_PP0_/D u_bank7.forward_result$_DFF_PP0_/Q``,
+   and ``-0.019 clk u_bank1.result_data`` from ``u_bank1.forward_delayed1``,
+   whose result registers already lie within 350 um of their pins.
 #. Products, three stages. The first stage keeps the square and the
    incident-velocity product. The second registers the cross term's two
-   partial products, of the high and low byte of the cosine. The third adds
-   them and scales. Reason:
+   partial products at full width, the velocity times the unsigned low byte
+   of the cosine and times its signed high byte. The third adds them, the
+   high one shifted by 8, and scales, so the result equals the released
+   product bit for bit. Reason:
    ``-0.463 clk u_lane0.u_products.u_second.data_out[...]``.
 #. Binning, three stages. The offsets stay in the first stage, the second
    registers the energy and momentum products with their scales, and the
@@ -1229,22 +1242,32 @@ Changes
 #. Divider and time correction. No change to the RTL. Their stages had
    about 0.95 ns to spare at 8.695 ns, so neither synthesis nor repair sized
    them. Synthesis and repair at 7.5 ns must close them, and the first
-   placement shows whether they do.
+   placement shows whether they do. Should a divider stage still fail there,
+   it is split in two, which makes the latency 35 cycles and leaves 4 cycles
+   of drain margin.
 #. SRAM clock lead. The early branch is built to lead by 0.8 ns at the slow
-   corner, in place of 0.5 ns, within the range below. Reason:
-   ``-0.200 clk u_bank2.read_data[4]`` from the bank's ``A_DOUT``.
+   corner, in place of 0.5 ns, within the range below. The released branch
+   came 0.04 to 0.09 ns short of its 0.5 ns, so a lead of 0.7 ns or more is
+   accepted. Reason: ``-0.200 clk u_bank2.read_data[4]`` from the bank's
+   ``A_DOUT``.
 #. Readout output. ``rdo_valid``, ``rdo_data`` and ``rdo_last`` come from a
-   head register beside the east pins, and ``rdo_ready`` enables that
-   register alone. A skid register takes the word in flight when the head is
-   held, and the output buffer shifts on the skid register's state, never on
-   ``rdo_ready``. No word is then taken twice or dropped under any pattern
-   of ``rdo_ready``, and the buffer depth counts the skid register. Reason:
+   head register beside the east pins, which loads while it is empty or
+   ``rdo_ready`` is high. A skid register beside it takes the word in flight
+   when the head is full and ``rdo_ready`` is low, and the head loads from
+   the skid register first. The output buffer moves a word on only while the
+   skid register is empty, a registered state, so ``rdo_ready`` reaches only
+   the enables of these two registers (7.5 - 4.3 - 0.26 = 2.94 ns inside).
+   With ``rdo_ready`` held high the buffer still moves one word a cycle, so
+   its depth is unchanged. The readout ends on the handshake of the word
+   with ``rdo_last`` at the port, so the done bit and the interrupt never
+   rise while that word is still inside. Reason:
    ``-0.057 clk u_readout.buffer_data[...]`` from ``rdo_ready``.
 
-The first, third, fourth and seventh changes are made to a copy of the ECO
+The added valid bits are reset as their neighbours are, and the added data
+registers are not. Changes 1 to 4 and 7 are made to a copy of the ECO
 revision's RTL by a patch of the grade's own, so ``rtl/`` and the ECO patch
-stay as released. The second changes only the bank's datapath, the others
-add registers, and neither loop gains a cycle.
+stay as released. The second changes only the bank's
+datapath, the others add registers, and neither loop gains a cycle.
 
 SRAM clock lead at 7.5 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1268,7 +1291,11 @@ takes it for every SRAM pin.
      - 0.14, hold +0.074 ns at the inputs of table T1, lead 0.207
      - 2.03, setup +1.744 ns or more at the SRAM inputs, lead 0.195
 
-A lead of 0.8 ns at the slow corner lies 0.17 ns above the least lead. At
+The read data hold bounds the lead from above as well, at 0.430 +
+5.577 / 0.95 = 6.30 ns at the slow corner and at 2.28 ns at the fast one
+(SRAM clock lead), neither tighter than the setup bounds. A lead of 0.8 ns
+at the slow corner lies 0.17 ns above the least lead, and 0.7 ns, the least
+that the build accepts, 0.07 ns above it. At
 the fast corner the same branch leads by about half as much, which is within
 its range. The range holds for the released layout's data paths, so the
 grade's own layout is measured again with ``make clock-report``.
@@ -1283,8 +1310,12 @@ counter strobes and the readout's skid register lie outside the event path.
 
 The throughput does not change. The added registers are held by the stall
 like every stage before the arbiter, and the arbiter, the conflict rule and
-the one-cycle stall loop are those of the ECO revision, so the lanes take the
-same events in the same cycles and each event only arrives two cycles later.
+the one-cycle stall loop are those of the ECO revision. With the input
+buffers never empty the same events meet at the arbiter, two cycles later,
+and take the same decisions. A stall reaches the ports two cycles later too,
+so a source with gaps at fixed cycles can meet it at other events and pair
+them otherwise. The comparison of the grade's traces with the ECO
+revision's shows which.
 The stall now holds two more clock gates in each lane, and the stall loop
 keeps over 1.7 ns at 7.5 ns by the budget above.
 
