@@ -46,6 +46,7 @@ SRAM_MACROS  = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # Build folders
 FLOW_BUILD  ?= $(ROOT_DIR)/build/flow
+CONSTRAINTS_DIR ?= $(ROOT_DIR)/constraints
 ifeq ($(KIN_WIDTH),14)
 SYNTH_DIR   ?= $(FLOW_BUILD)/synth
 else
@@ -61,12 +62,12 @@ FLOW_LOGS    = $(FLOW_BUILD)/logs/ihp-sg13g2/$(DESIGN_NAME)/base
 SYNTH_DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(ROOT_DIR)/constraints/func.sdc $(TOOLS_DIR)/synth.tcl
+$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS_DIR)/func.sdc $(TOOLS_DIR)/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	rm -f $(SYNTH_DIR)/run.json
 	DESIGN_NAME=$(DESIGN_NAME) SYNTH_OUTPUT=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" RTL_FILES="$(RTL_FILES)" \
-	SYNTH_PARAMETERS="KIN_WIDTH=$(KIN_WIDTH)" SYNTH_SDC=$(ROOT_DIR)/constraints/func.sdc \
+	SYNTH_PARAMETERS="KIN_WIDTH=$(KIN_WIDTH)" SYNTH_SDC=$(CONSTRAINTS_DIR)/func.sdc \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" NUM_CORES=$(NUM_CORES) \
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json $(TOOLS_DIR)/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -89,10 +90,10 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_MAKE_EXTRA)
 
 # Start the layout afresh from each new netlist
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(ROOT_DIR)/constraints/func.sdc
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(CONSTRAINTS_DIR)/func.sdc
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 	mkdir -p $(FLOW_RESULTS)
-	cp -p $(ROOT_DIR)/constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp -p $(CONSTRAINTS_DIR)/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	cp -p $(SYNTH_NETLIST) $@
 
 # Rerun a stage when its scripts change
@@ -117,7 +118,7 @@ place: $(FLOW_RESULTS)/3_place.def
 # Clock tree, timing repair, routing and the final layout
 # Each stage is saved, and a change to a stage's scripts restarts the flow
 # from that stage.
-CTS_INPUTS   = $(addprefix $(ROOT_DIR)/flow/,pre_cts.tcl post_cts.tcl) $(ROOT_DIR)/constraints/flow.sdc
+CTS_INPUTS   = $(addprefix $(ROOT_DIR)/flow/,pre_cts.tcl post_cts.tcl) $(CONSTRAINTS_DIR)/flow.sdc
 GRT_INPUTS   = $(ROOT_DIR)/flow/global_route.tcl
 ROUTE_INPUTS = $(ROOT_DIR)/flow/post_route.tcl
 ROUTE_OUTPUTS = $(addprefix $(FLOW_RESULTS)/,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc)
@@ -233,7 +234,7 @@ $(addprefix $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_,max.spef min.spef): $(VIEWS_ROOT)
 	grep -q '^\*C_UNIT $$(call value_of,$$*,$(RC_SCALE)) PF' $$@
 
 # Write one Liberty model a session
-$(VIEWS_ROOT)/$(1)/timing_model.sdc: $(ROOT_DIR)/constraints/func.sdc
+$(VIEWS_ROOT)/$(1)/timing_model.sdc: $(CONSTRAINTS_DIR)/func.sdc
 	mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $$< > $$@
 
@@ -243,7 +244,7 @@ $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_%.lib: $(VIEWS_ROOT)/$(1)/timing_model.sdc $(R
 	  VIEW_CORNER=$$* VIEW_RC=$$(call value_of,$$*,$(LIB_RC)) VIEW_SDC=$$<
 	test -s $$@
 
-$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_%.sdc: $(ROOT_DIR)/constraints/%.sdc $(ROOT_DIR)/flow/mode_sdc.tcl \
+$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_%.sdc: $(CONSTRAINTS_DIR)/%.sdc $(ROOT_DIR)/flow/mode_sdc.tcl \
 	$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_max.spef
 	$$($(1)_RUN) RUN_SCRIPT=$(ROOT_DIR)/flow/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$* MODE=$$* MODE_SDC=$$<
 	test -s $$@
