@@ -56,7 +56,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
         return $found
     }]
 }
-read_sdc $root_dir/constraints/$mode.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
 foreach miss $misses {
     fail "$mode.sdc: $miss matches nothing"
 }

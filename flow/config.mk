@@ -10,7 +10,12 @@ export DESIGN_NICKNAME  = nemours_rbn
 # Synthesis
 SYNTH_DIR ?= $(ROOT_DIR)/build/flow/synth
 export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/nemours_rbn.v
-export SDC_FILE            = $(ROOT_DIR)/constraints/func.sdc
+
+# Constraints
+# A faster grade reads the same constraints after its own periods, from a
+# folder that make writes.
+export CONSTRAINTS_DIR ?= $(ROOT_DIR)/constraints
+export SDC_FILE         = $(CONSTRAINTS_DIR)/func.sdc
 
 # Memories
 SRAM_DIR    = /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -27,13 +32,14 @@ export CORNERS = slow fast
 # Outline
 # The core is sized so that the synthesized cells and the macros fill 52% of
 # it less the 200 um keep-out, at 1.3 times as wide as high, and rounded up to
-# whole sites and rows. The die adds 20 sites and 3 rows around it.
+# whole sites and rows. The die adds 20 sites and 3 rows around it. A faster
+# grade takes the base's synthesized area, so that its outline is the base's.
 CORE_UTILIZATION_TARGET = 0.52
 CORE_WIDTH_RATIO        = 1.3
 KEEPOUT_SIZE            = 200
 CORE_MARGIN_X           = 9.6
 CORE_MARGIN_Y           = 11.34
-export SYNTH_AREA       = $(SYNTH_DIR)/area.txt
+export SYNTH_AREA      ?= $(SYNTH_DIR)/area.txt
 
 CORE_SIZE := $(shell test -f $(SYNTH_AREA) && awk \
 	-v util=$(CORE_UTILIZATION_TARGET) -v ratio=$(CORE_WIDTH_RATIO) -v keepout=$(KEEPOUT_SIZE) \
@@ -89,7 +95,7 @@ export SRAM_CLOCK_LEAD ?= 0.5
 export PRE_CTS_TCL  = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export LAYOUT_SDC   = $(ROOT_DIR)/constraints/flow.sdc
+export LAYOUT_SDC   = $(CONSTRAINTS_DIR)/flow.sdc
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal1

@@ -34,7 +34,7 @@ read_def $run/layout/final.def
 puts "Reading the parasitics and the $mode constraints"
 read_spef $spef
 set clock_tree_built 1
-read_sdc $::env(ROOT_DIR)/constraints/$mode.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
