@@ -22,22 +22,46 @@ proc find_net {block name} {
 set stream [open $::env(ROUTE_MARKS)]
 set marks [split [string trim [read $stream]] \n]
 close $stream
+# Draw a rectangle of metal onto a net's wire
+proc patch_net {net layer x_low y_low x_high y_high} {
+    set tech [[ord::get_db] getTech]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath [$tech findLayer $layer] ROUTED
+    $encoder addPoint [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}]
+    $encoder addRect 0 0 [expr {round(($x_high - $x_low) * $dbu)}] [expr {round(($y_high - $y_low) * $dbu)}]
+    $encoder end
+}
+
 set patches 0
 set ripped {}
 foreach mark $marks {
     lassign $mark rule layer x_low y_low x_high y_high nets
-    if {$rule eq "Metal Spacing" && [llength $nets] == 1} {
+    set net NULL
+    if {[llength $nets] == 1} {
         set net [find_net $block [lindex $nets 0]]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            set encoder [odb::dbWireEncoder]
-            $encoder append [$net getWire]
-            $encoder newPath [$tech findLayer $layer] ROUTED
-            $encoder addPoint [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}]
-            $encoder addRect 0 0 [expr {round(($x_high - $x_low) * $dbu)}] [expr {round(($y_high - $y_low) * $dbu)}]
-            $encoder end
-            incr patches
-            continue
-        }
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && $rule eq "Metal Spacing"} {
+        patch_net $net $layer $x_low $y_low $x_high $y_high
+        incr patches
+        continue
+    }
+
+    # Widen a narrow piece of one net to the layer's least width
+    # Routing again draws the same piece from the same pin access.
+    # The piece grows on both sides and out to the manufacturing grid.
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && $rule eq "Min Width"} {
+        set width [expr {[[$tech findLayer $layer] getMinWidth] / double($dbu)}]
+        set grid [expr {[$tech getManufacturingGrid] / double($dbu)}]
+        set grow_x [expr {max(0.0, $width - ($x_high - $x_low)) / 2}]
+        set grow_y [expr {max(0.0, $width - ($y_high - $y_low)) / 2}]
+        patch_net $net $layer [expr {floor(($x_low - $grow_x) / $grid + 1e-6) * $grid}] \
+            [expr {floor(($y_low - $grow_y) / $grid + 1e-6) * $grid}] \
+            [expr {ceil(($x_high + $grow_x) / $grid - 1e-6) * $grid}] \
+            [expr {ceil(($y_high + $grow_y) / $grid - 1e-6) * $grid}]
+        incr patches
+        continue
     }
     foreach name $nets {
         set net [find_net $block $name]
@@ -47,7 +71,7 @@ foreach mark $marks {
         }
     }
 }
-puts "Route repair: $patches notches filled, [llength $ripped] nets taken up"
+puts "Route repair: $patches notches filled or pieces widened, [llength $ripped] nets taken up"
 if {[llength $ripped]} {
     detailed_route -no_timing -or_seed $::env(ROUTE_ROUND) -verbose 1
 }
