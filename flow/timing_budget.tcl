@@ -66,8 +66,11 @@ proc worst_path {side args} {
     if {$end eq ""} {
         return ""
     }
-    list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
-        [get_full_name [get_property $end endpoint]]
+    # A path end can carry no startpoint object
+    if {[catch {get_full_name [get_property $end startpoint]} start]} {
+        set start "(no startpoint)"
+    }
+    list [get_property $end slack] $start [get_full_name [get_property $end endpoint]]
 }
 
 # Write a path as its slack or its two ends
@@ -158,7 +161,9 @@ proc clock_source {pin} {
 # The stall is decoded from both lanes' bin registers and the priority
 # register. It holds a stage through the enable of the stage's clock gate and
 # the table through its read enable. The write side of the input buffer is
-# never held, and the search finds no path to its two gates.
+# never held, and the search finds no path to its two gates. Where the
+# priority state has more than one register, a held register's reach counts
+# from the nearest.
 set priority [get_pins u_arbiter.u_priority.*/Q]
 set stall_sources [concat [get_pins u_lane*.u_binning.u_output.data_out*/Q] $priority]
 foreach lane {0 1} {
@@ -176,7 +181,7 @@ foreach lane {0 1} {
     foreach pin [all_registers -clock_pins -edge_triggered] {
         if {![string match u_lane$lane.* [get_full_name $pin]]} continue
         if {[clock_source $pin] ni $held_gates} continue
-        set reach [distance $priority $pin]
+        set reach [tcl::mathfunc::min {*}[lmap state $priority {distance $state $pin}]]
         if {$reach > $farthest} {
             set farthest $reach
             set farthest_register [get_full_name [get_cells -of_objects $pin]]
