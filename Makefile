@@ -276,31 +276,38 @@ test-timing-budget: $(SIGNOFF_RUN)/report.json
 	@echo "timing budget stopped on the fast corner's wires, as it must"
 
 # 133 MHz grade
-# The grade's RTL is the ECO's RTL with grade/timing.patch applied to a copy,
-# and its bench is the ECO's. The constraints are the shared ones, read after
-# constraints/grade_133.sdc.
+# The grade's RTL is the ECO's RTL, and its bench is the ECO's. A trial of
+# RTL changes names a patch in GRADE_PATCH, which is applied to a copy. The
+# constraints are the shared ones, read after constraints/grade_133.sdc.
 GRADE_CONFIG = signoff/nemours_rbn_133.toml
 GRADE_DIR    = build/grade
-GRADE_RTL    = $(GRADE_DIR)/rtl
+GRADE_PATCH ?=
+GRADE_PIPELINE = $(if $(GRADE_PATCH),trial,released)
+GRADE_RTL    = $(if $(GRADE_PATCH),$(GRADE_DIR)/rtl,$(ECO_RTL))
 GRADE_STAGE  = $(GRADE_DIR)/stage
 GRADE_PERIOD = 7.5
 GRADE_SDC    = constraints/grade_133.sdc
 
-$(GRADE_RTL)/.patched: $(ECO_RTL)/.patched grade/timing.patch
+$(GRADE_DIR)/rtl/.patched: $(ECO_RTL)/.patched $(GRADE_PATCH)
 	rm -rf $(GRADE_STAGE)
-	mkdir -p $(GRADE_STAGE)/rtl $(GRADE_RTL)
+	mkdir -p $(GRADE_STAGE)/rtl $(GRADE_DIR)/rtl
 	cp $(ECO_RTL)/*.v $(GRADE_STAGE)/rtl/
-	patch -s -p1 -d $(GRADE_STAGE) < grade/timing.patch
+	patch -s -p1 -d $(GRADE_STAGE) < $(GRADE_PATCH)
 	for file in $(GRADE_STAGE)/rtl/*; do \
-	  cmp -s $$file $(GRADE_RTL)/$${file##*/} || cp $$file $(GRADE_RTL)/; \
+	  cmp -s $$file $(GRADE_DIR)/rtl/$${file##*/} || cp $$file $(GRADE_DIR)/rtl/; \
 	done
 	touch $@
 
-$(GRADE_DIR)/design.json: $(GRADE_RTL)/.patched $(ECO_DIR)/design.json grade/design_json.py
-	$(PYTHON) grade/design_json.py $(ECO_DIR)/design.json $(GRADE_RTL) $(GRADE_PERIOD) $@
+# Write the design description on every call, since GRADE_PATCH can change
+# between calls, and keep the file where its text is the same
+.PHONY: grade-design-json
+grade-design-json: $(GRADE_RTL)/.patched $(ECO_DIR)/design.json grade/design_json.py
+	$(PYTHON) grade/design_json.py $(ECO_DIR)/design.json $(GRADE_RTL) $(GRADE_PERIOD) $(GRADE_DIR)/design.json.new
+	cmp -s $(GRADE_DIR)/design.json.new $(GRADE_DIR)/design.json || mv $(GRADE_DIR)/design.json.new $(GRADE_DIR)/design.json
+	rm -f $(GRADE_DIR)/design.json.new
 
 .PHONY: grade-rtl grade-bench grade-bench-mutants
-grade-rtl: $(GRADE_DIR)/design.json
+grade-rtl: grade-design-json
 
 grade-bench: grade-rtl
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/grade_bench
@@ -373,3 +380,92 @@ test-check-outline: $(BASE_RESULTS)/6_final.def
 	grep "^FAIL" $(GRADE_DIR)/outline_test/check.log
 	grep -q "^FAIL pin order on the west edge" $(GRADE_DIR)/outline_test/check.log
 	@echo "check failed on two pins that traded places, as it must"
+
+# Per-cycle traces of the grade
+# The grade's RTL is traced on the ECO's stimuli and compared with the model
+# at the grade's latency, and with the ECO's traces of the same stimuli.
+GRADE_TRACE      = $(GRADE_DIR)/trace_$(GRADE_PIPELINE)
+GRADE_TRACE_TEST = $(GRADE_TRACE)/test
+
+$(GRADE_TRACE)/.traced: $(GRADE_RTL)/.patched $(ECO_TRACE_INPUTS)
+	tb/trace/trace_compare.sh --rtl $(GRADE_RTL) --build $(GRADE_TRACE) --trace-only $(ECO_STIMULI)
+	touch $@
+
+.PHONY: grade-model-compare test-grade-trace-compare grade-trace-diff
+grade-model-compare: $(GRADE_TRACE)/.traced
+	for stimulus in $(basename $(notdir $(ECO_STIMULI))); do \
+	  $(PYTHON) model/compare_trace.py --rule eco --pipeline $(GRADE_PIPELINE) $(GRADE_TRACE)/$$stimulus.trace || exit 1; \
+	done
+
+# Show that the comparison fails on one changed map word
+# The copy of the trace adds or takes 1 from the first map update that is
+# not 0, as a wrong weight would.
+test-grade-trace-compare: $(GRADE_TRACE)/.traced
+	rm -rf $(GRADE_TRACE_TEST)
+	mkdir -p $(GRADE_TRACE_TEST)
+	awk 'BEGIN { digits = "0123456789abcdef" } \
+	  !done && $$1 == "W" && $$3 ~ /^bank/ && $$5 != "00000000" { \
+	    last = index(digits, substr($$5, 8, 1)) - 1; \
+	    $$5 = substr($$5, 1, 7) substr(digits, (last % 2 ? last - 1 : last + 1) + 1, 1); done = 1 } \
+	  { print }' $(GRADE_TRACE)/conflicts.trace > $(GRADE_TRACE_TEST)/changed_word.trace
+	diff $(GRADE_TRACE)/conflicts.trace $(GRADE_TRACE_TEST)/changed_word.trace > $(GRADE_TRACE_TEST)/changed_word.diff; \
+	  cat $(GRADE_TRACE_TEST)/changed_word.diff; \
+	  [ $$(grep -c '^[<>] W [0-9]* bank' $(GRADE_TRACE_TEST)/changed_word.diff) -eq 2 ] \
+	  && [ $$(grep -c '^[<>]' $(GRADE_TRACE_TEST)/changed_word.diff) -eq 2 ] \
+	  || { echo "the copy does not differ from the trace in exactly one map word"; exit 1; }
+	$(PYTHON) model/compare_trace.py --rule eco --pipeline $(GRADE_PIPELINE) --limit 4 $(GRADE_TRACE_TEST)/changed_word.trace \
+	  > $(GRADE_TRACE_TEST)/compare.log; \
+	  status=$$?; tail -n 6 $(GRADE_TRACE_TEST)/compare.log; \
+	  [ $$status -eq 1 ] && grep -Eq '^FAIL: [0-9]+ cycles compared, [1-9][0-9]* mismatches' $(GRADE_TRACE_TEST)/compare.log \
+	  && grep -q ' bank_write: ' $(GRADE_TRACE_TEST)/compare.log \
+	  || { echo "the comparison at the grade's latency did not fail on a changed map word"; exit 1; }
+	@echo "the comparison at the grade's latency failed on a changed map word, as it must"
+
+# Where the grade's traces part from the ECO's
+# Every kind of event is paired in order between the two traces and its moves
+# in cycles are listed, then the map, the readout stream and the counts of
+# both. The target fails only where the model disagrees with either trace,
+# because a source with gaps can pair its events otherwise in the grade.
+grade-trace-diff: $(ECO_TRACE)/eco/.traced $(GRADE_TRACE)/.traced
+	status=0; \
+	for stimulus in $(basename $(notdir $(ECO_STIMULI))); do \
+	  $(PYTHON) tb/trace/trace_diff.py --first-rule eco --second-rule eco --second-pipeline $(GRADE_PIPELINE) --moves \
+	    $(ECO_TRACE)/eco/$$stimulus.trace $(GRADE_TRACE)/$$stimulus.trace \
+	    > $(GRADE_TRACE)/$$stimulus.diff.txt || status=1; \
+	  cat $(GRADE_TRACE)/$$stimulus.diff.txt; \
+	done; \
+	exit $$status
+
+# Hand-off views and own checks of the grade
+# Each runs the base's target in the grade's recursive make, on the grade's
+# layout and constraints.
+GRADE_VIEWS = $(GRADE_FLOW)/views/base
+
+.PHONY: handoff-grade views-check-grade clock-report-grade check-topmetal2-grade check-floorplan-grade \
+	xcheck-grade equiv-grade scan-shift-grade timing-budget-grade
+handoff-grade: $(GRADE_INPUTS)
+	$(GRADE_MAKE) views-base
+	rm -rf $(GRADE_VIEWS)/rtl
+	mkdir -p $(GRADE_VIEWS)/rtl
+	cp $(GRADE_RTL)/*.v $(GRADE_VIEWS)/rtl/
+
+views-check-grade: handoff-grade
+	$(GRADE_MAKE) views-check-base
+
+clock-report-grade: handoff-grade
+	$(GRADE_MAKE) clock-report
+
+check-topmetal2-grade check-floorplan-grade: %-grade: $(GRADE_INPUTS)
+	$(GRADE_MAKE) $*
+
+xcheck-grade: $(GRADE_INPUTS)
+	$(GRADE_MAKE) xcheck DFT_BUILD=$(CURDIR)/build/dft_grade
+
+equiv-grade: $(GRADE_INPUTS)
+	$(GRADE_MAKE) equiv EQUIV_ODB=$(CURDIR)/$(GRADE_RESULTS)/6_final.odb
+
+scan-shift-grade: $(GRADE_INPUTS)
+	$(GRADE_MAKE) scan-shift SCAN_ODB=$(CURDIR)/$(GRADE_RESULTS)/6_final.odb DFT_BUILD=$(CURDIR)/build/dft_grade
+
+timing-budget-grade:
+	$(MAKE) --no-print-directory timing-budget SIGNOFF_RUN=build/signoff/nemours_rbn_133 CONSTRAINTS_DIR=$(GRADE_CONSTRAINTS)

@@ -182,11 +182,11 @@ def check_readout_protocol(trace, report):
     return taken
 
 
-def compare(trace, rule):
+def compare(trace, rule, pipeline="released"):
     report = Report()
     transactions = axi_transactions(trace)
     edges = find_command_edges(trace, transactions, report)
-    model = rbn_model.Model(trace.width, rule)
+    model = rbn_model.Model(trace.width, rule, pipeline)
 
     writes_at = {}
     for transaction in transactions:
@@ -391,6 +391,8 @@ def main():
     parser = argparse.ArgumentParser(description="Compare a nemours_rbn trace with the cycle model.")
     parser.add_argument("trace")
     parser.add_argument("--rule", choices=("base", "eco"), default="base")
+    parser.add_argument("--pipeline", choices=sorted(rbn_model.PIPELINES), default="released",
+                        help="released pipeline, or the trial of the grade's RTL patch")
     parser.add_argument("--limit", type=int, default=20, help="mismatches to print")
     arguments = parser.parse_args()
 
@@ -399,10 +401,12 @@ def main():
     except (OSError, ValueError) as error:
         print("FAIL: %s" % error)
         return 2
-    print("comparing %s with the model, rule %s, %d cycles" % (arguments.trace, arguments.rule, len(trace.lines)))
+    pipeline = "" if arguments.pipeline == "released" else ", pipeline " + arguments.pipeline
+    print("comparing %s with the model, rule %s%s, %d cycles"
+          % (arguments.trace, arguments.rule, pipeline, len(trace.lines)))
 
     try:
-        report, model, lines, words = compare(trace, arguments.rule)
+        report, model, lines, words = compare(trace, arguments.rule, arguments.pipeline)
     except ValueError as error:
         print("FAIL: %s" % error)
         return 2

@@ -20,6 +20,16 @@ LANE_STAGES = 27
 # Dispatch register load to bank write edge (h+28 to h+32)
 DISPATCH_TO_WRITE = 4
 
+# Pipelines
+# The trial of the 133 MHz grade's RTL patch has one more products and one
+# more binning stage in each lane, registers the counter strobes, so that
+# every count lags its event by one cycle, and drives the readout port from a
+# head and a skid register.
+PIPELINES = {
+    "released": {"lane_stages": LANE_STAGES, "counter_lag": 0, "readout_head": False},
+    "trial": {"lane_stages": LANE_STAGES + 2, "counter_lag": 1, "readout_head": True},
+}
+
 DRAIN_CYCLES = 40
 
 # Readout output buffer, in words
@@ -140,10 +150,10 @@ class Event:
 
 
 class Lane:
-    def __init__(self, index):
+    def __init__(self, index, stages=LANE_STAGES):
         self.index = index
         self.buffer = deque()
-        self.stages = [None] * LANE_STAGES
+        self.stages = [None] * stages
         self.ready = 0
 
     def output(self):
@@ -209,15 +219,18 @@ class Cycle:
 
 
 class Model:
-    def __init__(self, width=16, rule="base"):
+    def __init__(self, width=16, rule="base", pipeline="released"):
         if not 14 <= width <= 18:
             raise ValueError("KIN_WIDTH must be 14 to 18")
+        if pipeline not in PIPELINES:
+            raise ValueError("unknown pipeline " + pipeline)
         self.width = width
         self.priority = Priority(rule)
         self.table = [None] * WORDS
         self.registers = {}
         self.constants = RunConstants({}, width)
-        self.lanes = [Lane(0), Lane(1)]
+        stages = PIPELINES[pipeline]["lane_stages"]
+        self.lanes = [Lane(0, stages), Lane(1, stages)]
         self.map = [None] * BINS
         self.pending_writes = {}
         self.state = IDLE
@@ -225,9 +238,14 @@ class Model:
         self.drain_count = 0
         self.in_flight = []
         self.counters = {name: 0 for name in COUNTER_ADDRESSES.values()}
+        self.counter_lag = PIPELINES[pipeline]["counter_lag"]
+        self.strobes = deque()
         self.readout_next = 0
         self.readout_reads = deque()
         self.readout_buffer = deque()
+        self.readout_head = PIPELINES[pipeline]["readout_head"]
+        self.head = None
+        self.skid = None
         self.clear_next = 0
 
     # Control-port view
@@ -254,14 +272,16 @@ class Model:
         line.state = self.state
         line.busy = self.busy()
         line.counters = dict(self.counters)
+        strobes = dict.fromkeys(self.counters, 0)
 
         # Sample the registered outputs
         for index, lane in enumerate(self.lanes):
             line.ready[index] = lane.ready
             line.accepted[index] = int(bool(valid[index]) and lane.ready == 1)
-        if self.readout_buffer:
+        port = self.head if self.readout_head else (self.readout_buffer[0] if self.readout_buffer else None)
+        if port is not None:
             line.rdo_valid = 1
-            line.rdo_data, line.rdo_last = self.readout_buffer[0]
+            line.rdo_data, line.rdo_last = port
 
         # Arbitrate the binning outputs
         first, second = self.lanes
@@ -302,7 +322,7 @@ class Model:
             line.writes.append((bank, word, data))
             line.write_events.append(events)
             finished.extend(events)
-            self.counters["saturated"] += saturated
+            strobes["saturated"] += saturated
 
         # Advance the lanes
         rejected = 0
@@ -343,14 +363,15 @@ class Model:
                 event = Event(index, edge, pixel[index], tof[index], bin_number, (entry >> 32) & 0xFFFF)
                 lane.buffer.append(event)
                 self.in_flight.append(event)
-                self.counters["accepted%d" % index] += 1
+                strobes["accepted%d" % index] += 1
             lane.ready = int(accept_enable and len(lane.buffer) <= 1)
 
         for event in finished:
             self.in_flight.remove(event)
-        self.counters["rejected"] += rejected
-        self.counters["merged"] += line.merged
-        self.counters["stalled"] += int(any(line.stall))
+        strobes["rejected"] += rejected
+        strobes["merged"] += line.merged
+        strobes["stalled"] += int(any(line.stall))
+        self.count(strobes)
         if line.conflict:
             self.priority.conflict()
 
@@ -369,9 +390,18 @@ class Model:
         self.cycle += 1
         return line
 
+    def count(self, strobes):
+        """Add the strobes of the edge that is counter_lag edges back to the counters."""
+        self.strobes.append(strobes)
+        if len(self.strobes) > self.counter_lag:
+            for name, number in self.strobes.popleft().items():
+                self.counters[name] += number
+
     def readout_edge(self, line, edge, rdo_ready):
         done = False
-        if line.rdo_valid and rdo_ready:
+        if self.readout_head:
+            done = self.head_edge(line, rdo_ready)
+        elif line.rdo_valid and rdo_ready:
             self.readout_buffer.popleft()
             done = line.rdo_last == 1
 
@@ -394,6 +424,21 @@ class Model:
             self.readout_next += 1
         return done
 
+    def head_edge(self, line, rdo_ready):
+        """Move the head and skid registers; return True when the last word is taken."""
+        done = bool(line.rdo_valid and rdo_ready and line.rdo_last)
+
+        # The buffer hands a word on only while the skid register is empty
+        word = self.readout_buffer[0] if self.readout_buffer and self.skid is None else None
+        if self.head is None or rdo_ready:
+            self.head = self.skid if self.skid is not None else word
+            self.skid = None
+        elif word is not None:
+            self.skid = word
+        if word is not None:
+            self.readout_buffer.popleft()
+        return done
+
     def clear_edge(self, line):
         if self.state != CLEAR:
             return False
@@ -412,6 +457,7 @@ class Model:
             for key in self.counters:
                 self.counters[key] = 0
             self.priority.clear()
+            self.strobes.clear()
             self.state = RUN
         elif name == "stop" and self.state == RUN:
             self.drain_count = 0
@@ -524,8 +570,8 @@ class ReadySource:
 
 # Stand-alone runs
 
-def prepare(stimulus, rule):
-    model = Model(stimulus.width, rule)
+def prepare(stimulus, rule, pipeline="released"):
+    model = Model(stimulus.width, rule, pipeline)
     for address, data in stimulus.registers:
         model.write_register(address, data)
     for pixel, entry in stimulus.table.items():
@@ -550,9 +596,9 @@ def step_sources(model, sources, ready, command):
     return line
 
 
-def run_timeline(stimulus, rule, commands, tail=64):
+def run_timeline(stimulus, rule, commands, tail=64, pipeline="released"):
     """Run with each command carried out at the edge ending the given cycle."""
-    model, sources, ready = prepare(stimulus, rule)
+    model, sources, ready = prepare(stimulus, rule, pipeline)
     lines = []
     last = max(commands) if commands else 0
     while True:
@@ -568,9 +614,9 @@ def run_timeline(stimulus, rule, commands, tail=64):
     return model, lines
 
 
-def run_stimulus(stimulus, rule, settle=8):
+def run_stimulus(stimulus, rule, settle=8, pipeline="released"):
     """Run with CLEAR, START, STOP after the run time, and READOUT, each as soon as the core is idle."""
-    model, sources, ready = prepare(stimulus, rule)
+    model, sources, ready = prepare(stimulus, rule, pipeline)
     lines = []
     phase = "clear"
     wait = settle
@@ -602,8 +648,8 @@ def hex_word(value):
     return "xxxxxxxx" if value is None else "%08x" % value
 
 
-def write_model_trace(handle, lines, rule):
-    handle.write("# model trace, rule %s\n" % rule)
+def write_model_trace(handle, lines, rule, pipeline="released"):
+    handle.write("# model trace, rule %s%s\n" % (rule, "" if pipeline == "released" else ", pipeline " + pipeline))
     handle.write("# M cycle state busy evt0_ready evt0_accepted evt0_stall evt1_ready evt1_accepted "
                  "evt1_stall merged rdo_valid rdo_data rdo_last\n")
     for line in lines:
@@ -635,6 +681,8 @@ def main():
     parser = argparse.ArgumentParser(description="Run the nemours_rbn cycle model on a stimulus file.")
     parser.add_argument("stimulus")
     parser.add_argument("--rule", choices=("base", "eco"), default="base")
+    parser.add_argument("--pipeline", choices=sorted(PIPELINES), default="released",
+                        help="released pipeline, or the trial of the grade's RTL patch")
     parser.add_argument("--command", action="append", default=[], metavar="NAME@CYCLE",
                         help="carry out start, stop, readout or clear at the edge ending CYCLE; "
                              "without any, the commands follow each other as soon as the core is idle")
@@ -649,13 +697,13 @@ def main():
             if name not in ("start", "stop", "readout", "clear") or not cycle.isdigit():
                 parser.error("bad command " + text)
             commands[int(cycle)] = name
-        model, lines = run_timeline(stimulus, arguments.rule, commands)
+        model, lines = run_timeline(stimulus, arguments.rule, commands, pipeline=arguments.pipeline)
     else:
-        model, lines = run_stimulus(stimulus, arguments.rule)
+        model, lines = run_stimulus(stimulus, arguments.rule, pipeline=arguments.pipeline)
     summarize(model, lines)
     if arguments.output:
         with open(arguments.output, "w") as handle:
-            write_model_trace(handle, lines, arguments.rule)
+            write_model_trace(handle, lines, arguments.rule, arguments.pipeline)
         print("trace written to " + arguments.output)
     return 0
 
