@@ -337,13 +337,13 @@ grade-endpoints: $(GRADE_ENDPOINTS_RUN)/report.json flow/grade_endpoints.tcl flo
 
 # Layout of the grade
 # A recursive make runs the base's flow on the grade's RTL, with the grade's
-# constraints, the base's synthesized area for the outline and the grade's
-# own settings.
+# constraints, the base's synthesized area for the outline, the base's pin
+# places and the grade's own settings.
 GRADE_FLOW        = $(GRADE_DIR)/flow
 GRADE_RESULTS     = $(GRADE_FLOW)/results/ihp-sg13g2/$(DESIGN_NAME)/base
 GRADE_CONSTRAINTS = $(CURDIR)/$(GRADE_DIR)/constraints
 GRADE_RTL_FILES   = $(addprefix $(GRADE_RTL)/,$(notdir $(RTL_FILES)))
-GRADE_SETTINGS    = SRAM_CLOCK_LEAD=0.8
+GRADE_SETTINGS    = SRAM_CLOCK_LEAD=0.8 PIN_PLACES=$(FLOW_RESULTS)/3_2_place_iop.tcl
 GRADE_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_BUILD=$(CURDIR)/$(GRADE_FLOW) \
 	RTL_FILES="$(abspath $(GRADE_RTL_FILES))" CONSTRAINTS_DIR=$(GRADE_CONSTRAINTS) \
 	SYNTH_AREA=$(SYNTH_DIR)/area.txt $(GRADE_SETTINGS)
@@ -355,7 +355,7 @@ $(GRADE_CONSTRAINTS)/%.sdc: constraints/%.sdc $(GRADE_SDC)
 
 $(GRADE_CONSTRAINTS)/flow.sdc: $(GRADE_CONSTRAINTS)/func.sdc
 
-GRADE_INPUTS = $(GRADE_RTL)/.patched $(SYNTH_NETLIST) \
+GRADE_INPUTS = $(GRADE_RTL)/.patched $(SYNTH_NETLIST) $(FLOW_RESULTS)/3_place.odb \
 	$(addprefix $(GRADE_CONSTRAINTS)/,func.sdc flow.sdc shift.sdc)
 
 .PHONY: grade-synth grade-place grade-cts grade-grt grade-final

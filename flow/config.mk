@@ -70,6 +70,7 @@ export MACRO_PLACE_HALO    = 20 20
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_PLACES          ?=
 
 # Placement
 # The bank accumulators get their regions before the first placement, chains

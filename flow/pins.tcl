@@ -83,3 +83,12 @@ foreach bterm [$block getBTerms] {
 if {[llength $missing]} {
     utl::error FLW 911 "Ports without an edge: $missing"
 }
+
+# Take every pin's place from an earlier layout
+# A grade that must drop into the base's place in the chip takes the pin
+# places that the base's placement wrote. Each pin is then fixed, and the
+# placer finds none left to move.
+if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne ""} {
+    source $::env(PIN_PLACES)
+    puts "Pins placed as in $::env(PIN_PLACES)"
+}
