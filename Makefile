@@ -32,7 +32,8 @@ model-compare: trace-compare
 
 # Synthesis, placement, equivalence, the early constraint check and the
 # floorplan check come from the tool include
-ci: bench-mutants eco-bench-mutants test-eco-bench trace-compare model-compare eco-model-compare test-eco-model-compare place check-floorplan test-check-floorplan equiv early scan-shift test-scan-shift xcheck test-xcheck
+ci: bench-mutants eco-bench-mutants test-eco-bench trace-compare model-compare eco-model-compare test-eco-model-compare \
+	grade-bench grade-model-compare test-grade-trace-compare place check-floorplan test-check-floorplan equiv early scan-shift test-scan-shift xcheck test-xcheck
 
 # Layout picture of the final design for the README
 LAYOUT_IMAGE = doc/images/layout.png
@@ -50,7 +51,7 @@ layout-image: $(FLOW_RESULTS)/6_final.def
 # Hand-off views of each revision: GDS, LEF abstract, Liberty per corner,
 # netlist, SPEF per corner, SDC per mode and a copy of the revision's RTL
 .PHONY: handoff handoff-base handoff-eco
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-grade
 
 handoff-base: views-base
 	rm -rf $(VIEWS_ROOT)/base/rtl
@@ -71,14 +72,15 @@ feed-points-check: $(FLOW_RESULTS)/6_final.def
 	cmp build/signoff/feed_points.toml signoff/nemours_rbn.power.toml \
 	  || { echo "signoff/nemours_rbn.power.toml is stale: regenerate it with flow/feed_points.py"; exit 1; }
 
-# Both revisions are signed off, the base first, whose routed database the
-# ECO starts from. The ECO's run goes on when the base's fails, so that one
-# run gives the verdicts of both.
+# The three configurations are signed off, the base first, whose routed
+# database the ECO starts from and whose pin places the grade takes. Each run
+# goes on when one before it fails, so that one call gives every verdict.
 .PHONY: signoff-base signoff-eco
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	exit $$status
 
 # The scan shift reads the final database, which the make that parsed this
@@ -452,8 +454,9 @@ handoff-grade: $(GRADE_INPUTS)
 views-check-grade: handoff-grade
 	$(GRADE_MAKE) views-check-base
 
+# The lead ranges are the grade's (specification, SRAM clock lead at 7.5 ns)
 clock-report-grade: handoff-grade
-	$(GRADE_MAKE) clock-report
+	$(GRADE_MAKE) clock-report CLOCK_LEAD_SLOW="0.63 2.45" CLOCK_LEAD_FAST="0.14 2.03"
 
 check-topmetal2-grade check-floorplan-grade: %-grade: $(GRADE_INPUTS)
 	$(GRADE_MAKE) $*
@@ -469,3 +472,11 @@ scan-shift-grade: $(GRADE_INPUTS)
 
 timing-budget-grade:
 	$(MAKE) --no-print-directory timing-budget SIGNOFF_RUN=build/signoff/nemours_rbn_133 CONSTRAINTS_DIR=$(GRADE_CONSTRAINTS)
+
+# Sign-off of the grade, after its views and the project's own checks
+.PHONY: signoff-grade
+signoff-grade: handoff-grade views-check-grade check-grade-outline test-check-outline clock-report-grade \
+	check-topmetal2-grade check-floorplan-grade xcheck-grade equiv-grade scan-shift-grade \
+	grade-model-compare test-grade-trace-compare grade-design-json
+	$(SIGNOFF) run $(GRADE_CONFIG)
+	$(MAKE) --no-print-directory timing-budget-grade

@@ -1030,7 +1030,8 @@ Scan shift stays at 40 ns. The grade drops into the same chip floorplan as
 the 115 MHz revisions: ports, pin places and order, outline (die 2,306.88 x
 1,784.16 um), keep-out and TopMetal2 feed points are theirs, and the budgets
 outside the block stay absolute, because the neighbouring blocks do not get
-faster with the clock.
+faster with the clock. Its RTL is the ECO revision's, unchanged, and its
+layout is made afresh at 7.5 ns (Closing the grade).
 
 .. list-table::
    :header-rows: 1
@@ -1126,7 +1127,10 @@ file's included. Each row below is one register, with the worst slack at
      - 5
 
 The divider and time correction rows were not among the ten worst endpoints
-(Timing budget) and are found only by the full list.
+(Timing budget) and are found only by the full list. The last column names
+the RTL change that the plan set against each register (RTL changes held in
+reserve). The grade's own layout met every one of these registers without
+them.
 
 Timing budget at 7.5 ns
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1198,8 +1202,22 @@ period and keeps its released slack.
      - -0.463, -0.409
      - met (changes 3, 4)
 
-Changes
-~~~~~~~
+RTL changes held in reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan answered each failing register with a change to the RTL, listed
+below as reviewed (Design review, 133 MHz grade). The changes were written
+as ``grade/timing.patch`` on the ECO revision's RTL and tried in simulation
+(run record RTL trial of the 133 MHz grade), and the grade does not take
+them. The ECO revision's RTL met 7.5 ns in its own layout, whose synthesis
+and repair sized the paths that the 115 MHz layout had left with a slack of
+up to 1.2 ns, and the patch fails the testbench: the ``latency`` run expects
+the map write at h+32, and ``workload``, ``conflicts`` and ``peak_counters``
+expect ``ACCEPTED0`` and ``ACCEPTED1`` to count the events of the cycle
+before the read. On a source with gaps the two added stages also pair the
+events at the arbiter otherwise, so the map and the counts differ from the
+ECO revision's. The patch stays for a faster grade, and
+``make grade-rtl GRADE_PATCH=grade/timing.patch`` builds it.
 
 #. Event counters. The accepted, rejected, merged, stalled and saturated
    strobes are registered before the counters, so the 32-bit increments
@@ -1264,10 +1282,8 @@ Changes
    ``-0.057 clk u_readout.buffer_data[...]`` from ``rdo_ready``.
 
 The added valid bits are reset as their neighbours are, and the added data
-registers are not. Changes 1 to 4 and 7 are made to a copy of the ECO
-revision's RTL by a patch of the grade's own, so ``rtl/`` and the ECO patch
-stay as released. The second changes only the bank's
-datapath, the others add registers, and neither loop gains a cycle.
+registers are not. The second change alters only the bank's datapath, the
+others add registers, and neither loop gains a cycle.
 
 SRAM clock lead at 7.5 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1303,34 +1319,25 @@ grade's own layout is measured again with ``make clock-report``.
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Changes 3 and 4 add one stage each before the arbiter, so an event taken at
-edge ``h`` without a conflict is written at h+34. The drain waits for 40
-cycles without a stall, which leaves 40 - 34 - 1 = 5 cycles of margin. The
-counter strobes and the readout's skid register lie outside the event path.
+The grade's RTL is the ECO revision's, so an event without a conflict is
+still written at h+32 and the drain keeps its 7 cycles of margin. The lanes
+take the same events in the same cycles, and the per-cycle traces of the two
+revisions are the same (``make grade-trace-diff``). The sustained rate is
+the ECO revision's, 1.8705 events per cycle, and both loops keep their one
+cycle.
 
-The throughput does not change. The added registers are held by the stall
-like every stage before the arbiter, and the arbiter, the conflict rule and
-the one-cycle stall loop are those of the ECO revision. With the input
-buffers never empty the same events meet at the arbiter, two cycles later,
-and take the same decisions. A stall reaches the ports two cycles later too,
-so a source with gaps at fixed cycles can meet it at other events and pair
-them otherwise. The comparison of the grade's traces with the ECO
-revision's shows which.
-The stall now holds two more clock gates in each lane, and the stall loop
-keeps over 1.7 ns at 7.5 ns by the budget above.
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
 
-Floorplan
-~~~~~~~~~
-
-The macros, pins and regions stay where the released layout has them. The
-failing paths above are limited by logic depth and SRAM access inside each
-bank and lane, not by the distances between macros. Bank B4's select crosses
-1.4 mm of wire in the released layout, and change 2 takes that fan-out out of
-the loop. Should a bank's loop still be limited by wire at the grade's first
-placement, its result registers are placed in a region beside its pins.
-A check compares the grade's outline, pin names, places and order, keep-out
-and TopMetal2 feed points with the base's, because the die goal alone does
-not hold them.
+The macros, the bank regions and the power grid are placed as in the
+released layout, because the failing paths above were limited by logic depth
+and SRAM access inside each bank and lane, not by the distances between
+macros. The pins take the places that the base's placement wrote
+(``PIN_PLACES``), because the pin placer, given the same edge regions, put
+them elsewhere on the grade's netlist. ``make check-grade-outline`` compares
+the grade's outline, pin names, places and order, keep-out and TopMetal2 feed
+points with the base's and fails on any difference, because the die goal
+alone does not hold them.
 
 Sizing parameter
 ----------------

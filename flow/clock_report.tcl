@@ -19,6 +19,13 @@ if {[info exists ::env(CLOCK_SLEW_LIMIT)] && [dict exists $limits slew]} {
     dict set limits slew $::env(CLOCK_SLEW_LIMIT)
 }
 
+# Take a faster grade's lead range
+# The grade's range is derived again from its shorter period.
+set lead_range CLOCK_LEAD_[string toupper $corner]
+if {[info exists ::env($lead_range)] && $::env($lead_range) ne ""} {
+    dict set limits lead $::env($lead_range)
+}
+
 # Load one corner with the functional constraints
 # The saved stages' constraints name the slow library in their drivers, so
 # the functional constraints are read instead.
