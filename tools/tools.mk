@@ -55,14 +55,24 @@ endif
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/base
 FLOW_LOGS    = $(FLOW_BUILD)/logs/ihp-sg13g2/$(DESIGN_NAME)/base
 
+# Content keys of the stages (keys.mk), one folder a revision
+KEY_ROOT = $(FLOW_BUILD)/keys
+KEY_DIR  = $(KEY_ROOT)/$(notdir $(FLOW_RESULTS))
+
 # Synthesis
 # Scan twins are kept out so that every flop maps to a plain one that the
 # floorplan step can swap. The clock gate is instantiated by the RTL, and the
 # other barred cells are the platform's own list.
 SYNTH_DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
+SYNTH_KEY      = $(SYNTH_DIR)/synth.key
+SYNTH_SETTINGS = DESIGN_NAME KIN_WIDTH SYNTH_DONT_USE PLATFORM_DIR SRAM_DIR SRAM_MACROS NUM_CORES GATESYN
+synth_inputs   = $(1) $(CONSTRAINTS_DIR)/func.sdc $(TOOLS_DIR)/synth.tcl
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(CONSTRAINTS_DIR)/func.sdc $(TOOLS_DIR)/synth.tcl
+$(SYNTH_KEY): FORCE
+	+$(call content_key,$(call synth_inputs,$(RTL_FILES)),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(SYNTH_KEY)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $(SYNTH_DIR)/run.json
 	DESIGN_NAME=$(DESIGN_NAME) SYNTH_OUTPUT=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -89,26 +99,68 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_MAKE_EXTRA)
 
+# The flow's own rules compare the dates of our hooks with its results, and a
+# checkout leaves every hook newer. Each stage is therefore cleaned before it
+# runs, and the flow is told to take the previous stage's results as they are.
+flow_from = $(FLOW_MAKE) -o $(FLOW_RESULTS)/$(1).odb -o $(FLOW_RESULTS)/$(1).sdc
+
+# Keys of the layout stages
+# Each key holds the key before it, so a change redoes its stage and every
+# stage after it. flow/config.mk belongs to the floorplan.
+LAYOUT_SETTINGS  = NUM_CORES LAYPNR FLOW_HOME
+FLOORPLAN_INPUTS = $(addprefix $(ROOT_DIR)/flow/,config.mk floorplan.tcl scan.tcl pdn.tcl tracks.tcl) \
+	$(or $(SYNTH_AREA),$(SYNTH_DIR)/area.txt)
+PLACE_INPUTS     = $(addprefix $(ROOT_DIR)/flow/,pins.tcl regions.tcl scan.tcl spares.tcl) $(PIN_PLACES)
+CTS_INPUTS       = $(addprefix $(ROOT_DIR)/flow/,pre_cts.tcl post_cts.tcl) $(CONSTRAINTS_DIR)/flow.sdc
+GRT_INPUTS       = $(ROOT_DIR)/flow/global_route.tcl
+ROUTE_INPUTS     = $(ROOT_DIR)/flow/post_route.tcl
+CHECK_INPUTS     = $(addprefix $(ROOT_DIR)/flow/,route_check.tcl route_repair.tcl)
+
+$(KEY_DIR)/netlist.key: $(SYNTH_KEY) FORCE
+	+$(call content_key,$<,)
+
+$(KEY_DIR)/floorplan.key: $(KEY_DIR)/netlist.key FORCE
+	+$(call content_key,$< $(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS) COLUMN_GAP_SHARE)
+
+$(KEY_DIR)/place.key: $(KEY_DIR)/floorplan.key FORCE
+	+$(call content_key,$< $(PLACE_INPUTS),$(LAYOUT_SETTINGS))
+
+$(KEY_DIR)/cts.key: $(KEY_DIR)/place.key FORCE
+	+$(call content_key,$< $(CTS_INPUTS),$(LAYOUT_SETTINGS) SRAM_CLOCK_LEAD)
+
+$(KEY_DIR)/grt.key: $(KEY_DIR)/cts.key FORCE
+	+$(call content_key,$< $(GRT_INPUTS),$(LAYOUT_SETTINGS))
+
+$(KEY_DIR)/route.key: $(KEY_DIR)/grt.key FORCE
+	+$(call content_key,$< $(ROUTE_INPUTS),$(LAYOUT_SETTINGS))
+
+# The routing check and the final stage follow the ECO's routed database as
+# well as the base's
+define FINISH_KEYS
+$(KEY_ROOT)/$(1)/route_check.key: $(KEY_ROOT)/$(1)/route.key FORCE
+	+$$(call content_key,$$< $$(CHECK_INPUTS),$$(LAYOUT_SETTINGS) OPENROAD CHECK_STRIPS)
+
+$(KEY_ROOT)/$(1)/final.key: $(KEY_ROOT)/$(1)/route_check.key FORCE
+	+$$(call content_key,$$<,$$(LAYOUT_SETTINGS))
+endef
+
+$(foreach revision,base eco,$(eval $(call FINISH_KEYS,$(revision))))
+
 # Start the layout afresh from each new netlist
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(CONSTRAINTS_DIR)/func.sdc
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(KEY_DIR)/netlist.key
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 	mkdir -p $(FLOW_RESULTS)
 	cp -p $(CONSTRAINTS_DIR)/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	cp -p $(SYNTH_NETLIST) $@
 
-# Rerun a stage when its scripts change
-# The flow's own rules do not follow its hooks, so each stage is cleaned
-# before it runs again.
-FLOORPLAN_INPUTS = $(addprefix $(ROOT_DIR)/flow/,config.mk floorplan.tcl scan.tcl pdn.tcl tracks.tcl)
-PLACE_INPUTS     = $(addprefix $(ROOT_DIR)/flow/,pins.tcl regions.tcl scan.tcl spares.tcl)
-
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOORPLAN_INPUTS)
+# Floorplan and placement
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(KEY_DIR)/floorplan.key
 	$(FLOW_MAKE) clean_floorplan clean_place
 	$(FLOW_MAKE) floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(KEY_DIR)/place.key
 	$(FLOW_MAKE) clean_place
-	$(FLOW_MAKE) place
+	$(call flow_from,2_floorplan) place
 
 .PHONY: floorplan place
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -116,24 +168,21 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.def
 
 # Clock tree, timing repair, routing and the final layout
-# Each stage is saved, and a change to a stage's scripts restarts the flow
+# Each stage is saved, and a change to a stage's inputs restarts the flow
 # from that stage.
-CTS_INPUTS   = $(addprefix $(ROOT_DIR)/flow/,pre_cts.tcl post_cts.tcl) $(CONSTRAINTS_DIR)/flow.sdc
-GRT_INPUTS   = $(ROOT_DIR)/flow/global_route.tcl
-ROUTE_INPUTS = $(ROOT_DIR)/flow/post_route.tcl
 ROUTE_OUTPUTS = $(addprefix $(FLOW_RESULTS)/,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc)
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_INPUTS)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(KEY_DIR)/cts.key
 	$(FLOW_MAKE) clean_cts
-	$(FLOW_MAKE) cts
+	$(call flow_from,3_place) cts
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(GRT_INPUTS)
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(KEY_DIR)/grt.key
 	$(FLOW_MAKE) clean_route
-	$(FLOW_MAKE) grt
+	$(call flow_from,4_cts) grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_INPUTS)
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(KEY_DIR)/route.key
 	rm -f $(ROUTE_OUTPUTS)
-	$(FLOW_MAKE) route
+	$(call flow_from,5_1_grt) route
 
 # Clean the route against the sign-off checker
 # The router's own check passes a few shapes that OpenROAD's checker marks.
@@ -142,7 +191,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_INPUTS)
 ROUTE_CHECK  = $(FLOW_BUILD)/route_check
 CHECK_STRIPS = 6
 
-$(ROUTE_CHECK)/clean: $(FLOW_RESULTS)/5_route.odb $(addprefix $(ROOT_DIR)/flow/,route_check.tcl route_repair.tcl)
+$(ROUTE_CHECK)/clean: $(FLOW_RESULTS)/5_route.odb $(KEY_DIR)/route_check.key
 	rm -rf $(ROUTE_CHECK)
 	mkdir -p $(ROUTE_CHECK)
 	for round in 1 2 3 4 5; do \
@@ -165,9 +214,9 @@ $(ROUTE_CHECK)/clean: $(FLOW_RESULTS)/5_route.odb $(addprefix $(ROOT_DIR)/flow/,
 	done; \
 	echo "routing check still marks shapes after five rounds"; exit 1
 
-$(FLOW_RESULTS)/6_final.gds: $(ROUTE_CHECK)/clean
+$(FLOW_RESULTS)/6_final.gds: $(ROUTE_CHECK)/clean $(KEY_DIR)/final.key
 	$(FLOW_MAKE) clean_finish
-	$(FLOW_MAKE) finish
+	$(call flow_from,5_route) finish
 
 .PHONY: cts grt route route-check final
 cts: $(FLOW_RESULTS)/4_cts.odb
@@ -212,6 +261,29 @@ $(1)_FILES = $(addprefix $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME),.gds .lef .v _func.sd
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach rc,max nominal min,_$(rc).spef))
 $(1)_RUN   = $$(FLOW_MAKE) run FLOW_VARIANT=$(1) LOG_DIR=$(VIEWS_ROOT)/$(1)/logs \
 	VIEWS_DIR=$(VIEWS_ROOT)/$(1) VIEW_REVISION=$(1)
+$(1)_KEYS  = $(KEY_ROOT)/$(1)/views
+
+# Keys of the views
+$$($(1)_KEYS)/extract.key: $(KEY_ROOT)/$(1)/final.key FORCE
+	+$$(call content_key,$(ROOT_DIR)/flow/extract.tcl $$<,LAYPNR)
+
+$$($(1)_KEYS)/abstract.key: $(KEY_ROOT)/$(1)/final.key FORCE
+	+$$(call content_key,$(ROOT_DIR)/flow/abstract.tcl $$<,LAYPNR)
+
+$$($(1)_KEYS)/check.key: $(KEY_ROOT)/$(1)/final.key FORCE
+	+$$(call content_key,$(ROOT_DIR)/flow/check_views.tcl $$<,OPENROAD STA)
+
+$$($(1)_KEYS)/scale.key: FORCE
+	+$$(call content_key,,RC_SCALE)
+
+$$($(1)_KEYS)/model_sdc.key: FORCE
+	+$$(call content_key,$(CONSTRAINTS_DIR)/func.sdc,)
+
+$$($(1)_KEYS)/lib.key: FORCE
+	+$$(call content_key,$(ROOT_DIR)/flow/timing_model.tcl,LAYPNR LIB_RC)
+
+$$($(1)_KEYS)/sdc_func.key $$($(1)_KEYS)/sdc_shift.key: $$($(1)_KEYS)/sdc_%.key: FORCE
+	+$$(call content_key,$(CONSTRAINTS_DIR)/$$*.sdc $(ROOT_DIR)/flow/mode_sdc.tcl,LAYPNR)
 
 # Copy the final layout and netlist
 $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME).gds: $$($(1)_FINAL)/6_final.gds
@@ -223,47 +295,48 @@ $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME).v: $$($(1)_FINAL)/6_final.gds
 	cp $$($(1)_FINAL)/6_final.v $$@
 
 # Extract at nominal and scale to the corners
-$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_nominal.spef: $$($(1)_FINAL)/6_final.gds $(ROOT_DIR)/flow/extract.tcl
+$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_nominal.spef: $$($(1)_FINAL)/6_final.gds $$($(1)_KEYS)/extract.key
 	mkdir -p $$(@D)
 	$$($(1)_RUN) RUN_SCRIPT=$(ROOT_DIR)/flow/extract.tcl RUN_LOG_NAME_STEM=extract
 	test -s $$@
 
 $(addprefix $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_,max.spef min.spef): $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_%.spef: \
-	$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_nominal.spef
+	$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_nominal.spef $$($(1)_KEYS)/scale.key
 	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF/*C_UNIT $$(call value_of,$$*,$(RC_SCALE)) PF/' $$< > $$@
 	grep -q '^\*C_UNIT $$(call value_of,$$*,$(RC_SCALE)) PF' $$@
 
 # Write one Liberty model a session
-$(VIEWS_ROOT)/$(1)/timing_model.sdc: $(CONSTRAINTS_DIR)/func.sdc
+$(VIEWS_ROOT)/$(1)/timing_model.sdc: $$($(1)_KEYS)/model_sdc.key
 	mkdir -p $$(@D)
-	grep -v '^set_driving_cell' $$< > $$@
+	grep -v '^set_driving_cell' $(CONSTRAINTS_DIR)/func.sdc > $$@
 
-$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_%.lib: $(VIEWS_ROOT)/$(1)/timing_model.sdc $(ROOT_DIR)/flow/timing_model.tcl \
+$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_%.lib: $(VIEWS_ROOT)/$(1)/timing_model.sdc $$($(1)_KEYS)/lib.key \
 	$(addprefix $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_,max.spef nominal.spef min.spef)
 	$$($(1)_RUN) RUN_SCRIPT=$(ROOT_DIR)/flow/timing_model.tcl RUN_LOG_NAME_STEM=lib_$$* \
 	  VIEW_CORNER=$$* VIEW_RC=$$(call value_of,$$*,$(LIB_RC)) VIEW_SDC=$$<
 	test -s $$@
 
-$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_%.sdc: $(CONSTRAINTS_DIR)/%.sdc $(ROOT_DIR)/flow/mode_sdc.tcl \
-	$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_max.spef
-	$$($(1)_RUN) RUN_SCRIPT=$(ROOT_DIR)/flow/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$* MODE=$$* MODE_SDC=$$<
+$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_%.sdc: $$($(1)_KEYS)/sdc_%.key $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_max.spef
+	$$($(1)_RUN) RUN_SCRIPT=$(ROOT_DIR)/flow/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$* MODE=$$* \
+	  MODE_SDC=$(CONSTRAINTS_DIR)/$$*.sdc
 	test -s $$@
 
-$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME).lef: $$($(1)_FINAL)/6_final.gds $(ROOT_DIR)/flow/abstract.tcl
+$(VIEWS_ROOT)/$(1)/$(DESIGN_NAME).lef: $$($(1)_FINAL)/6_final.gds $$($(1)_KEYS)/abstract.key
 	mkdir -p $$(@D)
 	$$($(1)_RUN) RUN_SCRIPT=$(ROOT_DIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract
 	test -s $$@
 
-# Keep the views and the check's tables, which the check alone names
+# Keep the views, their keys and the check's tables, which the check alone
+# names
 .SECONDARY: $$($(1)_FILES) $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS_ROOT)/$(1)/check/,block_$(corner).txt \
-	model_$(corner).txt))
+	model_$(corner).txt)) $$(addprefix $$($(1)_KEYS)/,sdc_func.key sdc_shift.key)
 
 .PHONY: views-$(1)
 views-$(1): $$($(1)_FILES)
 	ls -l $$($(1)_FILES)
 
 # Time the block's ports at each corner, then its model's
-$(VIEWS_ROOT)/$(1)/check/block_%.txt: $$($(1)_FINAL)/6_final.gds $(ROOT_DIR)/flow/check_views.tcl \
+$(VIEWS_ROOT)/$(1)/check/block_%.txt: $$($(1)_FINAL)/6_final.gds $$($(1)_KEYS)/check.key \
 	$(VIEWS_ROOT)/$(1)/timing_model.sdc $(addprefix $(VIEWS_ROOT)/$(1)/$(DESIGN_NAME)_,max.spef nominal.spef min.spef)
 	$$(FLOW_MAKE) run OPENROAD_EXE=$$(OPENROAD) FLOW_VARIANT=$(1) LOG_DIR=$(VIEWS_ROOT)/$(1)/logs \
 	  RUN_SCRIPT=$(ROOT_DIR)/flow/check_views.tcl RUN_LOG_NAME_STEM=check_block_$$* CHECK_SIDE=block \
