@@ -9,9 +9,10 @@ PYTHON      ?= python3
 # give identical per-cycle traces
 TRIAL_COMMIT ?= e94db5c
 
+include keys.mk
 include tools/tools.mk
 
-.PHONY: bench bench-mutants coverage trace-compare model-compare ci
+.PHONY: bench bench-mutants coverage trace-compare model-compare test-content-keys ci
 
 # Testbench on the RTL
 bench:
@@ -30,9 +31,14 @@ trace-compare:
 model-compare: trace-compare
 	$(PYTHON) model/compare_trace.py build/trace/work.trace
 
+# Show that a stage follows the content of its inputs and not their dates,
+# and that a missing input stops make
+test-content-keys:
+	tests/content_keys.sh build/keys_test
+
 # Synthesis, placement, equivalence, the early constraint check and the
 # floorplan check come from the tool include
-ci: bench-mutants eco-bench-mutants test-eco-bench trace-compare model-compare eco-model-compare test-eco-model-compare \
+ci: test-content-keys bench-mutants eco-bench-mutants test-eco-bench trace-compare model-compare eco-model-compare test-eco-model-compare \
 	grade-bench grade-model-compare test-grade-trace-compare place check-floorplan test-check-floorplan equiv early scan-shift test-scan-shift xcheck test-xcheck
 
 # Layout picture of the final design for the README
@@ -53,15 +59,19 @@ layout-image: $(FLOW_RESULTS)/6_final.def
 .PHONY: handoff handoff-base handoff-eco
 handoff: handoff-base handoff-eco handoff-grade
 
-handoff-base: views-base
+handoff-base: views-base $(KEY_ROOT)/base/views/rtl.copied
+
+handoff-eco: eco-rtl views-eco $(KEY_ROOT)/eco/views/rtl.copied
+
+# Copy the base's RTL
+$(KEY_ROOT)/base/views/rtl.key: FORCE
+	+$(call content_key,$(wildcard rtl/*.v),)
+
+$(KEY_ROOT)/base/views/rtl.copied: $(KEY_ROOT)/base/views/rtl.key
 	rm -rf $(VIEWS_ROOT)/base/rtl
 	mkdir -p $(VIEWS_ROOT)/base/rtl
 	cp rtl/*.v $(VIEWS_ROOT)/base/rtl/
-
-handoff-eco: eco-rtl views-eco
-	rm -rf $(VIEWS_ROOT)/eco/rtl
-	mkdir -p $(VIEWS_ROOT)/eco/rtl
-	cp $(ECO_RTL)/*.v $(VIEWS_ROOT)/eco/rtl/
+	touch $@
 
 # Full sign-off from a clean checkout: the layout, the views, the project's
 # own checks, then the sign-off command on every check
@@ -123,9 +133,9 @@ ECO_RTL    = $(ECO_DIR)/rtl
 ECO_TB     = $(ECO_DIR)/tb
 
 # Patch a fresh copy in a staging folder and move over only the files whose
-# text changed, so that synthesis of the ECO's RTL is not redone for a copy
-# with the same text
+# text changed, so that a copy with the same text keeps its date
 ECO_STAGE = $(ECO_DIR)/stage
+ECO_KEYS  = $(ECO_DIR)/keys
 define patch_copy
 	rm -rf $(ECO_STAGE)/$(1)
 	mkdir -p $(ECO_STAGE)/$(1) $(ECO_DIR)/$(1)
@@ -137,14 +147,30 @@ define patch_copy
 	touch $(ECO_DIR)/$(1)/.patched
 endef
 
-$(ECO_RTL)/.patched: $(wildcard rtl/*.v) eco/arbitration.patch
+$(ECO_KEYS)/rtl.key: FORCE
+	+$(call content_key,$(wildcard rtl/*.v) eco/arbitration.patch,)
+
+$(ECO_KEYS)/tb.key: FORCE
+	+$(call content_key,$(wildcard tb/*.sv) eco/bench.patch,)
+
+$(ECO_KEYS)/design.key: FORCE
+	+$(call content_key,design.json eco/design_json.py,)
+
+$(ECO_RTL)/.patched: $(ECO_KEYS)/rtl.key
 	$(call patch_copy,rtl,rtl/*.v,eco/arbitration.patch)
 
-$(ECO_TB)/.patched: $(wildcard tb/*.sv) eco/bench.patch
+$(ECO_TB)/.patched: $(ECO_KEYS)/tb.key
 	$(call patch_copy,tb,tb/*.sv,eco/bench.patch)
 
-$(ECO_DIR)/design.json: $(ECO_RTL)/.patched $(ECO_TB)/.patched design.json eco/design_json.py
+$(ECO_DIR)/design.json: $(ECO_RTL)/.patched $(ECO_TB)/.patched $(ECO_KEYS)/design.key
 	$(PYTHON) eco/design_json.py design.json $(ECO_RTL) $(ECO_TB) $@
+
+# Copy the ECO's RTL for its hand-off
+$(KEY_ROOT)/eco/views/rtl.copied: $(ECO_RTL)/.patched
+	rm -rf $(VIEWS_ROOT)/eco/rtl
+	mkdir -p $(VIEWS_ROOT)/eco/rtl $(@D)
+	cp $(ECO_RTL)/*.v $(VIEWS_ROOT)/eco/rtl/
+	touch $@
 
 .PHONY: eco-rtl eco-bench eco-bench-mutants test-eco-bench eco-model-compare test-eco-model-compare eco-trace-diff
 eco-rtl: $(ECO_DIR)/design.json
@@ -193,11 +219,17 @@ ECO_TRACE   = build/trace_eco
 ECO_STIMULI = tests/cases/conflicts.stim tests/cases/sustained.stim
 ECO_TRACE_INPUTS = $(ECO_STIMULI) tb/trace/tb_trace.sv tb/trace/trace_compare.sh $(SIMULATE)
 
-$(ECO_TRACE)/eco/.traced: $(ECO_RTL)/.patched $(ECO_TRACE_INPUTS)
+$(ECO_TRACE)/keys/eco.key: FORCE
+	+$(call content_key,$(ECO_TRACE_INPUTS),)
+
+$(ECO_TRACE)/keys/base.key: FORCE
+	+$(call content_key,$(wildcard rtl/*.v) $(ECO_TRACE_INPUTS),)
+
+$(ECO_TRACE)/eco/.traced: $(ECO_RTL)/.patched $(ECO_TRACE)/keys/eco.key
 	tb/trace/trace_compare.sh --rtl $(ECO_RTL) --build $(ECO_TRACE)/eco --trace-only $(ECO_STIMULI)
 	touch $@
 
-$(ECO_TRACE)/base/.traced: $(wildcard rtl/*.v) $(ECO_TRACE_INPUTS)
+$(ECO_TRACE)/base/.traced: $(ECO_TRACE)/keys/base.key
 	tb/trace/trace_compare.sh --rtl rtl --build $(ECO_TRACE)/base --trace-only $(ECO_STIMULI)
 	touch $@
 
@@ -254,7 +286,12 @@ TIMING_REPORTS  = $(foreach session,$(TIMING_SESSIONS),$(TIMING_DIR)/$(session).
 TIMING_ENV      = SIGNOFF_RUN=$(SIGNOFF_RUN) ROOT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) \
 	SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" TIMING_OUT=$(TIMING_DIR)
 
-$(TIMING_DIR)/%.log: flow/timing_budget.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc $(SIGNOFF_RUN)/report.json
+TIMING_INPUTS   = flow/timing_budget.tcl $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc $(SIGNOFF_RUN)/report.json
+
+$(TIMING_DIR)/budget.key: FORCE
+	+$(call content_key,$(TIMING_INPUTS),OPENROAD PLATFORM_DIR SRAM_DIR SRAM_MACROS)
+
+$(TIMING_DIR)/%.log: $(TIMING_DIR)/budget.key
 	mkdir -p $(TIMING_DIR)
 	$(TIMING_ENV) TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(patsubst $(word 1,$(subst _, ,$*))_%,%,$*) \
 	  $(OPENROAD) -no_splash -threads 1 -exit flow/timing_budget.tcl > $@.tmp 2>&1 \

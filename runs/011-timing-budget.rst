@@ -333,6 +333,8 @@ specification quotes for a faster grade is arithmetic on these slacks, not a
 timing run. ``make clock-report`` and ``make test-clock-report`` were run
 with ``make -o`` on the three view SPEFs, because the checkout is newer than
 the layout build and make would otherwise start the layout flow again. The
-default ``SIGNOFF_RUN`` folder, ``build/signoff/nemours_rbn``, holds no
-report yet, so ``make timing-budget`` was run on ``full2`` only. The ECO's
-layout was not timed.
+build now follows the content of its inputs (record Stages keyed on
+content), so a checkout no longer calls for this. The default
+``SIGNOFF_RUN`` folder, ``build/signoff/nemours_rbn``, holds no report yet,
+so ``make timing-budget`` was run on ``full2`` only. The ECO's layout was not
+timed.

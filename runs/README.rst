@@ -131,5 +131,7 @@ router's violations, and area is the cell area without fill and macros.
      - 0.755
 
 Record 012 covers the verification of the ECO revision's RTL (bench, mutants,
-coverage and traces) and made no layout. Record 017 moves the traces, the scan
-shift and the ECO bench check to the simulator and made no layout.
+coverage and traces) and made no layout. Record 016 changes how make decides
+which stages to redo, and its rebuilds gave the layouts it started from, byte
+for byte. Record 017 moves the traces, the scan shift and the ECO bench check
+to the simulator and made no layout.

@@ -109,10 +109,21 @@ signoff/pending lists every item that a check still fails, and is empty. The out
 | `make drc-full-deck` | DRC with the kit's extra rules (about an hour) |
 | `make signoff` | both revisions from a clean checkout to GDS and views, the project's own checks, then `signoff run` on each configuration |
 | `make layout-image` | the picture above |
+| `make test-content-keys` | a scratch stage run again on a changed input or setting and not on a touched one, and make stopped by a missing input |
 | `.ci/run` | what CI runs on every landing |
 
 Every check of the project's own has a `test-` target that shows it failing on
 a bad input.
+
+A stage is redone when the content of its inputs changes, and only then.
+Each stage depends on a key file in `build/` that holds the digests of its
+scripts, constraints and sources, the make settings that change its result
+(such as `KIN_WIDTH` and `NUM_CORES`) and the key of the stage before it
+(Tools, Content keys). If you check out the same commit over an existing
+`build/`, no stage starts again. If you change a file, its own stage and
+every later one are redone. To redo a stage without a change, remove its
+key file. A build made before the keys were added has none, so the first
+make in it runs every stage once.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off: only SIGNOFF PASS counts as signed off. The synthesis,
