@@ -3,6 +3,9 @@
 CONFIG       = signoff/nemours_rbn.toml
 SIGNOFF     ?= signoff
 SIGNOFF_OUT  = build/signoff
+
+# Options of the full sign-off runs, such as --release or --record
+SIGNOFF_FLAGS ?=
 PYTHON      ?= python3
 
 # Commit of the trial-netlist RTL, against which every later RTL change must
@@ -99,12 +102,12 @@ signoff-base: handoff-base views-check-base test-views-check feed-points-check c
 	check-topmetal2 test-check-topmetal2 check-floorplan test-check-floorplan \
 	xcheck test-xcheck trace-compare model-compare
 	$(MAKE) --no-print-directory scan-shift test-scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory timing-budget test-timing-budget
 
 signoff-eco: handoff-eco views-check-eco eco-equiv eco-scan-shift eco-supply-check test-eco-supply-check \
 	test-eco-bench eco-model-compare test-eco-model-compare
-	$(SIGNOFF) run $(ECO_CONFIG)
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
 # DRC with the kit's extra rules on the final layout
 # The everyday configuration leaves the extra rules out, as a release over
@@ -515,5 +518,5 @@ timing-budget-grade:
 signoff-grade: handoff-grade views-check-grade check-grade-outline test-check-outline clock-report-grade \
 	check-topmetal2-grade check-floorplan-grade xcheck-grade equiv-grade scan-shift-grade \
 	grade-model-compare test-grade-trace-compare grade-design-json
-	$(SIGNOFF) run $(GRADE_CONFIG)
+	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory timing-budget-grade
