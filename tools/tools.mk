@@ -147,11 +147,12 @@ endef
 $(foreach revision,base eco,$(eval $(call FINISH_KEYS,$(revision))))
 
 # Start the layout afresh from each new netlist
+# The copies take new dates, so that they stay newer than the netlist's key.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(KEY_DIR)/netlist.key
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 	mkdir -p $(FLOW_RESULTS)
-	cp -p $(CONSTRAINTS_DIR)/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
-	cp -p $(SYNTH_NETLIST) $@
+	cp $(CONSTRAINTS_DIR)/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(SYNTH_NETLIST) $@
 
 # Floorplan and placement
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(KEY_DIR)/floorplan.key
