@@ -215,3 +215,15 @@ once (about 11 s) and then found current after its sources were touched, but
 ``make -n`` cannot key it in an empty build. A change to the routing check's
 scripts alone, to a recipe in the makefiles, to an installed tool or to the
 kit was not tried, and the keys do not see the last three.
+
+Found after this record
+-----------------------
+
+The first keyed build of a new checkout wrote the netlist's key after
+synthesis, and the copy of the netlist into the flow's results kept the
+netlist's older date (``cp -p``). The next make therefore found the copy older
+than the key and started the layout again from the floorplan. In the
+demonstrations above the copy was already newer than its key, so it did not
+show. The copies now take new dates (commit ``bfa096a``), and a keyed
+rebuild of the base, the ECO and the 133 MHz grade followed by ``make -n``
+of the same targets is in record 020.
