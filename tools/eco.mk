@@ -46,6 +46,7 @@ $(ECO_RESULTS)/5_route.odb: $(BASE_RESULTS)/6_final.gds $(ECO_LAYOUT_KEYS)/route
 	$(FLOW_MAKE) run FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco > /dev/null
 	grep "^ECO:" $(ECO_LOGS)/5_eco.log
 	test -f $@ || { tail -30 $(ECO_LOGS)/5_eco.log; exit 1; }
+	cp $@ $(ECO_RESULTS)/5_route_unchecked.odb
 
 ECO_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_VARIANT=eco FLOW_RESULTS=$(ECO_RESULTS) FLOW_LOGS=$(ECO_LOGS) \
 	ROUTE_CHECK=$(FLOW_BUILD)/route_check_eco \

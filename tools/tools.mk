@@ -184,17 +184,20 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(KEY_DIR)/grt.key
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(KEY_DIR)/route.key
 	rm -f $(ROUTE_OUTPUTS)
 	$(call flow_from,5_1_grt) route
+	cp $@ $(FLOW_RESULTS)/5_route_unchecked.odb
 
 # Clean the route against the sign-off checker
 # The router's own check passes a few shapes that OpenROAD's checker marks.
 # OpenROAD checks the routed DEF in strips side by side, and laypnr mends
-# what it marks, for up to five rounds.
+# what it marks, for up to five rounds. The repair writes the routed database
+# in place, so each check starts again from the copy that routing saved.
 ROUTE_CHECK  = $(FLOW_BUILD)/route_check
 CHECK_STRIPS = 6
 
 $(ROUTE_CHECK)/clean: $(FLOW_RESULTS)/5_route.odb $(KEY_DIR)/route_check.key
 	rm -rf $(ROUTE_CHECK)
 	mkdir -p $(ROUTE_CHECK)
+	cp $(FLOW_RESULTS)/5_route_unchecked.odb $(FLOW_RESULTS)/5_route.odb
 	for round in 1 2 3 4 5; do \
 	  ODB_FILE=$(FLOW_RESULTS)/5_route.odb DEF_FILE=$(ROUTE_CHECK)/route.def \
 	    $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(ROUTE_CHECK)/write_def.log 2>&1 || exit 1; \
