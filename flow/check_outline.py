@@ -43,7 +43,9 @@ def read_def(path):
                 blockages.append(tuple(int(value) for value in re.findall(r"-?\d+", text)))
     if units is None or die is None or not pins:
         sys.exit("FAIL %s has no units, die area or pins" % path)
-    return units, die, {name: " ".join(lines) for name, lines in pins.items()}, blockages
+    # A fixed pin stands where a placed one does
+    return units, die, {name: " ".join(lines).replace("+ FIXED (", "+ PLACED (") for name, lines in pins.items()}, \
+        blockages
 
 
 def pin_place(text):

@@ -49,9 +49,10 @@ foreach mark $marks {
     }
 
     # Widen a narrow piece of one net to the layer's least width
-    # Routing again draws the same piece from the same pin access.
-    # The piece grows on both sides and out to the manufacturing grid.
-    if {$net ne "NULL" && [$net getWire] ne "NULL" && $rule eq "Min Width"} {
+    # Routing the net again clears most such pieces, so a piece is widened
+    # only when it is marked again after a round that routed it anew. It
+    # grows on both sides and out to the manufacturing grid.
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && $rule eq "Min Width" && $::env(ROUTE_ROUND) > 1} {
         set width [expr {[[$tech findLayer $layer] getMinWidth] / double($dbu)}]
         set grid [expr {[$tech getManufacturingGrid] / double($dbu)}]
         set grow_x [expr {max(0.0, $width - ($x_high - $x_low)) / 2}]
