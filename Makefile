@@ -89,11 +89,21 @@ feed-points-check: $(FLOW_RESULTS)/6_final.def
 # database the ECO starts from and whose pin places the grade takes. Each run
 # goes on when one before it fails, so that one call gives every verdict.
 .PHONY: signoff-base signoff-eco
+# The grade needs only the base's placement, so it runs beside the base and
+# the ECO once that is made, with its output in a log of its own.
+GRADE_SIGNOFF_LOG = $(SIGNOFF_OUT)/signoff-grade.log
+
 signoff:
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/3_place.def
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
+	{ $(MAKE) --no-print-directory signoff-grade > $(GRADE_SIGNOFF_LOG) 2>&1; echo $$? > $(GRADE_SIGNOFF_LOG).status; } & \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-grade || status=1; \
+	wait; \
+	echo "=== 133 MHz grade ($(GRADE_SIGNOFF_LOG))"; \
+	grep -E "^(PASS|FAIL|SIGNOFF|figures)" $(GRADE_SIGNOFF_LOG); \
+	[ "$$(cat $(GRADE_SIGNOFF_LOG).status)" = 0 ] || { tail -20 $(GRADE_SIGNOFF_LOG); status=1; }; \
 	exit $$status
 
 # The scan shift reads the final database, which the make that parsed this
@@ -410,11 +420,14 @@ $(GRADE_RESULTS)/6_final.def: $(GRADE_INPUTS)
 # Hold the grade to the base's place in the chip floorplan
 
 .PHONY: check-grade-outline test-check-outline
-check-grade-outline: $(GRADE_RESULTS)/6_final.def $(BASE_RESULTS)/6_final.def
-	$(PYTHON) flow/check_outline.py $(BASE_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.def
+# The base's placed layout already holds its final pins, outline, keep-out
+# and TopMetal1 straps, so the grade's check need not wait for the base's
+# route.
+check-grade-outline: $(GRADE_RESULTS)/6_final.def $(FLOW_RESULTS)/3_place.def
+	$(PYTHON) flow/check_outline.py $(FLOW_RESULTS)/3_place.def $(GRADE_RESULTS)/6_final.def
 
 # Show that the check fails on two event pins that trade places
-test-check-outline: $(BASE_RESULTS)/6_final.def
+test-check-outline: $(FLOW_RESULTS)/3_place.def
 	mkdir -p $(GRADE_DIR)/outline_test
 	$(PYTHON) tests/cases/swap_pins.py $< $(GRADE_DIR)/outline_test/swapped.def evt0_valid evt1_valid
 	if $(PYTHON) flow/check_outline.py $< $(GRADE_DIR)/outline_test/swapped.def > $(GRADE_DIR)/outline_test/check.log; then \

@@ -22,10 +22,10 @@ key_setting = '$(1)=$(subst ','\'',$($(1)))'
 
 define content_key
 $(shell mkdir -p $(@D) && { printf '%s\n' $(foreach setting,$(2),$(call key_setting,$(setting))) \
-  $(if $(strip $(1)),&& sha256sum $(call key_path,$(1))); } > $@.new \
-  && { if [ ! -f $@ ]; then echo "key $(call key_path,$@): new" >&2; mv -f $@.new $@; \
-       elif cmp -s $@.new $@; then rm -f $@.new; \
-       else diff $@ $@.new | awk '/^> / { sub(/^> ([0-9a-f]+  )?/, ""); sub(/=.*/, ""); names = names " " $$0 } \
-         END { print "key $(call key_path,$@) changed:" names }' >&2; mv -f $@.new $@; fi; } \
-  || { rm -f $@.new; echo "key $(call key_path,$@): cannot read every input" >&2; echo "exit 1"; })
+  $(if $(strip $(1)),&& sha256sum $(call key_path,$(1))); } > $@.$$$$$$$$.new \
+  && { if [ ! -f $@ ]; then echo "key $(call key_path,$@): new" >&2; mv -f $@.$$$$$$$$.new $@; \
+       elif cmp -s $@.$$$$$$$$.new $@; then rm -f $@.$$$$$$$$.new; \
+       else diff $@ $@.$$$$$$$$.new | awk '/^> / { sub(/^> ([0-9a-f]+  )?/, ""); sub(/=.*/, ""); names = names " " $$0 } \
+         END { print "key $(call key_path,$@) changed:" names }' >&2; mv -f $@.$$$$$$$$.new $@; fi; } \
+  || { rm -f $@.$$$$$$$$.new; echo "key $(call key_path,$@): cannot read every input" >&2; echo "exit 1"; })
 endef
