@@ -48,3 +48,12 @@ scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and pass through two-flop synchronizers on clk"
+
+# The committed hand-off views are the ones that make handoff-grade writes
+[[rebuilt]]
+committed = "views/grade_133/*.lef"
+built = "build/grade/flow/views/base/*.lef"
+
+[[rebuilt]]
+committed = "views/grade_133/*.lib"
+built = "build/grade/flow/views/base/*.lib"
