@@ -191,7 +191,9 @@ given only the requirements and the plan's section, and who worked the
 accumulate loop of the farthest bank, the stall of the farthest held
 register, SRAM read and write at both corners, the port paths and the drain
 after the last event through it. Nothing was run for either reading. The
-status column says what a run has shown so far.
+status column says what a run has shown since. The grade keeps the ECO
+revision's RTL (Design specification, 133 MHz grade), so the findings on the
+RTL changes apply to their trial, not to the grade.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +212,7 @@ status column says what a run has shown so far.
      - serious
      - Change 2 in all eight banks, each with a slack target of its own.
      - grade's timing budget, one row per bank
-     - open
+     - met without the change: every bank at +0.80 ns or more at 7.5 ns in the grade's layout (run 020)
    * - G2
      - A registered ``rdo_ready`` takes word W twice when ``rdo_ready`` is 1
        now and was 0 in the cycle before, and drops one in the opposite case.
@@ -220,7 +222,7 @@ status column says what a run has shown so far.
      - ``readout`` and ``reset_core`` under random ``rdo_ready``, counting
        4,096 words and checking every word and ``rdo_last``, on the grade's
        RTL and netlist
-     - open
+     - not needed: the grade keeps the released readout, whose ``rdo_ready`` path meets 7.5 ns; the skid stage passed in the trial (run 019)
    * - G3
      - ``ctrl_phase`` fell under the 50% rule for other ports, 3.75 ns outside
        at 7.5 ns in place of 4.35 ns.
@@ -228,7 +230,7 @@ status column says what a run has shown so far.
      - The grade's limits give it 4.35 ns, and the shared constraints take a
        budget variable.
      - sign-off ``sdc`` and port checks of the grade
-     - fixed in the constraints
+     - fixed in the constraints; sign-off ``sdc`` passes on the grade
    * - G4
      - The die goal bounds only the area, so another aspect ratio or pin
        order would pass it.
@@ -237,7 +239,7 @@ status column says what a run has shown so far.
        TopMetal2 feed points against the base.
      - ``make check-grade-outline``, shown failing by
        ``make test-check-outline``
-     - check written, fails as it must
+     - check written, passes on the grade since its pins take the base's places, fails as it must
    * - G5
      - Only the ten worst endpoints were known, so any endpoint between
        +0.786 and +1.195 ns, or any ``ctrl_clk`` path under 2.39 ns, was on
@@ -258,7 +260,7 @@ status column says what a run has shown so far.
        data.
      - ``same_bin`` and ``workload`` on the grade's RTL, the grade's timing
        budget per bank
-     - open
+     - met without the change, as G1
    * - H2
      - B4 needs 0.704 ns, and the saturation clamp still fans the carry out
        to 32 bits inside the loop.
@@ -267,7 +269,7 @@ status column says what a run has shown so far.
        placement. A stored raw sum with a sticky flag was not taken, because
        change 2 removes the select's fan-out and keeps the flag's timing.
      - grade's B4 loop at placement and sign-off
-     - open
+     - met without the change, as G1
    * - H3
      - The +0.15 ns target had no derivation and no stage at which it is
        measured.
@@ -275,7 +277,7 @@ status column says what a run has shown so far.
      - Every bank meets setup at sign-off, and is judged at placement
        against +0.3 ns.
      - grade's run records, loop groups per stage
-     - fixed in the plan
+     - each bank measured at sign-off (run 020)
    * - H4
      - The grade changes cycle behaviour, and a source with gaps at fixed
        cycles can meet a stall at other events than in the ECO revision.
@@ -284,7 +286,7 @@ status column says what a run has shown so far.
        the model at the grade's latency and with the ECO revision's traces,
        which show what differs.
      - grade model comparison and trace comparison with the ECO revision
-     - open
+     - resolved by keeping the ECO's RTL: the traces of both are the same; the trial's differences are in run 019
    * - H5
      - A head register that loads only on ``rdo_ready`` deadlocks a sink that
        waits for ``rdo_valid`` first, and the skid register needs
@@ -295,28 +297,28 @@ status column says what a run has shown so far.
        the east pins within 2.94 ns of the port.
      - ``readout`` with ``rdo_ready`` low until ``rdo_valid`` rises and at
        60% random
-     - open
+     - tried in the trial only (run 019); the grade keeps the released readout
    * - H6
      - The done bit could rise while the last word is still held in the
        head or skid register.
      - minor
      - The readout ends on the port handshake of the word with ``rdo_last``.
      - ``readout``, which holds ``rdo_ready`` low with words pending
-     - open
+     - tried in the trial only (run 019)
    * - H7
      - The depth of the output buffer was not derived with the skid stage.
      - minor
      - With ``rdo_ready`` high the skid register stays empty and the buffer
        moves a word a cycle, so its depth is unchanged.
      - ``readout`` at 100% ``rdo_ready``, one word a cycle
-     - open
+     - tried in the trial only (run 019)
    * - H8
      - A strobe register held by the stall would count one event several
        times.
      - minor
      - Strobe registers on the free clock, one cycle a strobe.
      - ``peak_counters``, ``conflicts``
-     - open
+     - tried in the trial only; its strobes failed the testbench's exact accepted counts (run 019)
    * - H9
      - The lead range lacked the read data hold bound and a build tolerance.
      - minor
@@ -324,7 +326,7 @@ status column says what a run has shown so far.
        accepted at 0.7 ns or more. The reader's 1:1 arithmetic was not taken,
        since the specification's bounds divide by the 5% derates.
      - ``make clock-report`` on the grade at both corners
-     - open
+     - lead 0.83 to 0.86 ns slow, 0.36 to 0.37 ns fast, inside the grade's ranges (``make clock-report-grade``)
    * - H10
      - Resets, test inputs and scan outputs keep half a period outside, 3.75
        ns in place of 4.35 ns, unlike ``ctrl_phase``.
@@ -332,27 +334,27 @@ status column says what a run has shown so far.
      - Kept as the grade's limits state them (50% for other ports). The
        integration notes give the chip the 3.75 ns.
      - sign-off ``sdc`` and port checks of the grade
-     - as specified
+     - as specified; the integration notes give the chip 3.75 ns
    * - H11
      - Static IR drop was not derived again at 133 MHz.
      - minor
      - The released drop is 0.036%, about a hundredth of the 3% limit, so
        the grade's drop is read from its sign-off run.
      - grade's sign-off ``ir`` check
-     - open
+     - read from the grade's sign-off run (run 020)
    * - H12
      - The added cells raise the utilization of the fixed core above 52%.
      - minor
      - The outline is fixed by the chip, so the grade's utilization is
        reported, not held to 52%.
      - ``make check-floorplan`` on the grade
-     - open
+     - placed cells and macros fill 55.5% of the fixed core (``make check-floorplan-grade``)
    * - H13
      - The divider had no fallback if synthesis and repair do not close it.
      - minor
      - Split the failing stage, latency 35, drain margin 4.
      - divider group at the grade's first placement
-     - open
+     - not needed: the divider met 7.5 ns
    * - H14
      - A signed low byte or truncated partial products lose bit-exactness of
        the cross term.
@@ -360,10 +362,10 @@ status column says what a run has shown so far.
      - Unsigned low byte, signed high byte, full-width sum before the shift.
      - ``range`` and ``workload`` against the reference, equivalence of the
        grade's netlist with its RTL
-     - open
+     - tried in the trial only: bit-exact in a scratch testbench (run 019)
    * - H15
      - The reset of the added registers was not stated.
      - minor
      - Added valid bits reset as their neighbours, data registers not.
      - ``reset_core``, ``reset_both`` and the four-state check
-     - open
+     - tried in the trial only (run 019)

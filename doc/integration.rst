@@ -10,13 +10,15 @@ block's own floorplan in the Design specification, Floorplan. The figures
 below are from the base revision's routed layout (flow run 010), its sign-off
 run ``full2`` and the hand-off views that ``make handoff-base`` built from it.
 The ECO revision's layout (run record 013) gives the same figures wherever
-this text does not name it.
+this text does not name it. The 133 MHz grade has a layout of its own, and
+its figures are given where they differ (run record 020).
 
 Revisions
 ---------
 
 The block comes in two revisions, which differ only in how the arbiter
-decides a conflict between the two event lanes for one bank.
+decides a conflict between the two event lanes for one bank, and in a
+133 MHz grade of the ECO revision.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +39,19 @@ decides a conflict between the two event lanes for one bank.
      - the base's routed layout with the new rule wired from spare cells
      - signed off (``eco_full2``, and release 1.0 in run record 015), views
        built and committed
+   * - 133 MHz grade
+     - as the ECO revision, from the same RTL
+     - its own layout at 7.5 ns, with the base's pin places, outline,
+       keep-out and power grid
+     - see the README for its sign-off and release
 
 Choose the base unless your system needs lane 0 to be favoured in conflicts.
+Choose the 133 MHz grade if your chip runs the core clock above 115 MHz; it
+behaves as the ECO revision cycle for cycle, so it takes the same software
+and the same clock ratio for AXI4-Lite, and it drops into the same place in
+the chip's floorplan, with the same pins in the same order and the same
+TopMetal2 feed points. Its GDS, netlist, SPEF, Liberty and LEF views are its
+own, since its cells and wires differ from the 115 MHz layouts.
 The ECO keeps the base's ports, pin positions, outline, power grid, clock tree
 and the placement of every cell, and adds or moves no instance (the limit is
 300), so
@@ -179,6 +192,29 @@ ECO revision).
      - 0.549
      - 0.809
 
+At 133 MHz ``clk`` is 7.5 ns and ``ctrl_clk`` 15.0 ns, made the same way.
+The grade's views give these latencies from the ``clk`` pin, and its clock
+report (``make clock-report-grade``, on the views' SPEFs) measured the mean
+insertion delay to the ``clk`` registers at 1.965, 1.263 and 0.850 ns, with
+a register skew of 0.201, 0.138 and 0.117 ns, at the slow, typical and fast
+corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, 133 MHz grade
+     - Shortest latency (ns)
+     - Longest latency (ns)
+   * - slow, 1.08 V, 125 °C
+     - 1.000
+     - 1.913
+   * - typical, 1.20 V, 25 °C
+     - 0.629
+     - 1.250
+   * - fast, 1.32 V, -40 °C
+     - 0.416
+     - 0.851
+
 Resets
 ------
 
@@ -299,6 +335,82 @@ output at the fast corner, all in ns from the ``clk`` edge at the pin.
 ``scan_en`` and ``test_mode`` have no arcs in these figures, because the
 functional constraints hold both at 0.
 
+The 133 MHz grade keeps the outside budgets of the event, readout and
+AXI4-Lite ports in ns, since your blocks do not get faster with the clock,
+and gives ``ctrl_phase`` an absolute 4.35 ns. The resets, ``scan_en``,
+``test_mode`` and the scan ports keep half the period, which is 3.75 ns at
+7.5 ns, so your reset drivers have 0.6 ns less than at 115 MHz. Shift mode
+stays at 40 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface, 133 MHz grade
+     - Clock
+     - Outside the block, in and out
+   * - ``evt0_*``, ``evt1_*``
+     - ``clk``, 7.5 ns
+     - 3.5 ns
+   * - ``rdo_*``
+     - ``clk``, 7.5 ns
+     - 4.3 ns
+   * - ``s_axi_*``, ``irq``
+     - ``ctrl_clk``, 15.0 ns
+     - 7.8 ns
+   * - ``ctrl_phase``
+     - ``clk``, 7.5 ns
+     - 4.35 ns
+   * - ``ctrl_rst_n``, ``rst_n``, ``scan_en``, ``test_mode``
+     - ``clk``, 7.5 ns
+     - 50% of the period
+
+The grade's views state these worst arcs, made as above from its own
+models (``make views-check-grade``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface, 133 MHz grade
+     - Setup
+     - Hold
+     - Latest output
+     - Earliest output
+   * - ``evt0_*``
+     - 1.086
+     - 0.658
+     - 3.245
+     - 1.151
+   * - ``evt1_*``
+     - 1.150
+     - 0.648
+     - 3.535
+     - 1.235
+   * - ``rdo_*``
+     - 0.572
+     - 0.445
+     - 3.936
+     - 1.052
+   * - ``s_axi_*``, ``irq``
+     - 2.406
+     - 0.617
+     - 3.394
+     - 1.022
+   * - ``ctrl_phase``
+     -
+     -
+     - 3.328
+     - 1.214
+   * - ``rst_n``, ``ctrl_rst_n``
+     - -0.960
+     -
+     -
+     -
+   * - ``scan_*``
+     - 0.045
+     - 0.576
+     - 3.971
+     - 1.041
+
 Scan and test mode
 ------------------
 
@@ -335,9 +447,11 @@ stitched netlist, so simulate the chains with the hand-off netlist.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both revisions from their final
-layouts, ``make handoff-base`` and ``make handoff-eco`` one each, into
-``build/flow/views/base/`` and ``build/flow/views/eco/``. The LEF abstract and
+``make handoff`` builds the views of both revisions and of the 133 MHz grade
+from their final layouts, ``make handoff-base``, ``make handoff-eco`` and
+``make handoff-grade`` one each, into ``build/flow/views/base/``,
+``build/flow/views/eco/`` and ``build/grade/flow/views/base/``. The grade's
+LEF and Liberty files are committed in ``views/grade_133/``. The LEF abstract and
 the Liberty models are committed in ``views/base/`` and ``views/eco/``, and
 sign-off compares the committed copies with the ones just built. The base's
 views were built twice from the flow run 010 layout and came out identical

@@ -1148,59 +1148,139 @@ period and keeps its released slack.
    * - Group
      - At 8.695 ns
      - At 7.5 ns
-     - Target in the grade
+     - Planned answer
    * - Accumulate loop A1, A2, A3, A4
      - +1.846, +1.176, +1.768, +1.593
      - +0.651, -0.019, +0.573, +0.398
-     - +0.15 in every bank (change 2)
+     - reserve change 2, +0.15 ns a bank
    * - Accumulate loop B1, B2, B3, B4
      - +1.302, +1.278, +1.204, +0.641
      - +0.107, +0.083, +0.009, -0.554
-     - +0.15 in every bank (change 2)
+     - reserve change 2, +0.15 ns a bank
    * - Stall loop, lane 0 and lane 1
      - +2.962, +3.301
      - +1.767, +2.106
-     - +0.5, with two more held stages a lane
+     - +0.5 ns
    * - Table read data to registers
      - +1.006
      - -0.189
-     - met, by the SRAM clock lead (change 6)
+     - the SRAM clock lead
    * - Bank read data to registers
      - +0.995
      - -0.200
-     - met, by the SRAM clock lead (change 6)
+     - the SRAM clock lead
    * - Registers to table inputs, bank inputs
      - +3.122, +3.843
      - +1.927, +2.648
-     - met at a lead of up to 2.45 ns
+     - a lead of at most 2.45 ns
    * - ``clk`` to ``ctrl_clk``, ``ctrl_clk`` to ``clk``
      - +2.401, +4.686
      - +1.206, +3.491
-     - met
+     - none needed
    * - Event inputs, outputs
      - +0.634, +3.764
      - -0.561, +2.569
-     - met (change 1)
+     - reserve change 1
    * - Readout input, outputs
      - +1.138, +2.214
      - -0.057, +1.019
-     - met (change 7)
+     - reserve change 7
    * - AXI4-Lite inputs, outputs and ``irq``
      - +4.712, +7.092
      - +2.322, +4.702
-     - met
+     - none needed
    * - Test inputs, phase and scan outputs
      - +1.972, +1.972
      - +1.375, +0.775 (``ctrl_phase`` loses 1.198 ns)
-     - met
+     - none needed
    * - Reset inputs, reset release
      - +0.905, +2.270
      - +0.308, +1.075
-     - met
+     - none needed
    * - Products, binning (ten worst endpoints)
      - +0.732, +0.786
      - -0.463, -0.409
-     - met (changes 3, 4)
+     - reserve changes 3 and 4
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+Before any RTL change, the ECO revision's RTL was synthesized and laid out at
+the grade's periods with the base's flow (run record Layout of the 133 MHz
+grade). Synthesis at 7.5 ns gave 31,983 cells, 266 more than the base at
+8.695 ns, and the repairs after placement and after the clock tree sized the
+paths that the 115 MHz layout had never needed to, so every register of the
+failing list met 7.5 ns. The grade's own settings are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Base and ECO
+     - Grade
+     - Reason
+   * - ``clk``, ``ctrl_clk`` and ``ctrl_phase`` budget
+     - 8.695, 17.39, 4.3475 ns
+     - 7.5, 15.0, 4.35 ns
+     - the grade's limits, through ``constraints/grade_133.sdc``
+   * - SRAM clock lead, built at the slow corner
+     - 0.5 ns
+     - 0.8 ns
+     - bank and table read data at -0.200 and -0.189 ns (failing list)
+   * - outline
+     - from the synthesized area
+     - the base's synthesized area
+     - the same core and die as the base
+   * - pin places
+     - the pin placer's
+     - the base's (``PIN_PLACES``)
+     - the placer put the event and readout pins elsewhere on the grade's
+       netlist, which the outline check caught
+
+The first layout took the placer's pins and signed off its timing at
++0.507 ns setup and +0.076 ns hold, but failed the outline check. The second
+takes the base's pins and is the grade. It signed off at +0.075 ns setup and
++0.065 ns hold (sign-off run ``nemours_rbn_133``), and the table below gives
+its slack by group from ``make timing-budget-grade``. The pins at the base's
+places cost the first layout's margin. The ten worst endpoints are now the
+binning's range test from the run constant ``e_scale`` (+0.075 to +0.203 ns,
+about 40 cells), the incident-velocity product (+0.192 ns) and the divider's
+first stages (+0.268 ns), all limited by logic depth. Reserve changes 3 and
+4 are the answer to them if a later layout loses that margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, slow corner, ``func``
+     - Budget at 7.5 ns from the released layout
+     - Grade's layout
+   * - Accumulate loop A1, A2, A3, A4
+     - +0.651, -0.019, +0.573, +0.398
+     - +1.152, +0.804, +0.915, +0.671
+   * - Accumulate loop B1, B2, B3, B4
+     - +0.107, +0.083, +0.009, -0.554
+     - +0.770, +1.092, +0.765, +0.868
+   * - Stall loop, lane 0 and lane 1
+     - +1.767, +2.106
+     - +1.889, +1.992
+   * - Table and bank read data to registers
+     - -0.189, -0.200
+     - +0.709, +0.557
+   * - Registers to table and bank inputs
+     - +1.927, +2.648
+     - +1.992, +2.905
+   * - Event inputs, outputs
+     - -0.561, +2.569
+     - +0.645, +2.115
+   * - Readout input, outputs
+     - -0.057, +1.019
+     - +0.446, +0.917
+   * - AXI4-Lite inputs, outputs and ``irq``
+     - +2.322, +4.702
+     - +2.735, +5.415
+   * - Whole block, setup and hold
+     - -0.561
+     - +0.075 setup (binning range test), +0.065 hold (fast)
 
 RTL changes held in reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1313,8 +1393,11 @@ The read data hold bounds the lead from above as well, at 0.430 +
 at the slow corner lies 0.17 ns above the least lead, and 0.7 ns, the least
 that the build accepts, 0.07 ns above it. At
 the fast corner the same branch leads by about half as much, which is within
-its range. The range holds for the released layout's data paths, so the
-grade's own layout is measured again with ``make clock-report``.
+its range. The grade's tree came out with the branch 0.771 to 0.810 ns ahead
+at the slow corner and 0.369 to 0.378 ns at the fast one, with no delay
+buffer on it, and ``make clock-report-grade`` holds it to these ranges. The
+range holds for the released layout's data paths. The grade's own read data
+meet setup by +0.557 ns (banks) and +0.709 ns (tables) at this lead.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~

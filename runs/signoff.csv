@@ -15,6 +15,22 @@ nemours_rbn,setup_slack_ns,0.634421
 nemours_rbn,synth_cells,31717
 nemours_rbn,timed_endpoints,29478
 nemours_rbn,wire_length_um,2.64497e+06
+nemours_rbn_133,bench_conflict_free_latency_cycles,32
+nemours_rbn_133,bench_cycles,12092
+nemours_rbn_133,bench_sustained_events_per_cycle,1.8705
+nemours_rbn_133,cell_area_um2,747184
+nemours_rbn_133,core_area_um2,4.0297e+06
+nemours_rbn_133,die_area_um2,4.11584e+06
+nemours_rbn_133,excepted_endpoints,8
+nemours_rbn_133,exceptions,6
+nemours_rbn_133,hold_slack_ns,0.064634
+nemours_rbn_133,max_delays_ns,3.75
+nemours_rbn_133,period_ns,7.5
+nemours_rbn_133,power_mw,32.3168
+nemours_rbn_133,setup_slack_ns,0.07485
+nemours_rbn_133,synth_cells,31983
+nemours_rbn_133,timed_endpoints,29484
+nemours_rbn_133,wire_length_um,2.66537e+06
 nemours_rbn_eco,bench_conflict_free_latency_cycles,32
 nemours_rbn_eco,bench_cycles,12092
 nemours_rbn_eco,bench_sustained_events_per_cycle,1.8705

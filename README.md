@@ -13,8 +13,9 @@ The picture is the routed layout of flow run 010 (`make layout-image`).
 
 ## Revisions
 
-The block is delivered in two revisions with the same ports, pins, outline,
-SRAMs, power grid and clock tree:
+The block is delivered in three configurations with the same ports, pin
+places and order, outline, keep-out, SRAMs and power grid. The base and ECO
+revisions run at 115 MHz and share one clock tree:
 
 - **Base.** Bank conflicts are won by the lanes in turn. Its RTL is `rtl/`,
   frozen since commit `e94db5c`, and `make final` rebuilds its routed layout.
@@ -24,38 +25,47 @@ SRAMs, power grid and clock tree:
   routed database changed by the scripted stage `flow/eco.tcl`, which wires the
   new rule from seven spare cells beside the arbiter (`make eco-layout`).
 
-The integration notes tell you how to choose between them.
+- **133 MHz grade.** The ECO revision's function and RTL with `clk` at
+  7.5 ns and `ctrl_clk` at 15.0 ns, in a layout of its own that takes the
+  base's pin places (`make grade-final`). Its constraints are the shared ones
+  read after `constraints/grade_133.sdc`, and its limits are
+  `signoff/nemours_rbn_133.limits.toml`. The RTL changes that its plan held
+  in reserve are `grade/timing.patch`, tried and not taken (record 019).
+
+The integration notes tell you how to choose among them.
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean checkout of commit `d4ac875`
-(release 1.0, record 015), which rebuilt both layouts and signed both off,
-unless another run or record is named. The layouts are byte for byte those
-of sign-off runs `full2` (base) and `eco_full2` (ECO). Runs are recorded in
-[runs/](runs/README.rst).
+Figures of the base and ECO revisions are from `make signoff` on a clean
+checkout of commit `d4ac875` (release 1.0, record 015), which rebuilt both
+layouts and signed both off. Both layouts rebuild byte for byte from the
+present commits (final DEF and netlist, record 020). Figures of the 133 MHz
+grade are from `make signoff-grade` on its layout of record 020 (sign-off run
+`nemours_rbn_133`). Another run or record is named where it applies. Runs
+are recorded in [runs/](runs/README.rst).
 
-| Target (specification) | Base | ECO | Source |
-|---|---|---|---|
-| Core clock 115 MHz (8.695 ns), setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | +0.634 ns | +0.634 ns | sign-off slack |
-| Hold at every corner, 0.05 ns uncertainty | +0.070 ns | +0.070 ns | sign-off slack |
-| Control clock 57.5 MHz, divided and synchronous | generated on the clock gate, timed with `clk` | same | sign-off sdc, clocks |
-| Scan shift 25 MHz | setup +22.7 ns in `shift` | +22.7 ns | sign-off slack |
-| Full scan and clock gating | 6,627 scan flops in 8 chains of 828 or 829; 116 clock gates; shift simulation passes | same chains; shift passes | `make scan-shift`, `make eco-scan-shift` |
-| Port budgets: events 3.5 ns, readout 4.3 ns, AXI4-Lite 7.8 ns | met, port skew 0.10 ns; worst port path +0.634 ns (event inputs) | same | sign-off sdc, clocks; record 011 |
-| SRAM clock lead 0.29 to 3.71 ns (slow), 0.14 to 2.28 ns (fast); SRAM clock slew 0.2 ns (slow) | 0.419 to 0.467 ns, 0.193 to 0.211 ns; 0.080 ns | clock tree unchanged (frozen) | `make clock-report` on the base's views |
-| Outline: die at most 4,116,000 um2 (2,306.88 x 1,784.16 um) | 4,115,843 um2 | 4,115,843 um2 | sign-off goals |
-| Keep-out 200 x 200 um north-east; pin edges | empty; held | unchanged (frozen pins, pin order) | `make check-floorplan`, sign-off frozen |
-| Signals on Metal1 to Metal5, TopMetal2 left to the chip | no signal above Metal5; nothing on TopMetal2 | same | sign-off routing, `make check-topmetal2` |
-| Static IR drop 3% per rail (1% share, integration notes) | 0.43 mV (0.036%); 28.2 mW on the workload | 0.43 mV (0.036%); 28.1 mW | sign-off ir, power |
-| DRC with no marker, LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | sign-off drc, lvs |
-| About 32,000 cells, KIN_WIDTH 14 to 18 | 31,717 cells at KIN_WIDTH 14 | 31,753 synthesized from its RTL; layout 0 cells added | synthesis |
-| ECO: at most 300 instances added or moved; SRAMs, pins, grid, clock tree unchanged | not applicable | 0 added, 0 moved, 0 removed, 0 resized; 21 nets rerouted; supply and macros unchanged | sign-off frozen, goals; `make eco-supply-check` |
-| Equivalence with the RTL | sign-off equiv and rtl pass on the final netlist; placed netlist proved in CI | ECO final netlist proved equal to the ECO RTL | `make equiv`, `make eco-equiv`, sign-off equiv |
-| Sustained throughput at least 1.6 events per cycle | 1.871 | 1.871 | testbench `workload` |
-| Acceptance to map write at most 40 cycles | 32 | 32 | testbench `latency` |
-| ECO rule: lane 1 wins after exactly two consecutive losses | not applicable (lanes take turns) | one win in three on a persistent conflict | testbench `eco_arbitration` |
-| Coverage 90% lines, 90% branches; mutant bars | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | sign-off coverage, mutants |
-| Identical per-cycle traces against the trial-netlist RTL | 27,346 cycles, 0 mismatches | differs from the second conflict on, as the rule says (record 012) | `make trace-compare`, `make eco-trace-diff` |
+| Target (specification) | Base | ECO | 133 MHz grade | Source |
+|---|---|---|---|---|
+| Core clock: 115 MHz (8.695 ns) for base and ECO, 133 MHz (7.5 ns) for the grade; setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | +0.634 ns | +0.634 ns | +0.075 ns (binning range test) | sign-off slack |
+| Hold at every corner, 0.05 ns uncertainty | +0.070 ns | +0.070 ns | +0.065 ns | sign-off slack |
+| Control clock at half the core clock, divided and synchronous | generated on the clock gate, timed with `clk` | same | same, 15.0 ns | sign-off sdc, clocks |
+| Scan shift 25 MHz | setup +22.7 ns in `shift` | +22.7 ns | +23.2 ns | sign-off slack |
+| Full scan and clock gating | 6,627 scan flops in 8 chains of 828 or 829; 116 clock gates; shift simulation passes | same chains; shift passes | 6,628 scan flops in 8 chains of 828 or 829; shift passes | `make scan-shift`, `make eco-scan-shift`, `make scan-shift-grade` |
+| Port budgets: events 3.5 ns, readout 4.3 ns, AXI4-Lite 7.8 ns; grade's `ctrl_phase` 4.35 ns | met, port skew 0.10 ns; worst port path +0.634 ns (event inputs) | same | met; worst port path +0.446 ns (readout input) | sign-off sdc, clocks; records 011, 020 |
+| SRAM clock lead: 0.29 to 3.71 ns slow and 0.14 to 2.28 ns fast at 115 MHz, 0.63 to 2.45 and 0.14 to 2.03 ns for the grade; SRAM clock slew 0.2 ns (slow) | 0.419 to 0.467 ns, 0.193 to 0.211 ns; 0.080 ns | clock tree unchanged (frozen) | 0.771 to 0.810 ns, 0.369 to 0.378 ns; 0.081 ns | `make clock-report`, `make clock-report-grade` |
+| Outline: die at most 4,116,000 um2 (2,306.88 x 1,784.16 um) | 4,115,843 um2 | 4,115,843 um2 | 4,115,843 um2; outline, pins, order, keep-out and feed points equal the base's | sign-off goals; `make check-grade-outline` |
+| Keep-out 200 x 200 um north-east; pin edges | empty; held | unchanged (frozen pins, pin order) | empty; held | `make check-floorplan`, sign-off frozen |
+| Signals on Metal1 to Metal5, TopMetal2 left to the chip | no signal above Metal5; nothing on TopMetal2 | same | same | sign-off routing, `make check-topmetal2` |
+| Static IR drop 3% per rail (1% share, integration notes) | 0.43 mV (0.036%); 28.2 mW on the workload | 0.43 mV (0.036%); 28.1 mW | 0.41 mV (0.034%); 32.3 mW | sign-off ir, power |
+| DRC with no marker, LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers without the extra rules; @G_DRC_FULL@; LVS clean | sign-off drc, lvs |
+| About 32,000 cells, KIN_WIDTH 14 to 18 | 31,717 cells at KIN_WIDTH 14 | 31,753 synthesized from its RTL; layout 0 cells added | 31,983 synthesized at 7.5 ns | synthesis |
+| ECO: at most 300 instances added or moved; SRAMs, pins, grid, clock tree unchanged | not applicable | 0 added, 0 moved, 0 removed, 0 resized; 21 nets rerouted; supply and macros unchanged | not applicable (a layout of its own) | sign-off frozen, goals; `make eco-supply-check` |
+| Equivalence with the RTL | sign-off equiv and rtl pass on the final netlist; placed netlist proved in CI | ECO final netlist proved equal to the ECO RTL | final netlist proved equal to the ECO RTL; sign-off equiv and rtl pass | `make equiv`, `make eco-equiv`, `make equiv-grade`, sign-off equiv |
+| Sustained throughput at least 1.6 events per cycle | 1.871 | 1.871 | 1.871 (1.8705) | testbench `workload` |
+| Acceptance to map write at most 40 cycles | 32 | 32 | 32 | testbench `latency` |
+| ECO rule: lane 1 wins after exactly two consecutive losses | not applicable (lanes take turns) | one win in three on a persistent conflict | as the ECO | testbench `eco_arbitration` |
+| Coverage 90% lines, 90% branches; mutant bars | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | sign-off coverage, mutants |
+| Identical per-cycle traces against the trial-netlist RTL | 27,346 cycles, 0 mismatches | differs from the second conflict on, as the rule says (record 012) | the ECO's traces, byte for byte | `make trace-compare`, `make eco-trace-diff`, `make grade-trace-diff` |
 
 ## Closed and open
 
