@@ -212,7 +212,7 @@ RTL changes apply to their trial, not to the grade.
      - serious
      - Change 2 in all eight banks, each with a slack target of its own.
      - grade's timing budget, one row per bank
-     - met without the change: every bank at +0.80 ns or more at 7.5 ns in the grade's layout (run 020)
+     - met without the change: every bank at +0.671 ns or more at 7.5 ns in the grade's sign-off layout (run 020)
    * - G2
      - A registered ``rdo_ready`` takes word W twice when ``rdo_ready`` is 1
        now and was 0 in the cycle before, and drops one in the opposite case.
@@ -222,7 +222,7 @@ RTL changes apply to their trial, not to the grade.
      - ``readout`` and ``reset_core`` under random ``rdo_ready``, counting
        4,096 words and checking every word and ``rdo_last``, on the grade's
        RTL and netlist
-     - not needed: the grade keeps the released readout, whose ``rdo_ready`` path meets 7.5 ns; the skid stage passed in the trial (run 019)
+     - not needed: the grade keeps the released readout, whose ``rdo_ready`` path meets 7.5 ns by +0.446 ns; the skid stage passed in the trial (run 019)
    * - G3
      - ``ctrl_phase`` fell under the 50% rule for other ports, 3.75 ns outside
        at 7.5 ns in place of 4.35 ns.
@@ -326,7 +326,7 @@ RTL changes apply to their trial, not to the grade.
        accepted at 0.7 ns or more. The reader's 1:1 arithmetic was not taken,
        since the specification's bounds divide by the 5% derates.
      - ``make clock-report`` on the grade at both corners
-     - lead 0.83 to 0.86 ns slow, 0.36 to 0.37 ns fast, inside the grade's ranges (``make clock-report-grade``)
+     - lead 0.771 to 0.810 ns slow, 0.369 to 0.378 ns fast, inside the grade's ranges (``make clock-report-grade``)
    * - H10
      - Resets, test inputs and scan outputs keep half a period outside, 3.75
        ns in place of 4.35 ns, unlike ``ctrl_phase``.
@@ -341,7 +341,7 @@ RTL changes apply to their trial, not to the grade.
      - The released drop is 0.036%, about a hundredth of the 3% limit, so
        the grade's drop is read from its sign-off run.
      - grade's sign-off ``ir`` check
-     - read from the grade's sign-off run (run 020)
+     - 0.41 mV (0.034%) in the grade's sign-off run (run 020)
    * - H12
      - The added cells raise the utilization of the fixed core above 52%.
      - minor
@@ -354,7 +354,7 @@ RTL changes apply to their trial, not to the grade.
      - minor
      - Split the failing stage, latency 35, drain margin 4.
      - divider group at the grade's first placement
-     - not needed: the divider met 7.5 ns
+     - not needed: the divider met 7.5 ns (+0.268 ns, run 020)
    * - H14
      - A signed low byte or truncated partial products lose bit-exactness of
        the cross term.

@@ -129,9 +129,26 @@ router's violations, and area is the cell area without fill and macros.
      - 59 (base), 0 (ECO)
      - 0
      - 0.755
+   * - 018 Failing endpoints at 133 MHz
+     - timing of the run 010 layout at 7.5 ns, no new layout
+     - -0.561 (204 endpoints)
+     -
+     -
+     -
+     -
+     -
+   * - 020 Layout of the 133 MHz grade
+     - the ECO's RTL at 7.5 ns from synthesis to GDS, views and sign-off
+     - +0.075 (sign-off ``nemours_rbn_133``)
+     - 0
+     - +0.065 (sign-off ``nemours_rbn_133``)
+     - 234 over the adjusted capacity, all with free tracks
+     - 0
+     - 0.747
 
 Record 012 covers the verification of the ECO revision's RTL (bench, mutants,
 coverage and traces) and made no layout. Record 016 changes how make decides
 which stages to redo, and its rebuilds gave the layouts it started from, byte
 for byte. Record 017 moves the traces, the scan shift and the ECO bench check
-to the simulator and made no layout.
+to the simulator and made no layout. Record 019 tried the 133 MHz grade's RTL
+changes in simulation and made no layout.

@@ -114,10 +114,14 @@ signoff/pending lists every item that a check still fails, and is empty. The out
 | `make final` | the base's routing to GDS |
 | `make eco-layout`, `make eco-equiv`, `make eco-supply-check` | the ECO stage on the base's routed database, its proof against the ECO's RTL, its supply nets and macros against the base's |
 | `make scan-shift`, `make eco-scan-shift`, `make xcheck` | scan shift through every chain; unknown control outputs after reset |
-| `make handoff`, `make views-check` | the hand-off views of both revisions under `build/flow/views/`, and each model against its routed block |
+| `make handoff`, `make views-check`, `make views-check-grade` | the hand-off views of the three configurations under `build/flow/views/` and `build/grade/flow/views/`, and each model against its routed block |
 | `make clock-report`, `make timing-budget` | clock figures at each corner; slack by path group from a sign-off run |
-| `make drc-full-deck` | DRC with the kit's extra rules (about an hour) |
-| `make signoff` | both revisions from a clean checkout to GDS and views, the project's own checks, then `signoff run` on each configuration |
+| `make grade-endpoints` | every endpoint of a signed-off 115 MHz layout that fails at 133 MHz |
+| `make grade-final`, `make handoff-grade`, `make signoff-grade` | the 133 MHz grade's layout, its views, and its own checks followed by `signoff run` |
+| `make check-grade-outline`, `make test-check-outline` | the grade's outline, pins, keep-out and feed points against the base's, and the check failing on two swapped pins |
+| `make grade-bench`, `make grade-model-compare`, `make grade-trace-diff` | the grade's testbench, its traces against the model and against the ECO's (`GRADE_PATCH=grade/timing.patch` for the RTL trial) |
+| `make drc-full-deck` | DRC with the kit's extra rules (about an hour; `DRC_CONFIG` and `DRC_RESULTS` for another layout) |
+| `make signoff` | all three configurations from a clean checkout to GDS and views, the project's own checks, then `signoff run` on each (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make layout-image` | the picture above |
 | `make test-content-keys` | a scratch stage run again on a changed input or setting and not on a touched one, and make stopped by a missing input |
 | `.ci/run` | what CI runs on every landing |
