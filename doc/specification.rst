@@ -1241,8 +1241,9 @@ The first layout took the placer's pins and signed off its timing at
 +0.507 ns setup and +0.076 ns hold, but failed the outline check. The second
 takes the base's pins and is the grade. It signed off at +0.075 ns setup and
 +0.065 ns hold (sign-off run ``nemours_rbn_133``), and the table below gives
-its slack by group from ``make timing-budget-grade``. The pins at the base's
-places cost the first layout's margin. The ten worst endpoints are now the
+its slack by group from ``make timing-budget-grade``. With the pins at the
+base's places the placement came out otherwise, and the margin fell from
++0.507 to +0.075 ns on paths inside the block. The ten worst endpoints are the
 binning's range test from the run constant ``e_scale`` (+0.075 to +0.203 ns,
 about 40 cells), the incident-velocity product (+0.192 ns) and the divider's
 first stages (+0.268 ns), all limited by logic depth. Reserve changes 3 and

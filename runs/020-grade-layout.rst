@@ -129,9 +129,10 @@ The ten worst endpoints of attempt 2 are the binning's range test from the
 run constant ``e_scale`` (+0.075 to +0.203 ns), the incident-velocity
 product from ``ki`` (+0.192 ns) and the divider's first stages (+0.268 ns),
 all about 40 cells deep. They are the registers of reserve changes 3 and 4
-(specification, RTL changes held in reserve). With the pins where the base
-has them, the event and readout ports lie further from the logic that the
-placer had pulled them toward, which took most of attempt 1's margin.
+(specification, RTL changes held in reserve). The pins are the only input
+that differs between the two attempts, and the placement that followed from
+them left these paths inside the block 0.43 ns shorter of margin. Which
+placement differences cost it was not traced.
 
 Rebuilds of the 115 MHz layouts
 -------------------------------
