@@ -354,6 +354,7 @@ $(GRADE_DIR)/rtl/.patched: $(ECO_RTL)/.patched $(GRADE_PATCH)
 # between calls, and keep the file where its text is the same
 .PHONY: grade-design-json
 grade-design-json: $(GRADE_RTL)/.patched $(ECO_DIR)/design.json grade/design_json.py
+	mkdir -p $(GRADE_DIR)
 	$(PYTHON) grade/design_json.py $(ECO_DIR)/design.json $(GRADE_RTL) $(GRADE_PERIOD) $(GRADE_DIR)/design.json.new
 	cmp -s $(GRADE_DIR)/design.json.new $(GRADE_DIR)/design.json || mv $(GRADE_DIR)/design.json.new $(GRADE_DIR)/design.json
 	rm -f $(GRADE_DIR)/design.json.new
