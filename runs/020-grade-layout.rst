@@ -162,6 +162,6 @@ rebuilds ``make -n final eco-layout grade-final`` runs no stage.
 Not checked here
 ----------------
 
-The grade's DRC with the kit's extra rules is in record 021. The grade's
+The grade's DRC with the kit's extra rules passed with no marker (record 021). The grade's
 testbench runs, coverage and mutants are those of sign-off, on the ECO's RTL
 at 7.5 ns. No RTL change was laid out.

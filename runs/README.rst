@@ -145,6 +145,14 @@ router's violations, and area is the cell area without fill and macros.
      - 234 over the adjusted capacity, all with free tracks
      - 0
      - 0.747
+   * - 021 Full DRC deck on the 133 MHz grade
+     - DRC with the kit's extra rules, no new layout
+     -
+     -
+     -
+     -
+     - 0 markers
+     -
 
 Record 012 covers the verification of the ECO revision's RTL (bench, mutants,
 coverage and traces) and made no layout. Record 016 changes how make decides
