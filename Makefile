@@ -50,12 +50,19 @@ LAYOUT_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
-.PHONY: layout-image
+.PHONY: layout-image layout-image-grade
 layout-image: $(FLOW_RESULTS)/6_final.def
 	mkdir -p build/images
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$< IMAGE=build/images/layout_full.png \
 	  $(OPENROAD) -exit -no_init flow/draw_layout.tcl > build/images/draw.log 2>&1
 	convert build/images/layout_full.png -resize 640x640 -colors 64 $(LAYOUT_IMAGE)
+
+# The same picture of the 133 MHz grade's layout
+layout-image-grade:
+	mkdir -p build/images
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(GRADE_RESULTS)/6_final.def \
+	  IMAGE=build/images/layout_133_full.png $(OPENROAD) -exit -no_init flow/draw_layout.tcl > build/images/draw_133.log 2>&1
+	convert build/images/layout_133_full.png -resize 640x640 -colors 64 doc/images/layout_133.png
 
 # Hand-off views of each revision: GDS, LEF abstract, Liberty per corner,
 # netlist, SPEF per corner, SDC per mode and a copy of the revision's RTL

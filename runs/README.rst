@@ -153,6 +153,14 @@ router's violations, and area is the cell area without fill and macros.
      -
      - 0 markers
      -
+   * - 022 Clean-checkout sign-off and release 1.1
+     - all three layouts rebuilt, views, own checks and release bars
+     - +0.634, +0.634, +0.075 (sign-off)
+     - 0
+     - +0.070, +0.070, +0.065 (sign-off)
+     -
+     - 0
+     - 0.755, 0.755, 0.747
 
 Record 012 covers the verification of the ECO revision's RTL (bench, mutants,
 coverage and traces) and made no layout. Record 016 changes how make decides

@@ -9,7 +9,9 @@ and clears the map, and software controls the block over AXI4-Lite.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of flow run 010 (`make layout-image`).
+The picture is the routed layout of flow run 010 (`make layout-image`). The
+133 MHz grade's layout (record 020) is in
+[doc/images/layout_133.png](doc/images/layout_133.png) (`make layout-image-grade`).
 
 ## Revisions
 
@@ -69,18 +71,23 @@ are recorded in [runs/](runs/README.rst).
 
 ## Closed and open
 
-**Closed.** Release 1.0 is the design of commit `d4ac875`. `make signoff`
-from a clean checkout of it ended in **SIGNOFF PASS** for both revisions (base
-31 checks, ECO 32 checks, frozen, goals, rebuilt and record among them) in 69
-minutes, and `signoff run --release` passed on both (record 015). The RTL,
-the testbench, the reference model and the layout are complete at full size,
-and all testbench runs pass on the RTL and on both netlists of each revision.
-The hand-off views of both revisions (GDS, LEF, Liberty at three corners,
-netlist, SPEF per corner, SDC per mode, RTL) are built by `make handoff`; the
-LEF and Liberty files are committed under `views/` and held by the sign-off
-`rebuilt` check, and each model is checked against its routed block by
-`make views-check`. The base's final GDS passed
-DRC with the kit's extra rules, and so did the ECO's (record 014).
+**Closed.** Release 1.1 is the design of commit `1c6fe58`, tagged
+`release-1.1`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+of it built the three layouts and their views, ran the project's own checks
+and ended in **SIGNOFF PASS** under the release bars for the base (31
+checks), the ECO revision (32 checks) and the 133 MHz grade (31
+checks), with `record` comparing every main figure with `runs/signoff.csv`
+(record 022), in 80 minutes. The base and ECO layouts are those of release
+1.0, byte for byte in their final DEF and netlist. The RTL, the testbench, the reference
+model and the layouts are complete at full size, and all testbench runs pass
+on the RTL and on both netlists of each configuration. The hand-off views of
+the three (GDS, LEF, Liberty at three corners, netlist, SPEF per corner, SDC
+per mode, RTL) are built by `make handoff`; the LEF and Liberty files are
+committed under `views/` and held by the sign-off `rebuilt` check, and each
+model is checked against its routed block. The final GDS of every
+configuration passed DRC with the kit's extra rules (records 014 and 021).
+Release 1.0 (commit `d4ac875`, record 015) holds the two 115 MHz revisions
+alone.
 
 **Open and known limits.**
 
@@ -98,6 +105,16 @@ DRC with the kit's extra rules, and so did the ECO's (record 014).
   in each revision.
 - Everyday sign-off leaves out the kit's extra DRC rules and density, as a
   release over 10,000 cells does. Density is a chip-level step.
+- The 133 MHz grade signs off with +0.075 ns of setup slack, on the binning's
+  range test, which is logic depth. The RTL changes of its plan that would
+  add margin there (`grade/timing.patch`) fail the locked testbench's exact
+  latency and accepted-count checks and change results on a source with
+  gaps, so they are not taken (record 019).
+- The grade's RTL is the ECO's with no patch of its own, where the plan
+  expected one.
+- Two layout attempts of the grade are recorded, not three. The first met
+  timing with more margin but moved the pins, and the cause inside the
+  placement of the second attempt's lower margin was not traced.
 
 signoff/pending lists every item that a check still fails, and is empty. The outline is derived in the specification (Floorplan) and held by the locked die goal.
 
