@@ -1018,7 +1018,9 @@ change these, in the order in which they limit:
 
 The first, third and fifth items change the RTL and its cycle timing, which
 the frozen RTL allows only with a reason from a report and new reference
-traces. The second and fourth are changes to synthesis and the layout.
+traces. The second and fourth are changes to synthesis and the layout. The
+133 MHz grade (below) met 7.5 ns in a new layout of the unchanged ECO RTL,
+with a longer SRAM clock lead and none of the RTL items.
 
 133 MHz grade
 -------------
