@@ -119,7 +119,7 @@ def moves(first, second):
     return paired, shifts, only
 
 
-def print_moves(name, first, second, describe=str):
+def print_moves(name, first, second, text="%s"):
     """Print how far the events of one kind moved; return True when both lists hold the same events."""
     paired, shifts, only = moves(first, second)
     common = sorted(shift for shift, _ in shifts.most_common(6))
@@ -135,52 +135,37 @@ def print_moves(name, first, second, describe=str):
             for label, listed in (("first ", events), ("second", others)):
                 if listed:
                     cycle, what = listed[0]
-                    print("%-16s %s from cycle %d: %s%s" % ("", label, cycle, describe(what),
+                    print("%-16s %s from cycle %d: %s%s" % ("", label, cycle, text % what,
                                                           " and %d more" % (len(listed) - 1) if len(listed) > 1 else ""))
     return not only
 
 
-def describe_write(write):
-    return "bank%d %03x %08x" % write
-
-
-def describe_event(event):
-    return "pixel %03x tof %06x" % event
-
-
-def describe_word(word):
-    return "%08x last %d" % word
-
-
-def describe_transfer(transfer):
-    return "%s %03x %08x" % transfer
-
-
-def describe_level(value):
-    return "to %d" % value
-
-
-def describe_conflict(conflict):
-    return "lost by lane %d, bins %03x and %03x" % conflict
+# Text of one event of each kind
+WRITE = "bank%d %03x %08x"
+EVENT = "pixel %03x tof %06x"
+WORD = "%08x last %d"
+TRANSFER = "%s %03x %08x"
+LEVEL = "to %d"
+CONFLICT = "lost by lane %d, bins %03x and %03x"
 
 
 def print_all_moves(first, second):
     """Print the moves of every kind of event, then whether the map, the readout stream and the counts agree."""
     print("moves from the first trace to the second:")
-    print_moves("conflicts", first.conflict_bins, second.conflict_bins, describe_conflict)
+    print_moves("conflicts", first.conflict_bins, second.conflict_bins, CONFLICT)
     for lane in (0, 1):
         name = "evt%d_ready" % lane
-        print_moves(name, level_changes(first, name), level_changes(second, name), describe_level)
+        print_moves(name, level_changes(first, name), level_changes(second, name), LEVEL)
         print_moves("evt%d accepted" % lane, accepted_events(first, lane), accepted_events(second, lane),
-                    describe_event)
+                    EVENT)
     writes = [update_writes(trace) for trace in (first, second)]
-    print_moves("map writes", writes[0], writes[1], describe_write)
-    print_moves("readout clears", readout_clears(first), readout_clears(second), describe_write)
+    print_moves("map writes", writes[0], writes[1], WRITE)
+    print_moves("readout clears", readout_clears(first), readout_clears(second), WRITE)
     for name in ("rdo_valid", "rdo_last"):
-        print_moves(name, level_changes(first, name), level_changes(second, name), describe_level)
-    same_stream = print_moves("rdo words taken", taken_words(first), taken_words(second), describe_word)
-    print_moves("irq", level_changes(first, "irq"), level_changes(second, "irq"), describe_level)
-    print_moves("control port", control_transfers(first), control_transfers(second), describe_transfer)
+        print_moves(name, level_changes(first, name), level_changes(second, name), LEVEL)
+    same_stream = print_moves("rdo words taken", taken_words(first), taken_words(second), WORD)
+    print_moves("irq", level_changes(first, "irq"), level_changes(second, "irq"), LEVEL)
+    print_moves("control port", control_transfers(first), control_transfers(second), TRANSFER)
 
     # Results
     maps = [final_map(listed) for listed in writes]
