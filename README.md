@@ -40,7 +40,8 @@ The integration notes tell you how to choose among them.
 
 Figures of the base and ECO revisions are from `make signoff` on a clean
 checkout of commit `d4ac875` (release 1.0, record 015), which rebuilt both
-layouts and signed both off. Both layouts rebuild byte for byte from the
+layouts and signed both off, and the release 1.1 run (record 022) gave the
+same figures. Both layouts rebuild byte for byte from the
 present commits (final DEF and netlist, record 020). Figures of the 133 MHz
 grade are from `make signoff-grade` on its layout of record 020 (sign-off run
 `nemours_rbn_133`). Another run or record is named where it applies. Runs
@@ -91,7 +92,7 @@ alone.
 
 **Open and known limits.**
 
-- Two mutants survive in control logic in both revisions; tb/README.rst
+- Two mutants survive in control logic in every configuration; tb/README.rst
   argues that neither can be seen at the ports.
 - At the ports, a core reset and a `START` both return the ECO's loss count
   to 0, so the bench cannot tell the two apart; a copy of the ECO's
