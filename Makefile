@@ -434,7 +434,9 @@ $(GRADE_RESULTS)/6_final.def: $(GRADE_INPUTS)
 check-grade-outline: $(GRADE_RESULTS)/6_final.def $(FLOW_RESULTS)/3_place.def
 	$(PYTHON) flow/check_outline.py $(FLOW_RESULTS)/3_place.def $(GRADE_RESULTS)/6_final.def
 
-# Show that the check fails on two event pins that trade places
+# Show that the check fails on two event pins that trade places, and on a
+# mirrored SRAM (the copy's moved Metal5 stripe is the supply check's, not
+# this one's)
 test-check-outline: $(FLOW_RESULTS)/3_place.def
 	mkdir -p $(GRADE_DIR)/outline_test
 	$(PYTHON) tests/cases/swap_pins.py $< $(GRADE_DIR)/outline_test/swapped.def evt0_valid evt1_valid
@@ -443,6 +445,12 @@ test-check-outline: $(FLOW_RESULTS)/3_place.def
 	grep "^FAIL" $(GRADE_DIR)/outline_test/check.log
 	grep -q "^FAIL pin order on the west edge" $(GRADE_DIR)/outline_test/check.log
 	@echo "check failed on two pins that traded places, as it must"
+	$(PYTHON) tests/cases/shift_supply.py $< $(GRADE_DIR)/outline_test/shifted.def
+	if $(PYTHON) flow/check_outline.py $< $(GRADE_DIR)/outline_test/shifted.def > $(GRADE_DIR)/outline_test/shifted.log; then \
+	  cat $(GRADE_DIR)/outline_test/shifted.log; echo "check passed a mirrored SRAM"; exit 1; fi
+	grep "^FAIL" $(GRADE_DIR)/outline_test/shifted.log
+	grep -q "^FAIL SRAM names, places and orientations" $(GRADE_DIR)/outline_test/shifted.log
+	@echo "check failed on a mirrored SRAM, as it must"
 
 # Per-cycle traces of the grade
 # The grade's RTL is traced on the ECO's stimuli and compared with the model
@@ -541,3 +549,140 @@ signoff-grade: handoff-grade views-check-grade check-grade-outline test-check-ou
 	grade-model-compare test-grade-trace-compare grade-design-json
 	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory timing-budget-grade
+
+# Lower-power revision
+# The revision's RTL is the ECO's RTL with lp/power.patch applied to a copy,
+# and its bench is the ECO's. Its constraints are the shared ones at 115 MHz.
+LP_CONFIG = signoff/nemours_rbn_lp.toml
+LP_DIR    = build/lp
+LP_PATCH  = lp/power.patch
+LP_RTL    = $(LP_DIR)/rtl
+LP_STAGE  = $(LP_DIR)/stage
+
+$(LP_DIR)/keys/rtl.key: FORCE
+	+$(call content_key,$(LP_PATCH),)
+
+$(LP_RTL)/.patched: $(ECO_RTL)/.patched $(LP_DIR)/keys/rtl.key
+	rm -rf $(LP_STAGE)
+	mkdir -p $(LP_STAGE)/rtl $(LP_RTL)
+	cp $(ECO_RTL)/*.v $(LP_STAGE)/rtl/
+	patch -s -p1 -d $(LP_STAGE) < $(LP_PATCH)
+	for file in $(LP_STAGE)/rtl/*; do \
+	  cmp -s $$file $(LP_RTL)/$${file##*/} || cp $$file $(LP_RTL)/; \
+	done
+	touch $@
+
+$(LP_DIR)/design.json: $(LP_RTL)/.patched $(ECO_DIR)/design.json grade/design_json.py
+	$(PYTHON) grade/design_json.py $(ECO_DIR)/design.json $(LP_RTL) $@
+
+.PHONY: lp-rtl lp-bench lp-bench-mutants
+lp-rtl: $(LP_DIR)/design.json
+
+lp-bench: lp-rtl
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/lp_bench
+
+lp-bench-mutants: lp-rtl
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/lp_mutants
+
+# Per-cycle traces of the revision
+# Both stimuli are traced on the revision's RTL and must equal the ECO's
+# traces byte for byte; the model comparison follows the ECO's rule.
+LP_TRACE      = $(LP_DIR)/trace
+LP_TRACE_TEST = $(LP_TRACE)/test
+
+$(LP_TRACE)/.traced: $(LP_RTL)/.patched $(ECO_TRACE)/keys/eco.key
+	tb/trace/trace_compare.sh --rtl $(LP_RTL) --build $(LP_TRACE) --trace-only $(ECO_STIMULI)
+	touch $@
+
+.PHONY: lp-trace-compare test-lp-trace-compare lp-model-compare
+lp-trace-compare: $(LP_TRACE)/.traced $(ECO_TRACE)/eco/.traced
+	for stimulus in $(basename $(notdir $(ECO_STIMULI))); do \
+	  cmp $(ECO_TRACE)/eco/$$stimulus.trace $(LP_TRACE)/$$stimulus.trace \
+	  || { $(PYTHON) tb/trace/trace_diff.py $(ECO_TRACE)/eco/$$stimulus.trace $(LP_TRACE)/$$stimulus.trace | head -40; exit 1; }; \
+	  echo "$$stimulus: the revision's trace equals the ECO's, $$(grep -c '^C ' $(LP_TRACE)/$$stimulus.trace) cycles"; \
+	done
+
+# Show that the comparison fails on a trace with one changed line
+# The copy drops evt0_ready for one cycle in which it was high.
+test-lp-trace-compare: $(LP_TRACE)/.traced $(ECO_TRACE)/eco/.traced
+	rm -rf $(LP_TRACE_TEST)
+	mkdir -p $(LP_TRACE_TEST)
+	awk '!done && $$1 == "C" && $$7 == "1" { $$7 = "0"; done = 1 } { print }' \
+	  $(LP_TRACE)/sustained.trace > $(LP_TRACE_TEST)/sustained.trace
+	[ $$(diff $(LP_TRACE)/sustained.trace $(LP_TRACE_TEST)/sustained.trace | grep -c '^[<>]') -eq 2 ] \
+	  || { echo "the copy does not differ from the trace in exactly one line"; exit 1; }
+	if cmp $(ECO_TRACE)/eco/sustained.trace $(LP_TRACE_TEST)/sustained.trace; then \
+	  echo "the comparison passed a trace with one changed line"; exit 1; fi
+	@echo "the comparison with the ECO's trace failed on one changed line, as it must"
+
+lp-model-compare: $(LP_TRACE)/.traced
+	for stimulus in $(basename $(notdir $(ECO_STIMULI))); do \
+	  $(PYTHON) model/compare_trace.py --rule eco $(LP_TRACE)/$$stimulus.trace || exit 1; \
+	done
+
+# Layout of the revision
+# A recursive make runs the base's flow on the revision's RTL with the shared
+# constraints, the base's synthesized area for the outline, the base's pin
+# places and the revision's own clock tree settings.
+LP_FLOW        = $(LP_DIR)/flow
+LP_RESULTS     = $(LP_FLOW)/results/ihp-sg13g2/$(DESIGN_NAME)/base
+LP_RTL_FILES   = $(addprefix $(LP_RTL)/,$(notdir $(RTL_FILES)))
+LP_SETTINGS   ?= PIN_PLACES=$(FLOW_RESULTS)/3_2_place_iop.tcl
+LP_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_BUILD=$(CURDIR)/$(LP_FLOW) \
+	RTL_FILES="$(abspath $(LP_RTL_FILES))" SYNTH_AREA=$(SYNTH_DIR)/area.txt $(LP_SETTINGS)
+LP_INPUTS = $(LP_RTL)/.patched $(SYNTH_NETLIST) $(FLOW_RESULTS)/3_place.odb
+
+.PHONY: lp-synth lp-place lp-cts lp-grt lp-final
+lp-synth lp-place lp-cts lp-grt lp-final: lp-%: $(LP_INPUTS)
+	$(LP_MAKE) $*
+
+$(LP_RESULTS)/6_final.def: $(LP_INPUTS)
+	$(LP_MAKE) final
+
+# Hold the revision to the base's place in the chip floorplan
+.PHONY: check-lp-outline
+check-lp-outline: $(LP_RESULTS)/6_final.def $(FLOW_RESULTS)/3_place.def
+	$(PYTHON) flow/check_outline.py $(FLOW_RESULTS)/3_place.def $(LP_RESULTS)/6_final.def
+
+# Hand-off views and own checks of the revision
+# Each runs the base's target in the revision's recursive make.
+LP_VIEWS = $(LP_FLOW)/views/base
+
+.PHONY: handoff-lp views-check-lp clock-report-lp check-topmetal2-lp check-floorplan-lp \
+	xcheck-lp equiv-lp scan-shift-lp timing-budget-lp layout-image-lp
+handoff-lp: $(LP_INPUTS)
+	$(LP_MAKE) views-base
+	rm -rf $(LP_VIEWS)/rtl
+	mkdir -p $(LP_VIEWS)/rtl
+	cp $(LP_RTL)/*.v $(LP_VIEWS)/rtl/
+
+views-check-lp: handoff-lp
+	$(LP_MAKE) views-check-base
+
+clock-report-lp check-topmetal2-lp check-floorplan-lp: %-lp: $(LP_INPUTS)
+	$(LP_MAKE) $*
+
+xcheck-lp: $(LP_INPUTS)
+	$(LP_MAKE) xcheck DFT_BUILD=$(CURDIR)/build/dft_lp
+
+equiv-lp: $(LP_INPUTS)
+	$(LP_MAKE) equiv EQUIV_ODB=$(CURDIR)/$(LP_RESULTS)/6_final.odb
+
+scan-shift-lp: $(LP_INPUTS)
+	$(LP_MAKE) scan-shift SCAN_ODB=$(CURDIR)/$(LP_RESULTS)/6_final.odb DFT_BUILD=$(CURDIR)/build/dft_lp
+
+timing-budget-lp:
+	$(MAKE) --no-print-directory timing-budget SIGNOFF_RUN=build/signoff/nemours_rbn_lp
+
+layout-image-lp:
+	mkdir -p build/images
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(LP_RESULTS)/6_final.def \
+	  IMAGE=build/images/layout_lp_full.png $(OPENROAD) -exit -no_init flow/draw_layout.tcl > build/images/draw_lp.log 2>&1
+	convert build/images/layout_lp_full.png -resize 640x640 -colors 64 doc/images/layout_lp.png
+
+# Sign-off of the revision, after its views and the project's own checks
+.PHONY: signoff-lp
+signoff-lp: handoff-lp views-check-lp check-lp-outline clock-report-lp check-topmetal2-lp check-floorplan-lp \
+	xcheck-lp equiv-lp scan-shift-lp lp-trace-compare test-lp-trace-compare lp-model-compare lp-rtl
+	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory timing-budget-lp

@@ -8,16 +8,19 @@ import sys
 from feed_points import feed_points, read_stripes
 
 KEEPOUT_UM = 200.0
+SRAM_PREFIX = "RM_IHPSG13_"
 
 
 def read_def(path):
-    """Return the units, die box, pins and hard placement blockages of a DEF."""
+    """Return the units, die box, pins, hard placement blockages and SRAMs of a DEF."""
     units = None
     die = None
     pins = {}
     blockages = []
+    srams = {}
     section = None
     pin = None
+    component = ""
     with open(path) as handle:
         for line in handle:
             text = line.strip()
@@ -25,7 +28,7 @@ def read_def(path):
                 units = int(text.split()[3])
             elif text.startswith("DIEAREA"):
                 die = tuple(int(value) for value in re.findall(r"-?\d+", text))
-            elif re.match(r"(PINS|BLOCKAGES) \d+ ;", text):
+            elif re.match(r"(PINS|BLOCKAGES|COMPONENTS) \d+ ;", text):
                 section = text.split()[0]
             elif text.startswith("END "):
                 section = None
@@ -41,11 +44,23 @@ def read_def(path):
                     pin = None
             elif section == "BLOCKAGES" and text.startswith("- PLACEMENT RECT"):
                 blockages.append(tuple(int(value) for value in re.findall(r"-?\d+", text)))
-    if units is None or die is None or not pins:
-        sys.exit("FAIL %s has no units, die area or pins" % path)
+            elif section == "COMPONENTS":
+                component = component + " " + text
+                if not text.endswith(";"):
+                    continue
+                fields = component.split()
+                component = ""
+                if len(fields) < 3 or not fields[2].startswith(SRAM_PREFIX):
+                    continue
+                place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", " ".join(fields))
+                if place is None:
+                    sys.exit("FAIL unplaced SRAM in %s: %s" % (path, " ".join(fields)))
+                srams[fields[1]] = (fields[2], int(place.group(1)), int(place.group(2)), place.group(3))
+    if units is None or die is None or not pins or not srams:
+        sys.exit("FAIL %s has no units, die area, pins or SRAMs" % path)
     # A fixed pin stands where a placed one does
     return units, die, {name: " ".join(lines).replace("+ FIXED (", "+ PLACED (") for name, lines in pins.items()}, \
-        blockages
+        blockages, srams
 
 
 def pin_place(text):
@@ -92,9 +107,9 @@ def main():
             print("FAIL %s differs" % label)
 
     print("Reading %s" % arguments.base_def)
-    base_units, base_die, base_pins, base_blockages = read_def(arguments.base_def)
+    base_units, base_die, base_pins, base_blockages, base_srams = read_def(arguments.base_def)
     print("Reading %s" % arguments.layout_def)
-    units, die, pins, blockages = read_def(arguments.layout_def)
+    units, die, pins, blockages, srams = read_def(arguments.layout_def)
 
     # Compare outline and pins
     compare("units (%d per um)" % base_units, base_units, units)
@@ -116,6 +131,13 @@ def main():
         print("FAIL the base has no hard blockage in the keep-out")
     compare("keep-out blockages %s" % base_keepout, base_keepout, keepout(blockages, die, units))
 
+    # Compare SRAM places and orientations
+    moved = [name for name in sorted(base_srams) if srams.get(name) != base_srams[name]]
+    for name in moved:
+        print("    %s: %s in the base, %s here" % (name, base_srams[name], srams.get(name)))
+    compare("SRAM names, places and orientations (%d SRAMs)" % len(base_srams), (sorted(base_srams), []),
+            (sorted(srams), moved))
+
     # Compare feed points
     base_stripes = read_stripes(arguments.base_def)
     stripes = read_stripes(arguments.layout_def)
@@ -126,7 +148,7 @@ def main():
     if failures:
         print("FAIL %d of the checks above" % len(failures))
         sys.exit(1)
-    print("PASS outline, pins, keep-out and feed points equal the base's")
+    print("PASS outline, pins, keep-out, SRAMs and feed points equal the base's")
 
 
 if __name__ == "__main__":
