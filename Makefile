@@ -686,3 +686,36 @@ signoff-lp: handoff-lp views-check-lp check-lp-outline clock-report-lp check-top
 	xcheck-lp equiv-lp scan-shift-lp lp-trace-compare test-lp-trace-compare lp-model-compare lp-rtl
 	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory timing-budget-lp
+
+# Power breakdown of a sign-off run
+# By group, unit and cell, the flops' clocked and loaded shares, and the
+# clock tree by level, cell and part. Set POWER_NAME to read another run.
+POWER_NAME ?= nemours_rbn_eco
+POWER_RUN  ?= $(SIGNOFF_OUT)/$(POWER_NAME)
+POWER_DIR   = build/power
+POWER_TEST  = $(POWER_DIR)/test_$(POWER_NAME)
+
+.PHONY: power-report test-power-report
+power-report:
+	mkdir -p $(POWER_DIR)
+	$(PYTHON) flow/power_report.py $(POWER_RUN) --output $(POWER_DIR)/$(POWER_NAME).txt
+
+# Show that the breakdown fails on a missing activity file and on a
+# truncated per-instance table
+test-power-report:
+	rm -rf $(POWER_TEST)
+	mkdir -p $(POWER_TEST)/power $(POWER_TEST)/activity $(POWER_TEST)/layout
+	cp $(POWER_RUN)/report.json $(POWER_TEST)/
+	cp $(POWER_RUN)/power/power.tcl $(POWER_RUN)/power/*.lib $(POWER_RUN)/power/instances.tsv $(POWER_TEST)/power/
+	cp $(POWER_RUN)/layout/final.v $(POWER_RUN)/layout/final.def $(POWER_TEST)/layout/
+	if $(PYTHON) flow/power_report.py $(POWER_TEST) > $(POWER_TEST)/missing.log; then \
+	  cat $(POWER_TEST)/missing.log; echo "breakdown passed a run without its activity file"; exit 1; fi
+	grep "^FAIL" $(POWER_TEST)/missing.log
+	grep -q "^FAIL missing file .*/activity/activity.tcl" $(POWER_TEST)/missing.log
+	cp $(POWER_RUN)/activity/activity.tcl $(POWER_TEST)/activity/
+	$(PYTHON) tests/cases/truncate_power.py $(POWER_RUN)/power/instances.tsv $(POWER_TEST)/power/instances.tsv
+	if $(PYTHON) flow/power_report.py $(POWER_TEST) > $(POWER_TEST)/short.log; then \
+	  cat $(POWER_TEST)/short.log; echo "breakdown passed a truncated instances.tsv"; exit 1; fi
+	grep "^FAIL" $(POWER_TEST)/short.log
+	grep -q "^FAIL instance .* has no power row" $(POWER_TEST)/short.log
+	@echo "breakdown failed on a missing activity file and a truncated instances.tsv, as it must"
