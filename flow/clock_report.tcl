@@ -10,9 +10,9 @@ puts "Clock report of $stage at the $corner corner"
 # typical corner has neither range nor slew limit. A test tightens the slew
 # limit.
 set limits {
-    slow {slew 0.2 lead {0.29 3.71} offset {-0.59 0.33}}
+    slow {slew 0.2 tree_slew 0.2 lead {0.29 3.71} offset {-0.59 0.33}}
     typ {}
-    fast {lead {0.14 2.28} offset {-0.19 0.10}}
+    fast {slew 0.2 tree_slew 0.2 lead {0.14 2.28} offset {-0.19 0.10}}
 }
 set limits [dict get $limits $corner]
 if {[info exists ::env(CLOCK_SLEW_LIMIT)] && [dict exists $limits slew]} {
@@ -194,6 +194,24 @@ if {[dict exists $limits slew]} {
     figure "SRAM clock-pin slew, largest" [format %.3f $slew] none -
 }
 figure "SRAM clock pins on the branch" [llength $sram_pins] "exactly 18" [expr {[llength $sram_pins] == 18 ? "pass" : "FAIL"}]
+
+# Measure the slew at every register and clock gate clock pin
+set tree_slew 0.0
+set tree_pin ""
+foreach pin [get_pins -hierarchical */CLK] {
+    set pin_slew [get_property $pin slew_max]
+    if {$pin_slew > $tree_slew} {
+        set tree_slew $pin_slew
+        set tree_pin [get_full_name $pin]
+    }
+}
+if {[dict exists $limits tree_slew]} {
+    figure "Register and gate clock-pin slew, largest" [format %.3f $tree_slew] \
+        [format "at most %.2f" [dict get $limits tree_slew]] [expr {$tree_slew > [dict get $limits tree_slew] ? "FAIL" : "pass"}]
+} else {
+    figure "Register and gate clock-pin slew, largest" [format %.3f $tree_slew] none -
+}
+puts "    at $tree_pin"
 
 if {[llength $failures]} {
     puts "FAIL [join $failures {; }]"

@@ -8,9 +8,26 @@ set block [ord::get_db_block]
 # clocks. The tree builder then hangs a long gated wire below it, which made
 # the gated branches up to 1 ns late. Each gate goes to the middle of its
 # loads, and the stall pays the wire on its way to the enable instead.
-set moved 0
+# A unit gate that clocks other gates goes after them, to the middle of
+# their new places.
+set stage_gates {}
+set unit_gates {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+    set drives_gate 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst && [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            set drives_gate 1
+        }
+    }
+    if {$drives_gate} {
+        lappend unit_gates $inst
+    } else {
+        lappend stage_gates $inst
+    }
+}
+set moved 0
+foreach inst [concat $stage_gates $unit_gates] {
     set x 0.0
     set y 0.0
     set loads 0
@@ -26,7 +43,7 @@ foreach inst [$block getInsts] {
     incr moved
 }
 detailed_placement
-puts "Clock gates: $moved moved to the middle of their registers"
+puts "Clock gates: $moved moved to the middle of their loads, [llength $unit_gates] of them unit gates"
 
 # Take the SRAM clock pins off clk
 # The tree builder balances them with the registers and ignores latency set

@@ -204,6 +204,25 @@ foreach pin [get_pins -quiet spare_flop_*/D] {
 }
 group "Priority state" "[llength $state_inputs] registers" -to $state_inputs
 
+# Gate enables of the lower-power revision
+# A unit gate is clocked ahead of the stage gates below it, and the register
+# file's gates take two clk periods from ctrl_clk. The other revisions have
+# none of these gates.
+set unit_enables [get_pins -quiet u_*.u_unit_gate.u_cell/GATE]
+if {[llength $unit_enables]} {
+    group "Unit gate enables" "[llength $unit_enables] gates, lanes and banks" -to $unit_enables
+    group "Unit gate enables from ports" "push from the event ports" \
+        -from [get_ports {evt0_valid evt1_valid}] -to $unit_enables
+}
+set control_enables [get_pins -quiet {u_run_control.u_gate_*/GATE u_counters.*u_gate_*/GATE u_readout.u_gate_engine*/GATE}]
+if {[llength $control_enables]} {
+    group "Control register enables" "[llength $control_enables] gates" -to $control_enables
+}
+set register_file_enables [get_pins -quiet u_clock_reset.u_ctrl_gate_*/GATE]
+if {[llength $register_file_enables]} {
+    group "Register file enables" "[llength $register_file_enables] gates, two clk periods" -to $register_file_enables
+}
+
 # SRAM read data, SRAM inputs and their hold
 set tables [get_cells u_lane*.u_table.u_macro]
 set banks [get_cells u_bank*.u_sram.u_macro]
