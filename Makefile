@@ -627,7 +627,7 @@ lp-model-compare: $(LP_TRACE)/.traced
 LP_FLOW        = $(LP_DIR)/flow
 LP_RESULTS     = $(LP_FLOW)/results/ihp-sg13g2/$(DESIGN_NAME)/base
 LP_RTL_FILES   = $(addprefix $(LP_RTL)/,$(notdir $(RTL_FILES)))
-LP_SETTINGS   ?= PIN_PLACES=$(FLOW_RESULTS)/3_2_place_iop.tcl
+LP_SETTINGS   ?= PIN_PLACES=$(FLOW_RESULTS)/3_2_place_iop.tcl CTS_ROOT_BUFFER=sg13g2_buf_8 CTS_LOAD_RATIO=1.2
 LP_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_BUILD=$(CURDIR)/$(LP_FLOW) \
 	RTL_FILES="$(abspath $(LP_RTL_FILES))" SYNTH_AREA=$(SYNTH_DIR)/area.txt $(LP_SETTINGS)
 LP_INPUTS = $(LP_RTL)/.patched $(SYNTH_NETLIST) $(FLOW_RESULTS)/3_place.odb
@@ -719,3 +719,35 @@ test-power-report:
 	grep "^FAIL" $(POWER_TEST)/short.log
 	grep -q "^FAIL instance .* has no power row" $(POWER_TEST)/short.log
 	@echo "breakdown failed on a missing activity file and a truncated instances.tsv, as it must"
+
+# Register file gates against the control phase
+# The revision's register file groups pass only ctrl_clk edges, and divider
+# is low at the clk edge after each of them, so their enables may take two
+# clk periods from ctrl_clk (constraints, register file gates). The proof
+# runs on the revision's clock and reset unit, and a copy whose settings gate
+# lacks divider must fail it.
+LP_FORMAL = $(LP_DIR)/formal
+
+define ctrl_gates_proof
+	rm -rf $(LP_FORMAL)/$(1)
+	mkdir -p $(LP_FORMAL)/$(1)
+	cp tests/formal/ctrl_gates.sv tests/formal/ctrl_gates.sby $(LP_RTL)/rbn_reset_sync.v $(LP_FORMAL)/$(1)/
+	cp $(2) $(LP_FORMAL)/$(1)/rbn_clock_reset.v
+	cd $(LP_FORMAL)/$(1) && { sby -f ctrl_gates.sby > sby.log 2>&1; echo $$? > status; }
+	tail -n 3 $(LP_FORMAL)/$(1)/sby.log
+endef
+
+.PHONY: lp-ctrl-gates-proof test-lp-ctrl-gates-proof
+lp-ctrl-gates-proof: $(LP_RTL)/.patched
+	$(call ctrl_gates_proof,prove,$(LP_RTL)/rbn_clock_reset.v)
+	grep -q "DONE (PASS" $(LP_FORMAL)/prove/sby.log && [ "$$(cat $(LP_FORMAL)/prove/status)" = 0 ] \
+	  || { echo "the register file gates were not proved to pass only ctrl_clk edges"; exit 1; }
+
+test-lp-ctrl-gates-proof: $(LP_RTL)/.patched
+	mkdir -p $(LP_FORMAL)
+	sed 's/\.enable(divider & settings_write)/.enable(settings_write)/' $(LP_RTL)/rbn_clock_reset.v > $(LP_FORMAL)/no_divider.v
+	! cmp -s $(LP_RTL)/rbn_clock_reset.v $(LP_FORMAL)/no_divider.v || { echo "the copy is not changed"; exit 1; }
+	$(call ctrl_gates_proof,no_divider,$(LP_FORMAL)/no_divider.v)
+	grep -q "DONE (FAIL" $(LP_FORMAL)/no_divider/sby.log \
+	  || { echo "the proof did not fail on a settings gate without divider"; exit 1; }
+	@echo "the proof failed on a settings gate without divider, as it must"

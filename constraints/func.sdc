@@ -67,6 +67,19 @@ set_input_delay {*}$control -min 0.0 $axi_inputs
 set_output_delay {*}$control -max 7.8 $axi_outputs
 set_output_delay {*}$control -min 0.0 $axi_outputs
 
+# Register file gates
+# The lower-power revision clocks groups of register file registers through
+# gates beside the ctrl_clk gate. Each enable is divider ANDed with a write or
+# read taken from ctrl_clk registers and AXI inputs. divider is low at the clk
+# edge after every ctrl_clk edge, so the gate passes nothing there and the
+# enable has two clk periods (proved by make lp-ctrl-gates-proof). The other
+# revisions have no such gate.
+set register_file_gates [get_pins -quiet u_clock_reset.u_ctrl_gate_*/GATE]
+if {[llength $register_file_gates]} {
+    set_multicycle_path -setup 2 -from [get_clocks ctrl_clk] -to $register_file_gates
+    set_multicycle_path -hold 1 -from [get_clocks ctrl_clk] -to $register_file_gates
+}
+
 # Test and phase ports
 set half_period [expr {$::rbn_clk_period / 2}]
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
