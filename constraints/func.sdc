@@ -72,12 +72,14 @@ set_output_delay {*}$control -min 0.0 $axi_outputs
 # gates beside the ctrl_clk gate. Each enable is divider ANDed with a write or
 # read taken from ctrl_clk registers and AXI inputs. divider is low at the clk
 # edge after every ctrl_clk edge, so the gate passes nothing there and the
-# enable has two clk periods (proved by make lp-ctrl-gates-proof). The other
-# revisions have no such gate.
+# enable has two clk periods (proved by make lp-ctrl-gates-proof). The hold
+# multiplier counts clk periods (-end), since by default it would count the
+# launching ctrl_clk's and put the hold check a clk period before the launch.
+# The other revisions have no such gate.
 set register_file_gates [get_pins -quiet u_clock_reset.u_ctrl_gate_*/GATE]
 if {[llength $register_file_gates]} {
     set_multicycle_path -setup 2 -from [get_clocks ctrl_clk] -to $register_file_gates
-    set_multicycle_path -hold 1 -from [get_clocks ctrl_clk] -to $register_file_gates
+    set_multicycle_path -hold -end 1 -from [get_clocks ctrl_clk] -to $register_file_gates
 }
 
 # Test and phase ports
