@@ -5,34 +5,40 @@
 # reference registers of the constraints drop out. Setup and hold are the data
 # path from the port less the capture clock's arrival, plus the register's
 # margin, and clock-to-output is the arrival at the port.
+# A port with paths to registers of two clocks, or to clock gates as well as
+# registers, has a worst path in each path group, so the figure is the
+# largest over them, as the model's arc is.
 proc port_timing {output} {
     set stream [open $output w]
     foreach port [lsort [lmap port [all_inputs -no_clocks] { get_full_name $port }]] {
         foreach {check side} {setup max hold min} {
-            set end [lindex [find_timing_paths -from [get_ports $port] -path_delay $side] 0]
-            if {$end eq "" || [$end target_clk_path] eq "NULL"} {
+            set values {}
+            foreach end [find_timing_paths -from [get_ports $port] -path_delay $side] {
+                if {[$end target_clk_path] eq "NULL"} continue
+                set start [lindex [get_property $end points] 0]
+                set path [expr {[$end data_arrival_time] - [$start arrival]}]
+                set capture [[$end target_clk_path] arrival]
+                if {$check eq "setup"} {
+                    lappend values [expr {$path + [$end margin] - $capture}]
+                } else {
+                    lappend values [expr {[$end margin] + $capture - $path}]
+                }
+            }
+            if {![llength $values]} {
                 puts $stream "$check $port -"
                 continue
             }
-            set start [lindex [get_property $end points] 0]
-            set path [expr {[$end data_arrival_time] - [$start arrival]}]
-            set capture [[$end target_clk_path] arrival]
-            if {$check eq "setup"} {
-                set value [expr {$path + [$end margin] - $capture}]
-            } else {
-                set value [expr {[$end margin] + $capture - $path}]
-            }
-            puts $stream [format "%s %s %.6f" $check $port [sta::time_sta_ui $value]]
+            puts $stream [format "%s %s %.6f" $check $port [sta::time_sta_ui [tcl::mathfunc::max {*}$values]]]
         }
     }
     foreach port [lsort [lmap port [all_outputs] { get_full_name $port }]] {
-        foreach {check side} {output_max max output_min min} {
-            set end [lindex [find_timing_paths -to [get_ports $port] -path_delay $side] 0]
-            if {$end eq ""} {
+        foreach {check side pick} {output_max max max output_min min min} {
+            set arrivals [lmap end [find_timing_paths -to [get_ports $port] -path_delay $side] { $end data_arrival_time }]
+            if {![llength $arrivals]} {
                 puts $stream "$check $port -"
                 continue
             }
-            puts $stream [format "%s %s %.6f" $check $port [sta::time_sta_ui [$end data_arrival_time]]]
+            puts $stream [format "%s %s %.6f" $check $port [sta::time_sta_ui [tcl::mathfunc::$pick {*}$arrivals]]]
         }
     }
     close $stream
