@@ -126,7 +126,7 @@ $(KEY_DIR)/place.key: $(KEY_DIR)/floorplan.key FORCE
 	+$(call content_key,$< $(PLACE_INPUTS),$(LAYOUT_SETTINGS))
 
 $(KEY_DIR)/cts.key: $(KEY_DIR)/place.key FORCE
-	+$(call content_key,$< $(CTS_INPUTS),$(LAYOUT_SETTINGS) SRAM_CLOCK_LEAD CTS_ROOT_BUFFER CTS_LOAD_RATIO)
+	+$(call content_key,$< $(CTS_INPUTS),$(LAYOUT_SETTINGS) SRAM_CLOCK_LEAD CTS_ROOT_BUFFER CTS_LOAD_RATIO CTS_MAX_SINK_SLEW)
 
 $(KEY_DIR)/grt.key: $(KEY_DIR)/cts.key FORCE
 	+$(call content_key,$< $(GRT_INPUTS),$(LAYOUT_SETTINGS))
