@@ -92,25 +92,31 @@ feed-points-check: $(FLOW_RESULTS)/6_final.def
 	cmp build/signoff/feed_points.toml signoff/nemours_rbn.power.toml \
 	  || { echo "signoff/nemours_rbn.power.toml is stale: regenerate it with flow/feed_points.py"; exit 1; }
 
-# The three configurations are signed off, the base first, whose routed
-# database the ECO starts from and whose pin places the grade takes. Each run
+# The four configurations are signed off, the base first, whose routed
+# database the ECO starts from and whose pin places the grade and the
+# lower-power revision take. Each run
 # goes on when one before it fails, so that one call gives every verdict.
 .PHONY: signoff-base signoff-eco
-# The grade needs only the base's placement, so it runs beside the base and
-# the ECO once that is made, with its output in a log of its own.
+# The grade and the lower-power revision need only the base's placement and
+# the ECO's RTL and traces, so they run beside the base and the ECO once
+# those are made, each with its output in a log of its own.
 GRADE_SIGNOFF_LOG = $(SIGNOFF_OUT)/signoff-grade.log
+LP_SIGNOFF_LOG    = $(SIGNOFF_OUT)/signoff-lp.log
 
 signoff:
-	$(MAKE) --no-print-directory $(FLOW_RESULTS)/3_place.def
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/3_place.def $(ECO_DIR)/design.json $(ECO_TRACE)/eco/.traced
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	{ $(MAKE) --no-print-directory signoff-grade > $(GRADE_SIGNOFF_LOG) 2>&1; echo $$? > $(GRADE_SIGNOFF_LOG).status; } & \
+	{ $(MAKE) --no-print-directory signoff-lp > $(LP_SIGNOFF_LOG) 2>&1; echo $$? > $(LP_SIGNOFF_LOG).status; } & \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	wait; \
-	echo "=== 133 MHz grade ($(GRADE_SIGNOFF_LOG))"; \
-	grep -E "^(PASS|FAIL|SIGNOFF|figures)" $(GRADE_SIGNOFF_LOG); \
-	[ "$$(cat $(GRADE_SIGNOFF_LOG).status)" = 0 ] || { tail -20 $(GRADE_SIGNOFF_LOG); status=1; }; \
+	for log in $(GRADE_SIGNOFF_LOG) $(LP_SIGNOFF_LOG); do \
+	  echo "=== $$log"; \
+	  grep -E "^(PASS|FAIL|SIGNOFF|figures)" $$log; \
+	  [ "$$(cat $$log.status)" = 0 ] || { tail -20 $$log; status=1; }; \
+	done; \
 	exit $$status
 
 # The scan shift reads the final database, which the make that parsed this
@@ -627,7 +633,8 @@ lp-model-compare: $(LP_TRACE)/.traced
 LP_FLOW        = $(LP_DIR)/flow
 LP_RESULTS     = $(LP_FLOW)/results/ihp-sg13g2/$(DESIGN_NAME)/base
 LP_RTL_FILES   = $(addprefix $(LP_RTL)/,$(notdir $(RTL_FILES)))
-LP_SETTINGS   ?= PIN_PLACES=$(FLOW_RESULTS)/3_2_place_iop.tcl CTS_ROOT_BUFFER=sg13g2_buf_8 CTS_LOAD_RATIO=1.2
+LP_SETTINGS   ?= PIN_PLACES=$(FLOW_RESULTS)/3_2_place_iop.tcl CTS_ROOT_BUFFER=sg13g2_buf_8 CTS_LOAD_RATIO=1.0 \
+	CTS_MAX_SINK_SLEW=0.2
 LP_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_BUILD=$(CURDIR)/$(LP_FLOW) \
 	RTL_FILES="$(abspath $(LP_RTL_FILES))" SYNTH_AREA=$(SYNTH_DIR)/area.txt $(LP_SETTINGS)
 LP_INPUTS = $(LP_RTL)/.patched $(SYNTH_NETLIST) $(FLOW_RESULTS)/3_place.odb
@@ -683,9 +690,11 @@ layout-image-lp:
 # Sign-off of the revision, after its views and the project's own checks
 .PHONY: signoff-lp
 signoff-lp: handoff-lp views-check-lp check-lp-outline clock-report-lp check-topmetal2-lp check-floorplan-lp \
-	xcheck-lp equiv-lp scan-shift-lp lp-trace-compare test-lp-trace-compare lp-model-compare lp-rtl
+	xcheck-lp equiv-lp scan-shift-lp lp-trace-compare test-lp-trace-compare lp-model-compare lp-rtl \
+	lp-ctrl-gates-proof
 	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory timing-budget-lp
+	$(MAKE) --no-print-directory power-report POWER_NAME=nemours_rbn_lp
 
 # Power breakdown of a sign-off run
 # By group, unit and cell, the flops' clocked and loaded shares, and the

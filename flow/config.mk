@@ -92,11 +92,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # after that branch, against the layout constraints.
 # The lower-power revision roots each tree in a buffer of drive 8 and lets
 # the builder aim at softer edges (CTS_LOAD_RATIO), which sizes the leaves to
-# their loads.
-export CTS_ROOT_BUFFER ?= sg13g2_buf_16
-export CTS_LOAD_RATIO  ?=
+# their loads. Its unit gates sit at the end of long wires, so the slew at
+# every sink is bounded (CTS_MAX_SINK_SLEW) to keep 0.2 ns at the slow corner.
+export CTS_ROOT_BUFFER   ?= sg13g2_buf_16
+export CTS_LOAD_RATIO    ?=
+export CTS_MAX_SINK_SLEW ?=
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -root_buf $(CTS_ROOT_BUFFER) \
-	-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} $(if $(CTS_LOAD_RATIO),-load_ratio $(CTS_LOAD_RATIO))
+	-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} $(if $(CTS_LOAD_RATIO),-load_ratio $(CTS_LOAD_RATIO)) \
+	$(if $(CTS_MAX_SINK_SLEW),-max_sink_slew $(CTS_MAX_SINK_SLEW))
 export SRAM_CLOCK_LEAD ?= 0.5
 export PRE_CTS_TCL  = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
