@@ -92,8 +92,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # after that branch, against the layout constraints.
 # The lower-power revision roots each tree in a buffer of drive 8 and lets
 # the builder aim at softer edges (CTS_LOAD_RATIO), which sizes the leaves to
-# their loads. Its unit gates sit at the end of long wires, so the slew at
-# every sink is bounded (CTS_MAX_SINK_SLEW) to keep 0.2 ns at the slow corner.
+# their loads. Its unit gates sit at the end of long branches, so the slew at
+# every sink is bounded (CTS_MAX_SINK_SLEW), with room for the routed wires,
+# to keep 0.2 ns at the slow corner.
 export CTS_ROOT_BUFFER   ?= sg13g2_buf_16
 export CTS_LOAD_RATIO    ?=
 export CTS_MAX_SINK_SLEW ?=
