@@ -22,6 +22,32 @@ if {[llength $sram_pins] != 18} {
     utl::error FLW 951 "Found [llength $sram_pins] SRAM clock pins off the tree, not 18."
 }
 
+# Buffer the output of each unit gate
+# The tree builder gives a gate's clock no buffer where it has eight loads or
+# fewer, so a bank's unit gate, a drive-1 cell, drove its six stage gates
+# across the bank's region and left one at 0.522 ns of slew at the slow
+# corner. A buffer of drive 8 beside each unit gate that still drives gates
+# itself after the tree is built drives its loads instead.
+set unit_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm GCLK] getNet]
+    set drives_gate 0
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm getInst] ne $inst && [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            set drives_gate 1
+        }
+    }
+    if {!$drives_gate} continue
+    insert_buffer -net [$clock_net getName] -buffer_cell sg13g2_buf_8 \
+        -buffer_name unit_clock_buffer_$unit_buffers -net_name unit_clock_$unit_buffers
+    incr unit_buffers
+}
+if {$unit_buffers} {
+    detailed_placement
+    puts "Unit gates: $unit_buffers clock buffers added"
+}
+
 # Start the SRAM branch at the clock port
 set port_net [[$block findBTerm clk] getNet]
 set branch_net [odb::dbNet_create $block sram_clock]
