@@ -691,7 +691,7 @@ layout-image-lp:
 .PHONY: signoff-lp
 signoff-lp: handoff-lp views-check-lp check-lp-outline clock-report-lp check-topmetal2-lp check-floorplan-lp \
 	xcheck-lp equiv-lp scan-shift-lp lp-trace-compare test-lp-trace-compare lp-model-compare lp-rtl \
-	lp-ctrl-gates-proof
+	lp-ctrl-gates-proof lp-rtl-equiv
 	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory timing-budget-lp
 	$(MAKE) --no-print-directory power-report POWER_NAME=nemours_rbn_lp
@@ -760,3 +760,26 @@ test-lp-ctrl-gates-proof: $(LP_RTL)/.patched
 	grep -q "DONE (FAIL" $(LP_FORMAL)/no_divider/sby.log \
 	  || { echo "the proof did not fail on a settings gate without divider"; exit 1; }
 	@echo "the proof failed on a settings gate without divider, as it must"
+
+# The revision's RTL against the ECO's, clock gates read as enables
+# Each changed unit is proved register by register from reset, and a copy
+# whose lane gate lacks the push term must fail the lane.
+LP_EQUIV = $(LP_DIR)/equiv_rtl
+
+.PHONY: lp-rtl-equiv test-lp-rtl-equiv
+lp-rtl-equiv: $(LP_RTL)/.patched
+	tests/formal/gated_equiv.sh $(ECO_RTL) $(LP_RTL) $(LP_EQUIV)
+
+test-lp-rtl-equiv: $(LP_RTL)/.patched
+	rm -rf $(LP_EQUIV)/test
+	mkdir -p $(LP_EQUIV)/test/rtl
+	cp $(LP_RTL)/*.v $(LP_EQUIV)/test/rtl/
+	sed -i 's/assign unit_enable = accepted | busy | ready_change;/assign unit_enable = busy | ready_change;/' \
+	  $(LP_EQUIV)/test/rtl/rbn_lane.v
+	! cmp -s $(LP_RTL)/rbn_lane.v $(LP_EQUIV)/test/rtl/rbn_lane.v || { echo "the copy is not changed"; exit 1; }
+	if tests/formal/gated_equiv.sh $(ECO_RTL) $(LP_EQUIV)/test/rtl $(LP_EQUIV)/test/work lane \
+	  > $(LP_EQUIV)/test/lane.log; then \
+	  cat $(LP_EQUIV)/test/lane.log; echo "the check passed a lane gate without its push term"; exit 1; fi
+	grep -E "^(PASS|FAIL|UNDECIDED) lane" $(LP_EQUIV)/test/lane.log
+	grep -q "^FAIL lane: the revision differs" $(LP_EQUIV)/test/lane.log
+	@echo "the check failed on a lane gate without its push term, as it must"
