@@ -634,7 +634,7 @@ LP_FLOW        = $(LP_DIR)/flow
 LP_RESULTS     = $(LP_FLOW)/results/ihp-sg13g2/$(DESIGN_NAME)/base
 LP_RTL_FILES   = $(addprefix $(LP_RTL)/,$(notdir $(RTL_FILES)))
 LP_SETTINGS   ?= PIN_PLACES=$(FLOW_RESULTS)/3_2_place_iop.tcl CTS_ROOT_BUFFER=sg13g2_buf_8 CTS_LOAD_RATIO=1.0 \
-	CTS_MAX_SINK_SLEW=0.16
+	CTS_MAX_SINK_SLEW=0.12
 LP_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_BUILD=$(CURDIR)/$(LP_FLOW) \
 	RTL_FILES="$(abspath $(LP_RTL_FILES))" SYNTH_AREA=$(SYNTH_DIR)/area.txt $(LP_SETTINGS)
 LP_INPUTS = $(LP_RTL)/.patched $(SYNTH_NETLIST) $(FLOW_RESULTS)/3_place.odb
