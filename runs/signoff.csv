@@ -48,3 +48,20 @@ nemours_rbn_eco,setup_slack_ns,0.634313
 nemours_rbn_eco,synth_cells,31753
 nemours_rbn_eco,timed_endpoints,29482
 nemours_rbn_eco,wire_length_um,2.64738e+06
+nemours_rbn_lp,bench_conflict_free_latency_cycles,32
+nemours_rbn_lp,bench_cycles,12092
+nemours_rbn_lp,bench_sustained_events_per_cycle,1.8705
+nemours_rbn_lp,cell_area_um2,742641
+nemours_rbn_lp,core_area_um2,4.0297e+06
+nemours_rbn_lp,die_area_um2,4.11584e+06
+nemours_rbn_lp,excepted_endpoints,16
+nemours_rbn_lp,exceptions,8
+nemours_rbn_lp,hold_slack_ns,0.057676
+nemours_rbn_lp,max_delays_ns,4.3475
+nemours_rbn_lp,multicycles,3
+nemours_rbn_lp,period_ns,8.695
+nemours_rbn_lp,power_mw,22.8289
+nemours_rbn_lp,setup_slack_ns,0.735928
+nemours_rbn_lp,synth_cells,31139
+nemours_rbn_lp,timed_endpoints,29541
+nemours_rbn_lp,wire_length_um,2.41803e+06
