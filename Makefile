@@ -529,9 +529,11 @@ handoff-grade: $(GRADE_INPUTS)
 views-check-grade: handoff-grade
 	$(GRADE_MAKE) views-check-base
 
-# The lead ranges are the grade's (specification, SRAM clock lead at 7.5 ns)
+# The lead ranges are the grade's (specification, SRAM clock lead at 7.5 ns).
+# Its plan set no limit on the register and gate clock-pin slew, which is
+# reported only.
 clock-report-grade: handoff-grade
-	$(GRADE_MAKE) clock-report CLOCK_LEAD_SLOW="0.63 2.45" CLOCK_LEAD_FAST="0.14 2.03"
+	$(GRADE_MAKE) clock-report CLOCK_LEAD_SLOW="0.63 2.45" CLOCK_LEAD_FAST="0.14 2.03" CLOCK_TREE_SLEW_LIMIT=none
 
 check-topmetal2-grade check-floorplan-grade: %-grade: $(GRADE_INPUTS)
 	$(GRADE_MAKE) $*

@@ -15,6 +15,12 @@ set limits {
     fast {slew 0.2 tree_slew 0.2 lead {0.14 2.28} offset {-0.19 0.10}}
 }
 set limits [dict get $limits $corner]
+
+# Report the register and gate clock-pin slew without a limit
+# The 133 MHz grade's plan set none, and its layout stays as released.
+if {[info exists ::env(CLOCK_TREE_SLEW_LIMIT)] && $::env(CLOCK_TREE_SLEW_LIMIT) eq "none"} {
+    dict unset limits tree_slew
+}
 if {[info exists ::env(CLOCK_SLEW_LIMIT)] && [dict exists $limits slew]} {
     dict set limits slew $::env(CLOCK_SLEW_LIMIT)
 }
