@@ -785,3 +785,35 @@ test-lp-rtl-equiv: $(LP_RTL)/.patched
 	grep -E "^(PASS|FAIL|UNDECIDED) lane" $(LP_EQUIV)/test/lane.log
 	grep -q "^FAIL lane: the revision differs" $(LP_EQUIV)/test/lane.log
 	@echo "the check failed on a lane gate without its push term, as it must"
+
+# Bank forwarding across runs
+# A run's last update to a bank word leaves its address and sum in the
+# delayed copies. After READOUT or CLEAR the word is 0, so the next run's
+# first update to it must not take the old sum. rerun.stim has three runs
+# whose first and last updates meet on one word in every bank. The model
+# comparison must pass on the revision's RTL and fail on a copy whose oldest
+# forward compare ignores delayed1_valid, a mutant that the testbench misses.
+FORWARD_TEST   = $(LP_DIR)/forward_test
+FORWARD_MATCH  = assign match_delayed2 = delayed1_valid & (stage1_address == delayed1_address);
+FORWARD_BROKEN = assign match_delayed2 = (stage1_address == delayed1_address);
+
+.PHONY: test-bank-forward
+test-bank-forward: $(LP_RTL)/.patched tests/cases/rerun.stim
+	@echo "tracing rerun.stim on $(LP_RTL)"
+	tb/trace/trace_compare.sh --rtl $(LP_RTL) --build $(FORWARD_TEST)/lp --trace-only tests/cases/rerun.stim
+	$(PYTHON) model/compare_trace.py --rule eco --limit 4 $(FORWARD_TEST)/lp/rerun.trace
+	@echo "copying $(LP_RTL) to $(FORWARD_TEST)/rtl without delayed1_valid in match_delayed2"
+	rm -rf $(FORWARD_TEST)/rtl
+	mkdir -p $(FORWARD_TEST)/rtl
+	cp $(LP_RTL)/*.v $(FORWARD_TEST)/rtl/
+	sed -i 's/$(FORWARD_MATCH)/$(FORWARD_BROKEN)/' $(FORWARD_TEST)/rtl/rbn_bank.v
+	grep -qF '$(FORWARD_BROKEN)' $(FORWARD_TEST)/rtl/rbn_bank.v \
+	  || { echo "FAIL: no match_delayed2 line to change in rbn_bank.v"; exit 1; }
+	tb/trace/trace_compare.sh --rtl $(FORWARD_TEST)/rtl --build $(FORWARD_TEST)/mutant --trace-only tests/cases/rerun.stim
+	@echo "comparing the mutant's trace, which must fail"
+	$(PYTHON) model/compare_trace.py --rule eco --limit 4 $(FORWARD_TEST)/mutant/rerun.trace \
+	  > $(FORWARD_TEST)/mutant/compare.log; \
+	  status=$$?; tail -n 8 $(FORWARD_TEST)/mutant/compare.log; \
+	  [ $$status -eq 1 ] && grep -Eq '^FAIL: [0-9]+ cycles compared, [1-9][0-9]* mismatches' $(FORWARD_TEST)/mutant/compare.log \
+	  || { echo "FAIL: the comparison did not fail on the mutant"; exit 1; }
+	@echo "PASS: rerun.stim passes on $(LP_RTL) and fails on the mutant"

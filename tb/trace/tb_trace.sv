@@ -117,6 +117,10 @@ module tb_trace;
     // Stimulus contents
     integer     width;
     integer     run_cycles;
+    integer     run_count;
+    integer     run_length [0:3];
+    reg  [31:0] run_command [0:3];
+    integer     run_first [0:1][0:4];
     reg         table_loaded [0:511];
     reg  [63:0] table_entry [0:511];
     integer     register_count;
@@ -138,6 +142,7 @@ module tb_trace;
         integer length;
         integer value;
         reg [8*16-1:0] keyword;
+        reg [8*16-1:0] command;
         reg [8*1024-1:0] rest;
         reg [11:0] address;
         reg [31:0] data;
@@ -152,6 +157,10 @@ module tb_trace;
             end
             width = 16;
             run_cycles = 0;
+            run_count = 1;
+            run_length[0] = 0;
+            run_first[0][0] = 0;
+            run_first[1][0] = 0;
             register_count = 0;
             event_count[0] = 0;
             event_count[1] = 0;
@@ -179,6 +188,19 @@ module tb_trace;
                     register_count = register_count + 1;
                 end else if (keyword == "run") begin
                     code = $fscanf(handle, "%d", run_cycles);
+                    run_length[run_count - 1] = run_cycles;
+                end else if (keyword == "next") begin
+                    code = $fscanf(handle, "%s", command);
+                    if (run_count >= 4 || (command != "readout" && command != "clear")) begin
+                        $display("ERROR: 'next %0s' after run %0d in %0s, give readout or clear, at most 4 runs",
+                                 command, run_count, path);
+                        $fatal(1);
+                    end
+                    run_command[run_count - 1] = command == "clear" ? CMD_CLEAR : CMD_READOUT;
+                    run_length[run_count] = run_length[run_count - 1];
+                    run_first[0][run_count] = event_count[0];
+                    run_first[1][run_count] = event_count[1];
+                    run_count = run_count + 1;
                 end else if (keyword == "event") begin
                     code = $fscanf(handle, "%d %d %h %h", lane, gap, pixel, tof);
                     if (lane < 0 || lane > 1 || event_count[lane] >= MAX_EVENTS) begin
@@ -205,6 +227,9 @@ module tb_trace;
                 end
             end
             $fclose(handle);
+            run_command[run_count - 1] = CMD_READOUT;
+            run_first[0][run_count] = event_count[0];
+            run_first[1][run_count] = event_count[1];
             if (width != KIN_WIDTH) begin
                 $display("ERROR: stimulus is for KIN_WIDTH %0d, harness built for %0d", width, KIN_WIDTH);
                 $fatal(1);
@@ -296,6 +321,7 @@ module tb_trace;
     // Lane sources: offer each event until it is taken
     reg     lanes_enabled;
     integer event_position [0:1];
+    integer event_limit [0:1];
     integer gap_left [0:1];
 
     task automatic drive_lane(input integer lane);
@@ -306,14 +332,14 @@ module tb_trace;
             if (lanes_enabled) begin
                 if (seen_taken[lane]) begin
                     event_position[lane] = event_position[lane] + 1;
-                    if (event_position[lane] < event_count[lane]) begin
+                    if (event_position[lane] < event_limit[lane]) begin
                         gap_left[lane] = event_gap[lane][event_position[lane]];
                     end
                 end else if (gap_left[lane] > 0 && !(lane == 0 ? evt0_valid : evt1_valid)) begin
                     gap_left[lane] = gap_left[lane] - 1;
                 end
             end
-            valid = lanes_enabled && event_position[lane] < event_count[lane] && gap_left[lane] == 0;
+            valid = lanes_enabled && event_position[lane] < event_limit[lane] && gap_left[lane] == 0;
             pixel = valid ? event_pixel[lane][event_position[lane]] : 9'd0;
             tof = valid ? event_tof[lane][event_position[lane]] : 24'd0;
             if (lane == 0) begin
@@ -568,46 +594,67 @@ module tb_trace;
             write_okay(register_address[i], register_data[i]);
         end
 
-        // Run the workload
+        // Run the workload once for each run of the stimulus
         // Change the source enables on a rising edge, so that the drivers at the
         // falling edge see them without a race.
-        @(posedge clk);
-        lanes_enabled = 1'b1;
-        write_okay(ADDR_CMD, CMD_START);
-        $display("cycle %0d: START done", cycle);
-        run_end = cycle + run_cycles;
-        while (cycle < run_end) begin
-            @(negedge clk);
-        end
-        write_okay(ADDR_CMD, CMD_STOP);
-        $display("cycle %0d: STOP done, %0d + %0d events taken", cycle, event_position[0], event_position[1]);
-        wait_idle("drain");
-        @(posedge clk);
-        lanes_enabled = 1'b0;
+        for (integer run_index = 0; run_index < run_count; run_index = run_index + 1) begin
+            for (integer lane = 0; lane < 2; lane = lane + 1) begin
+                event_position[lane] = run_first[lane][run_index];
+                event_limit[lane] = run_first[lane][run_index + 1];
+                gap_left[lane] = event_position[lane] < event_limit[lane] ? event_gap[lane][event_position[lane]] : 0;
+            end
+            @(posedge clk);
+            lanes_enabled = 1'b1;
+            write_okay(ADDR_CMD, CMD_START);
+            $display("cycle %0d: START of run %0d done", cycle, run_index + 1);
+            run_end = cycle + run_length[run_index];
+            while (cycle < run_end) begin
+                @(negedge clk);
+            end
+            write_okay(ADDR_CMD, CMD_STOP);
+            $display("cycle %0d: STOP done, %0d + %0d events taken", cycle,
+                     event_position[0] - run_first[0][run_index], event_position[1] - run_first[1][run_index]);
+            wait_idle("drain");
+            @(posedge clk);
+            lanes_enabled = 1'b0;
 
-        // Read the event counters
-        axi_read(ADDR_IRQ_STATUS, read_data, response);
-        $display("cycle %0d: IRQ_STATUS %08x", cycle, read_data);
-        for (integer i = 0; i < 6; i = i + 1) begin
-            counter_address = ADDR_COUNTERS + 12'(4 * i);
-            axi_read(counter_address, read_data, response);
-            expect_okay(response, counter_address);
-            $display("cycle %0d: counter %03x = %0d", cycle, counter_address, read_data);
-        end
-        write_okay(ADDR_IRQ_STATUS, 32'h7);
+            // Read the event counters
+            axi_read(ADDR_IRQ_STATUS, read_data, response);
+            $display("cycle %0d: IRQ_STATUS %08x", cycle, read_data);
+            for (integer i = 0; i < 6; i = i + 1) begin
+                counter_address = ADDR_COUNTERS + 12'(4 * i);
+                axi_read(counter_address, read_data, response);
+                expect_okay(response, counter_address);
+                $display("cycle %0d: counter %03x = %0d", cycle, counter_address, read_data);
+            end
+            write_okay(ADDR_IRQ_STATUS, 32'h7);
 
-        // Read the map out
-        @(posedge clk);
-        readout_enabled = 1'b1;
-        write_okay(ADDR_CMD, CMD_READOUT);
-        wait_idle("readout");
-        repeat (4) @(negedge clk);
-        $display("cycle %0d: readout gave %0d words, rdo_last on word %0d", cycle, words_taken, last_word);
-        if (words_taken != 4096 || last_word != 4096) begin
-            failures = failures + 1;
+            // Clear the map between runs when asked
+            if (run_command[run_index] == CMD_CLEAR) begin
+                write_okay(ADDR_CMD, CMD_CLEAR);
+                wait_idle("CLEAR");
+                continue;
+            end
+
+            // Read the map out
+            @(posedge clk);
+            words_taken = 0;
+            last_word = 0;
+            readout_enabled = 1'b1;
+            write_okay(ADDR_CMD, CMD_READOUT);
+            wait_idle("readout");
+            repeat (4) @(negedge clk);
+            $display("cycle %0d: readout gave %0d words, rdo_last on word %0d", cycle, words_taken, last_word);
+            if (words_taken != 4096 || last_word != 4096) begin
+                failures = failures + 1;
+            end
+            axi_read(ADDR_IRQ_STATUS, read_data, response);
+            $display("cycle %0d: IRQ_STATUS %08x", cycle, read_data);
+            if (run_index + 1 < run_count) begin
+                @(posedge clk);
+                readout_enabled = 1'b0;
+            end
         end
-        axi_read(ADDR_IRQ_STATUS, read_data, response);
-        $display("cycle %0d: IRQ_STATUS %08x", cycle, read_data);
 
         finish_trace(0);
     end
