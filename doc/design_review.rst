@@ -369,3 +369,155 @@ RTL changes apply to their trial, not to the grade.
      - Added valid bits reset as their neighbours, data registers not.
      - ``reset_core``, ``reset_both`` and the four-state check
      - tried in the trial only (run 019)
+
+Power at 115 MHz
+----------------
+
+The plan of the lower-power revision (Design specification, Power at
+115 MHz) was reviewed against the ECO revision's measured power before any
+RTL change. Rows P1 to P4 are the findings of that review. Rows L1 to L11
+were found by a second reader who was given only the requirements and the
+specification's power section and worked concrete cases through it. The
+status column says what a run has shown since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - The first list of sources could not reach 23.9 mW: the lanes' flops
+       are clocked only while they hold events, the SRAM wrappers already
+       assert ``MEN`` only on an access, and gating the 18 SRAM clocks saves
+       0.011 mW for 0.047 mW of gates. The control units give at most
+       3.99 mW.
+     - serious
+     - Lanes and SRAMs dropped as sources; a budget for each item (control
+       registers at least 2.8 mW, clock trunk and leaves at least 1.3 mW,
+       logic at least 0.2 mW).
+     - ``make power-report`` on the ECO's and the revision's sign-off runs
+     - met: 22.829 mW in the revision's sign-off run (run 024), control units' flops 3.17 to 0.64 mW, clock network 7.42 to 5.07 mW
+   * - P2
+     - A unit gate enabled only by the OR of its stage valids loses the first
+       event after an idle spell (stale input buffer entry), never raises
+       ``evtN_ready`` after ``START`` on an idle lane, and streams stale
+       readout words from a closed bank.
+     - serious
+     - The unit enable is the OR of every enable beneath it: the push, the
+       buffer's valid, the stage valids, a change of ``evtN_ready``, and for
+       a bank the dispatch valid, its valid bits and the readout's read and
+       clear.
+     - per-cycle traces equal to the ECO's on both stimuli, the 12 testbench
+       runs on the RTL and both netlists, the unit gate enable rows of the
+       timing budget
+     - fixed: traces equal the ECO's byte for byte, all 12 runs pass on the RTL and both netlists (sign-off gatesim), every lane and bank register proved by ``make lp-rtl-equiv``; the lane gate without the push term fails it
+   * - P3
+     - A register file gate below the ``ctrl_clk`` gate puts two gates in
+       series and moves ``ctrl_clk`` from +0.004 ns to about +0.115 ns
+       against ``clk`` at the fast corner, outside -0.19 to +0.10 ns.
+     - minor
+     - The register file's gates stand beside the ``ctrl_clk`` gate, so
+       every ``ctrl_clk`` register keeps exactly one gate.
+     - the clock report's ``ctrl_clk`` offset at each corner, sign-off hold
+     - held: ``ctrl_clk`` registers -0.011 ns from the ``clk`` mean at the fast corner and +0.002 ns at the slow one; sign-off hold +0.058 ns (run 024)
+   * - P4
+     - "No enable from a later stage" contradicts the stall, which reaches
+       every lane stage gate from the arbiter.
+     - minor
+     - Every enable is a function of this cycle's registered state, the
+       input ports and the stall.
+     - the timing budget's enable rows
+     - held: unit gate enables +1.406 ns, control register enables +1.691 ns, register file enables +6.141 ns at the slow corner (run 024)
+   * - L1
+     - Read as gates on ``clk``, the register file gates would time 220
+       ``ctrl_clk`` registers at 8.695 ns, leaving 0.90 ns after the AXI
+       input budget, and their offset would fall outside the window check.
+     - serious
+     - ``ctrl_clk`` is created on the output of every gate in the clock and
+       reset unit, so the registers behind the new gates are ``ctrl_clk``
+       registers; the specification says so.
+     - sign-off slack on the AXI paths, the clock report's ``ctrl_clk``
+       offset
+     - fixed in the specification; AXI4-Lite inputs +5.119 ns, ``ctrl_clk`` offset as P3 (run 024)
+   * - L2
+     - A setup multiplier of 2 alone on the register file gate enables moves
+       their hold check one ``clk`` period later.
+     - minor
+     - A hold multiplier of 1 on the same paths, with its reason.
+     - sign-off hold and the exceptions check
+     - fixed in the constraints (register file gates)
+   * - L3
+     - Lane and bank registers now sit behind two gates, which moves them
+       against their SRAM pins and against the arbiter.
+     - minor
+     - The tree balances the gated branches, and the SRAM branch is delayed
+       to its lead over the register mean measured after the tree.
+     - the clock report's lead and skew at each corner, sign-off setup on the
+       stall loop and SRAM paths
+     - held: SRAM lead 0.543 to 0.582 ns slow, 0.223 to 0.234 ns fast; stall loops +2.707 ns and +2.985 ns (run 024)
+   * - L4
+     - A bank unit gate taking the stall through the dispatch valid would put
+       the stall loop into an early gate.
+     - note
+     - None needed: the dispatch valid is the arbiter's dispatch register.
+     - the timing budget's unit gate rows
+     - no fault; the specification says so
+   * - L5
+     - The push term has 8.695 - 3.5 - 0.26 = 4.94 ns to the lane unit gate,
+       less the gate's lead and the wire from the west edge.
+     - note
+     - Measure it as a row of its own.
+     - the timing budget's row for unit gate enables from ports
+     - held: +1.406 ns from the event ports to the unit gates at the slow corner (run 024)
+   * - L6
+     - The planned 4.30 mW leave 0.08 mW of margin, and the new gates' own
+       power is not counted.
+     - minor
+     - Judge each change by sign-off's per-instance power, gates included.
+     - ``make power-report`` on the revision's sign-off run
+     - met with 1.07 mW to spare, the new gates and buffers included (run 024)
+   * - L7
+     - The tables did not add up: rounded groups, 6,610 of 6,627 flops,
+       113 ``buf_16`` roots for 116 gates.
+     - note
+     - Rounding stated, the other 17 flops and the three gated nets without
+       a ``buf_16`` root named.
+     - the specification's tables against the breakdown
+     - fixed in the specification
+   * - L8
+     - A gated register with a synchronous reset would keep its value
+       through a core reset behind a closed gate.
+     - minor
+     - Every gated register keeps its asynchronous reset; the specification
+       says so.
+     - ``reset_core``, ``reset_ctrl`` and ``reset_both`` on the RTL and both
+       netlists, the RTL equivalence with gates read as enables
+     - fixed in the specification; the reset runs pass on the RTL and both netlists, and ``make lp-rtl-equiv`` proves every gated register from reset
+   * - L9
+     - A partial AXI write to a setting would change it in the ECO while the
+       "full write" gate stays closed.
+     - minor
+     - The gate's condition is the ECO's own write enable, which writes only
+       with all four strobes; the specification says so.
+     - ``axi`` on the RTL and both netlists, the RTL equivalence
+     - no fault; the specification says so
+   * - L10
+     - Only the traces and a proof on the clock and reset unit check that
+       every register loads as in the ECO.
+     - minor
+     - An equivalence check of the revision's RTL against the ECO's, with
+       each gate read as an enable, unit by unit.
+     - ``make lp-rtl-equiv``, shown failing without the lane's push term
+     - done: six units proved in about two minutes; the team's equivalence tool did not decide it (Tools, Equivalence of the lower-power revision's RTL with the ECO's)
+   * - L11
+     - The eased slew aim is held only at the SRAM pins.
+     - minor
+     - The clock report holds every register and gate clock pin to 0.2 ns at
+       the slow and fast corners.
+     - the clock report of the revision
+     - done: largest register or gate clock-pin slew 0.129 ns slow, 0.059 ns fast (run 024), after the clock report failed attempts 1 to 4

@@ -10,15 +10,16 @@ block's own floorplan in the Design specification, Floorplan. The figures
 below are from the base revision's routed layout (flow run 010), its sign-off
 run ``full2`` and the hand-off views that ``make handoff-base`` built from it.
 The ECO revision's layout (run record 013) gives the same figures wherever
-this text does not name it. The 133 MHz grade has a layout of its own, and
-its figures are given where they differ (run record 020).
+this text does not name it. The 133 MHz grade and the lower-power revision
+have layouts of their own, and their figures are given where they differ
+(run records 020 and 024).
 
 Revisions
 ---------
 
 The block comes in two revisions, which differ only in how the arbiter
 decides a conflict between the two event lanes for one bank, and in a
-133 MHz grade of the ECO revision.
+133 MHz grade and a lower-power layout of the ECO revision.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +45,20 @@ decides a conflict between the two event lanes for one bank, and in a
      - its own layout at 7.5 ns, with the base's pin places, outline,
        keep-out and power grid
      - see the README for its sign-off and release
+   * - lower-power revision
+     - as the ECO revision, cycle for cycle, with more clock gates
+     - its own layout at 115 MHz, with the base's pin places, outline,
+       keep-out, SRAM places and power grid
+     - see the README for its sign-off and release
 
 Choose the base unless your system needs lane 0 to be favoured in conflicts.
+Choose the lower-power revision in place of the ECO revision at 115 MHz if
+the chip's power budget matters; it draws 22.83 mW on the sign-off workload
+against the ECO revision's 28.12 mW, shows the same values at every port in
+every cycle, takes the same software, and drops into the same place in the
+floorplan with the same pins, SRAM places and TopMetal2 feed points. Its GDS,
+netlist, SPEF, Liberty and LEF views are its own, and its clock latency is
+about 0.45 ns longer than the ECO revision's (below).
 Choose the 133 MHz grade if your chip runs the core clock above 115 MHz; it
 behaves as the ECO revision cycle for cycle, so it takes the same software
 and the same clock ratio for AXI4-Lite, and it drops into the same place in
@@ -140,6 +153,34 @@ fed at the points above, at 28.2 mW on the workload. Fed only at its north
 and south edges, the block would lose about 3 mV in its TopMetal1 straps
 alone (estimate).
 
+The power on the workload, typical corner, from each configuration's sign-off
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Total (mW)
+     - Registers
+     - Clock network
+     - SRAMs
+     - Logic
+   * - ECO revision (release 1.1)
+     - 28.12
+     - 13.85
+     - 7.42
+     - 3.38
+     - 3.45
+   * - lower-power revision (run 024)
+     - 22.83
+     - 11.06
+     - 5.07
+     - 3.38
+     - 3.31
+
+The lower-power revision's worse rail dropped 0.51 mV (0.042%) in its
+sign-off run.
+
 Metal density
 -------------
 
@@ -214,6 +255,14 @@ corners.
    * - fast, 1.32 V, -40 °C
      - 0.416
      - 0.851
+
+The lower-power revision runs at 115 MHz with the same clocks. Its tree has
+a second gate ahead of every lane and bank register, so its latency is
+longer: its clock report (``make clock-report-lp``) measured the insertion
+delay to the ``clk`` registers at 2.312 to 2.547 ns (mean 2.441), 1.423 to
+1.587 ns (1.518) and 0.906 to 1.033 ns (0.984) at the slow, typical and fast
+corners, and its ``ctrl_clk`` registers within 0.011 ns of that mean. Its
+views give the latencies from the ``clk`` pin as above.
 
 Resets
 ------
@@ -438,6 +487,48 @@ scan-shift``). The block is constrained and signed off in two modes.
      - every clock gate open, ``ctrl_clk`` equal to ``clk``, both resets
        taken straight from their pins
 
+The lower-power revision keeps the 115 MHz budgets. Its views state these
+worst arcs, made as above from its own models (``make views-check-lp``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface, lower-power revision
+     - Setup
+     - Hold
+     - Latest output
+     - Earliest output
+   * - ``evt0_*``
+     - 1.112
+     - 0.776
+     - 3.230
+     - 1.156
+   * - ``evt1_*``
+     - 0.790
+     - 0.729
+     - 3.344
+     - 1.184
+   * - ``rdo_*``
+     - 0.544
+     - 0.647
+     - 3.418
+     - 1.150
+   * - ``s_axi_*``, ``irq``
+     - 1.939
+     - 0.655
+     - 3.802
+     - 1.207
+   * - ``ctrl_phase``
+     -
+     -
+     - 3.508
+     - 1.240
+   * - ``rst_n``, ``ctrl_rst_n``
+     - -1.374
+     -
+     -
+     -
+
 Tie ``test_mode`` and ``scan_en`` to 0 in functional operation, or drive
 them from your test controller. In ``shift`` the reset pins reach the flops
 directly, so hold ``rst_n`` and ``ctrl_rst_n`` high while you shift.
@@ -451,7 +542,10 @@ Hand-off views
 from their final layouts, ``make handoff-base``, ``make handoff-eco`` and
 ``make handoff-grade`` one each, into ``build/flow/views/base/``,
 ``build/flow/views/eco/`` and ``build/grade/flow/views/base/``. The grade's
-LEF and Liberty files are committed in ``views/grade_133/``. The LEF abstract and
+LEF and Liberty files are committed in ``views/grade_133/``. ``make
+handoff-lp`` builds the lower-power revision's into
+``build/lp/flow/views/base/``, and its LEF and Liberty files are committed in
+``views/lp/``. The LEF abstract and
 the Liberty models are committed in ``views/base/`` and ``views/eco/``, and
 sign-off compares the committed copies with the ones just built. The base's
 views were built twice from the flow run 010 layout and came out identical

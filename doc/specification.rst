@@ -1425,6 +1425,324 @@ the grade's outline, pin names, places and order, keep-out and TopMetal2 feed
 points with the base's and fails on any difference, because the die goal
 alone does not hold them.
 
+Power at 115 MHz
+----------------
+
+The lower-power revision (``nemours_rbn_lp``) is the ECO revision's function
+at 115 MHz in a layout of its own, with the base's outline, pins, keep-out,
+SRAM places, power grid and TopMetal2 feed points. Its limits are the 115 MHz
+ones, and its goal is at most 23.9 mW on the testbench's ``workload`` run,
+whole, 15% below the ECO revision's 28.12 mW. No register of the revision
+loads a different value from the ECO revision's in any cycle, so its per-cycle
+traces equal the ECO's byte for byte.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision's power on the workload, from the per-instance power of the
+release 1.1 run (``make power-report``, typical corner, ``clk`` at 115 MHz):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Total (mW)
+   * - Registers
+     - 6,627
+     - 13.06
+     - 0.80
+     - 13.85
+   * - Clock network
+     - 1,841
+     - 3.76
+     - 3.66
+     - 7.42
+   * - SRAMs
+     - 10
+     - 3.36
+     - 0.03
+     - 3.38
+   * - Logic
+     -
+     - 1.09
+     - 2.35
+     - 3.45
+   * - Total, with 0.01 mW of leakage (rows rounded)
+     -
+     - 21.27
+     - 6.83
+     - 28.12
+
+A flop clocked on every edge draws about 6.0 uW. The report gives, for each
+unit, the share of clock edges that reach its flops and the share of cycles
+in which they load a new value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Flops (mW)
+     - Clock cells (mW)
+     - Edges clocked
+     - Cycles loaded
+   * - Each lane
+     - 1,814
+     - 4.46, 4.28
+     - 1.99, 1.82
+     - 32%, 31%
+     - 11%
+   * - Run control
+     - 206
+     - 0.96
+     - 0.29
+     - 100%
+     - 0.1%
+   * - Counters
+     - 192
+     - 0.93
+     - 0.22
+     - 100%
+     - 0.7%
+   * - Readout
+     - 219
+     - 0.69
+     - 0.28
+     - 64%
+     - 1.7%
+   * - Register file (``ctrl_clk``)
+     - 244
+     - 0.58
+     - 0.23
+     - 50%
+     - 0.4%
+   * - Each bank
+     - 223
+     - about 0.19
+     - about 0.09
+     - 13%
+     - 2.6%
+   * - Arbiter
+     - 337
+     - 0.30
+     - 0.10
+     - 10%
+     - 2.8%
+
+The other 17 flops are the clock and reset unit's 9 and the 8 spare flops.
+The clock tree has 1,725 buffers and 116 gates in ten levels. Its trunk (153
+cells whose nets toggle on every edge and drive no register) draws 1.78 mW,
+its branches 2.06 mW and its 1,237 leaf drivers 3.58 mW. Of the leaf drivers
+299 drive eight clock pins and 938 fewer. The tree of 113 of the 116 gated nets is rooted in
+a ``sg13g2_buf_16`` (0.81 mW in all), and 543 ``sg13g2_buf_8`` draw
+3.73 mW.
+
+The lanes and the SRAMs are not sources. A lane's flops are clocked only
+while they hold events, about a third of the workload, and each stage's
+register takes the previous stage's value whenever an event enters or leaves,
+so gating it further would change what it loads. The SRAM wrappers assert
+``MEN`` only on an access, and the macros draw no clock energy without one.
+
+Budget
+~~~~~~
+
+The revision must save 4.22 mW. The changes, each with the report line that
+is its reason and the saving planned for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason in the report
+     - Planned saving
+   * - 1. Clock gates on the control registers, with enables from the state
+       that decides each load
+     - run control, counters and register file clocked on 100% and 50% of
+       edges and loading on under 1% of cycles, readout on 64% and 1.7%;
+       3.17 mW of flops and 1.02 mW of their clock cells
+     - at least 2.8 mW
+   * - 2. A unit gate ahead of each lane's and each bank's stage gates, and
+       a tree rooted in smaller buffers with leaves sized to their loads
+     - trunk 1.78 mW on every edge while lanes and banks are idle about 65%
+       of the workload; 113 ``buf_16`` roots; 938 leaf drivers with fewer
+       than eight pins
+     - at least 1.3 mW
+   * - 3. Logic cells on paths with slack downsized after routing
+     - logic internal power 1.09 mW
+     - at least 0.2 mW
+
+Control registers
+~~~~~~~~~~~~~~~~~
+
+Every new gate is the clock gate wrapper with ``scan_en`` on its test enable.
+Each enable is the condition under which the ECO revision's register loads a
+different value, so with the gate read as an enable every register's next
+value is the ECO's. Every gated register keeps its asynchronous reset, so a
+core or control reset clears it whatever its gate does. A register file
+write is the ECO's own write enable, a write address and data taken together
+with all four strobes set, and the drain count counts up from 0 in
+``DRAIN`` and returns to 0 after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - Run control, constants
+     - ``tinc`` to ``q_scale`` (113 flops)
+     - a ``START`` taken
+   * - Run control, table entry
+     - ``table_addr``, ``table_wdata`` (73)
+     - a table write taken
+   * - Run control, drain count
+     - ``drain_count`` (6)
+     - state ``DRAIN``, or a count that is not 0
+   * - Counters, low byte (six)
+     - bits 7:0 of each counter
+     - ``START``, or an increment that is not 0
+   * - Counters, upper part (six)
+     - bits 31:8 of each counter
+     - ``START``, or the carry out of the low byte
+   * - Readout engine
+     - every readout register but the output buffer (91)
+     - engine active, a readout or clear starting or ending, or the stage-3
+       select at 0
+   * - Register file, settings
+     - the seven run settings, ``ei`` to ``q_scale`` (113)
+     - ``divider`` and a full write to one of their addresses
+   * - Register file, table
+     - ``table_addr`` and the table data (73)
+     - ``divider`` and a full write to one of their addresses
+   * - Register file, read data
+     - ``s_axi_rdata``, ``s_axi_rresp`` (34)
+     - ``divider`` and a read taken
+
+A register file gate placed below the ``ctrl_clk`` gate would put two gates
+in series, 0.111 ns more at the fast corner, and move ``ctrl_clk`` from
++0.004 ns to about +0.115 ns against ``clk``, outside its window of -0.19 to
++0.10 ns. The register file's gates therefore stand beside the ``ctrl_clk``
+gate in the clock and reset unit, each on ``clk``, and every ``ctrl_clk``
+register keeps exactly one gate. Their enables start at ``ctrl_clk``
+registers and AXI inputs, and ``divider`` is low at the ``clk`` edge after
+every ``ctrl_clk`` edge, so the gate passes nothing there and these enables
+have two ``clk`` periods (a setup multiplier of 2 and a hold multiplier of 1
+from ``ctrl_clk``). The constraints create ``ctrl_clk`` on the output of every
+gate in the clock and reset unit, so the registers behind the three gates are
+timed as ``ctrl_clk`` registers, AXI paths keep their 17.39 ns, and the clock
+report's ``ctrl_clk`` offset counts them. The constraints give the enables
+their two periods only where the gates exist, and a formal proof on the clock
+and reset unit shows that each gate passes only ``ctrl_clk`` edges and that
+``divider`` is low at the edge after each (``make lp-ctrl-gates-proof``, shown
+failing on a settings gate without ``divider``).
+
+Unit gates
+~~~~~~~~~~
+
+Each lane and each bank has one gate (``u_unit_gate``) on ``clk`` whose output
+clocks every stage gate and every register of the unit. Only the SRAM clock
+pins stay on ``clk``, on their early branch. A unit gate's enable is the OR of
+every enable beneath it, including the terms that act while the unit holds
+nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Enable
+   * - Lane
+     - the input push (``evtN_valid`` and ``evtN_ready``), the input buffer's
+       and input register's valid, every stage's valid and reject flag, and
+       ``accept_en`` differing from ``evtN_ready``
+   * - Bank
+     - the dispatch valid, the readout's read and clear requests, each stage's
+       valid bit, the read-done flag and the second forward flag
+
+The dispatch valid is the arbiter's dispatch register, so the stall does not
+reach a bank's unit gate. The table SRAM's write comes from run control
+straight to the macro, and no lane register loads on it. Each term has a
+failing case without it. Without the push, the first event
+after an idle spell is counted but its input buffer entry is not written, and
+the next cycle bins a stale pixel and time of flight. Without the difference
+of ``accept_en`` and ``evtN_ready``, a ``START`` on an idle lane never raises
+``evtN_ready``. Without the read request, the readout streams 4,096 stale
+words from a closed bank after the drain. The second forward flag can still
+be set in the cycle after the last valid bit clears, and without it the flag
+would keep a stale value that no port shows, because it is loaded again
+before an add uses it; only the register-level equivalence finds that case.
+No bank register loads on the clear request, but it is kept in the enable,
+so the eight banks are clocked through each clear pass.
+
+Every enable, here and for the control registers, is a function of this
+cycle's registered state, the input ports and the stall. The push term comes
+from the event ports (3.5 ns outside the block) and must meet the unit gate,
+which is clocked earlier than a stage gate by the gate's own insertion delay
+over its subtree; the timing budget lists the unit gates' enables as rows of
+their own. The stall loop and the accumulate loop keep one cycle, and the
+stall still holds every register of the losing lane in the cycle it loses,
+because the unit gate is open whenever that lane holds an event. A lane or
+bank register now sits behind two gates. The tree builder balances the gated
+branches against the rest of the tree, and the SRAM branch is delayed to its
+lead over the register mean measured after the tree, so the second gate
+moves the SRAM lead only within the range that the clock report holds.
+
+Clock tree
+~~~~~~~~~~
+
+The revision's tree is built with ``sg13g2_buf_8`` at each root in place of
+``sg13g2_buf_16`` (``CTS_ROOT_BUFFER``), because the gated nets' roots drive
+few loads, and with the builder's slew aim eased by a load ratio of 1.0
+(``CTS_LOAD_RATIO``), so that it sizes leaves to their loads. The slew at
+every sink, registers and gates alike, is bounded at 0.12 ns in the tree
+(``CTS_MAX_SINK_SLEW``), because the unit gates sit at the end of long
+branches and the routed wires add to what the builder expects: with a ratio
+of 1.2 and no bound a lane's unit gate reached 0.273 ns at the slow corner
+after routing, with a bound of 0.2 ns a bank's reached 0.211 ns, and with
+0.16 ns the readout engine's gate reached 0.202 ns (run 024). The builder
+leaves a gate's clock without a buffer where it has eight loads or fewer, so
+a bank's unit gate, a drive-1 cell, drove its six stage gates across the
+bank (0.522 ns); a ``sg13g2_buf_8`` is placed after each unit gate that
+still drives gates itself once the tree is built. Fanout stays at 8 on every clock net, the skew bound at
+0.2 ns and the SRAM lead at 0.5 ns. A unit gate is moved after the gates below it, to the middle
+of their new places. The ``ctrl_clk`` window, the SRAM lead range and the
+0.2 ns slew at the SRAM pins and at every register and gate clock pin are
+held in the clock report at the slow and fast corners.
+
+Results
+~~~~~~~
+
+The revision signed off at 22.829 mW on the workload, 5.29 mW below the ECO
+revision and 1.07 mW below the goal (run 024), with setup +0.736 ns and hold
++0.058 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Planned saving
+     - Measured (ECO revision to the revision)
+   * - 1. Control registers
+     - at least 2.8 mW
+     - 3.18 mW: run control, counters, readout and register file 4.29 to
+       1.11 mW, flops 3.17 to 0.64 mW
+   * - 2. Unit gates, tree roots and leaves
+     - at least 1.3 mW
+     - clock network 7.42 to 5.07 mW (2.35 mW, the control units' clock
+       cells included); clock cells that run on every edge 247 to 104
+       (2.85 to 1.07 mW)
+   * - 3. Logic downsized after routing
+     - at least 0.2 mW
+     - not done, not needed; logic 3.45 to 3.31 mW
+
+The readout's flops are still clocked on 38% of the workload's edges, its
+busy share. The lanes are unchanged at about 8.7 mW of flops. The tree's
+slew bound, needed to hold 0.2 ns at every clock pin, costs about 0.55 mW of
+clock power against the first layout, which had no bound and missed that
+slew at two unit gates.
+
 Sizing parameter
 ----------------
 

@@ -161,6 +161,23 @@ router's violations, and area is the cell area without fill and macros.
      -
      - 0
      - 0.755, 0.755, 0.747
+   * - 023 Power of the ECO revision, and a clock tree trial
+     - the ECO's RTL with new tree settings, to routing and sign-off power
+     - +0.584 (sign-off, ``--only``)
+     - 0
+     - +0.053 (sign-off, ``--only``)
+     -
+     - 0
+     -
+   * - 024 Layout of the lower-power revision
+     - five attempts to routing; the fifth signed off with its views and own
+       checks
+     - +0.736 (sign-off ``nemours_rbn_lp``)
+     - 0
+     - +0.058 (sign-off ``nemours_rbn_lp``)
+     -
+     - 0
+     - 0.743
 
 Record 012 covers the verification of the ECO revision's RTL (bench, mutants,
 coverage and traces) and made no layout. Record 016 changes how make decides
