@@ -696,7 +696,7 @@ signoff-lp: handoff-lp views-check-lp check-lp-outline clock-report-lp check-top
 	lp-ctrl-gates-proof lp-rtl-equiv
 	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory timing-budget-lp
-	$(MAKE) --no-print-directory power-report POWER_NAME=nemours_rbn_lp
+	$(MAKE) --no-print-directory power-report test-power-report POWER_NAME=nemours_rbn_lp
 
 # Power breakdown of a sign-off run
 # By group, unit and cell, the flops' clocked and loaded shares, and the

@@ -45,7 +45,8 @@ tree part:
      - 6.833
      - 28.116
 
-The sum matches the run's ``power_mw`` to 0.000%. The control units are
+The sum matches the run's ``power_mw`` to 0.000%; the whole breakdown is in
+``023-power-eco.txt``. The control units are
 clocked on every edge and load almost never:
 
 ::

@@ -202,6 +202,7 @@ figures in ``runs/signoff.csv``:
      - 22.241
      - 22.829
 
+The whole breakdown of the signed-off layout is in ``024-power-lp.txt``.
 The tighter slew bound cost 0.55 mW of clock power against attempt 1
 (1,725 clock buffers in place of 1,526), and the revision stays 1.07 mW
 below the goal of 23.9 mW. Setup is +0.736 ns at the slow corner with OCV
