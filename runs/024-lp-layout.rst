@@ -229,4 +229,4 @@ accumulate loop keeps +1.306 ns or more.
 
 Not done: item 3 of the budget, downsizing logic on paths with slack after
 routing, was not needed and was not tried. DRC with the kit's extra rules on
-this GDS is recorded in run 025.
+this GDS passed with 862 rules and no marker (record 025).

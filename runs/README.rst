@@ -178,6 +178,15 @@ router's violations, and area is the cell area without fill and macros.
      -
      - 0
      - 0.743
+   * - 025 Clean-checkout sign-off and release 1.2
+     - all four layouts rebuilt, views, own checks and release bars; full
+       DRC deck on the lower-power revision
+     - +0.634, +0.634, +0.075, +0.736 (sign-off)
+     - 0
+     - +0.070, +0.070, +0.065, +0.058 (sign-off)
+     -
+     - 0 markers, the extra rules included on the lower-power revision
+     - 0.755, 0.755, 0.747, 0.743
 
 Record 012 covers the verification of the ECO revision's RTL (bench, mutants,
 coverage and traces) and made no layout. Record 016 changes how make decides

@@ -11,11 +11,13 @@ and clears the map, and software controls the block over AXI4-Lite.
 
 The picture is the routed layout of flow run 010 (`make layout-image`). The
 133 MHz grade's layout (record 020) is in
-[doc/images/layout_133.png](doc/images/layout_133.png) (`make layout-image-grade`).
+[doc/images/layout_133.png](doc/images/layout_133.png) (`make layout-image-grade`),
+and the lower-power revision's (record 024) in
+[doc/images/layout_lp.png](doc/images/layout_lp.png) (`make layout-image-lp`).
 
 ## Revisions
 
-The block is delivered in three configurations with the same ports, pin
+The block is delivered in four configurations with the same ports, pin
 places and order, outline, keep-out, SRAMs and power grid. The base and ECO
 revisions run at 115 MHz and share one clock tree:
 
@@ -33,6 +35,12 @@ revisions run at 115 MHz and share one clock tree:
   read after `constraints/grade_133.sdc`, and its limits are
   `signoff/nemours_rbn_133.limits.toml`. The RTL changes that its plan held
   in reserve are `grade/timing.patch`, tried and not taken (record 019).
+- **Lower-power revision.** The ECO revision's function at 115 MHz, cycle for
+  cycle, with clock gates on the control registers and a unit gate ahead of
+  each lane's and bank's stage gates (`lp/power.patch` on the ECO's RTL), in
+  a layout of its own that takes the base's pin places and its own clock tree
+  settings (`make lp-final`). Its limits are the 115 MHz ones, with a goal of
+  at most 23.9 mW on the workload (specification, Power at 115 MHz).
 
 The integration notes tell you how to choose among them.
 
@@ -40,60 +48,85 @@ The integration notes tell you how to choose among them.
 
 Figures of the base and ECO revisions are from `make signoff` on a clean
 checkout of commit `d4ac875` (release 1.0, record 015), which rebuilt both
-layouts and signed both off, and the release 1.1 run (record 022) gave the
-same figures. Both layouts rebuild byte for byte from the
-present commits (final DEF and netlist, record 020). Figures of the 133 MHz
-grade are from `make signoff-grade` on its layout of record 020 (sign-off run
-`nemours_rbn_133`). Another run or record is named where it applies. Runs
-are recorded in [runs/](runs/README.rst).
+layouts and signed both off, and the release 1.1 and 1.2 runs (records 022
+and 025) gave the same figures. Figures of the 133 MHz grade are from
+`make signoff-grade` on its layout of record 020 (sign-off run
+`nemours_rbn_133`), and the base, ECO and grade layouts rebuild byte for
+byte from the present commits (final DEF and netlist, record 025). Figures
+of the lower-power revision are from `make signoff-lp` on its layout of
+record 024 (sign-off run `nemours_rbn_lp`), which the release 1.2 run
+repeated. Another run or record is named where it applies. Runs are
+recorded in [runs/](runs/README.rst).
 
-| Target (specification) | Base | ECO | 133 MHz grade | Source |
-|---|---|---|---|---|
-| Core clock: 115 MHz (8.695 ns) for base and ECO, 133 MHz (7.5 ns) for the grade; setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | +0.634 ns | +0.634 ns | +0.075 ns (binning range test) | sign-off slack |
-| Hold at every corner, 0.05 ns uncertainty | +0.070 ns | +0.070 ns | +0.065 ns | sign-off slack |
-| Control clock at half the core clock, divided and synchronous | generated on the clock gate, timed with `clk` | same | same, 15.0 ns | sign-off sdc, clocks |
-| Scan shift 25 MHz | setup +22.7 ns in `shift` | +22.7 ns | +23.2 ns | sign-off slack |
-| Full scan and clock gating | 6,627 scan flops in 8 chains of 828 or 829; 116 clock gates; shift simulation passes | same chains; shift passes | 6,628 scan flops in 8 chains of 828 or 829; shift passes | `make scan-shift`, `make eco-scan-shift`, `make scan-shift-grade` |
-| Port budgets: events 3.5 ns, readout 4.3 ns, AXI4-Lite 7.8 ns; grade's `ctrl_phase` 4.35 ns | met, port skew 0.10 ns; worst port path +0.634 ns (event inputs) | same | met; worst port path +0.446 ns (readout input) | sign-off sdc, clocks; records 011, 020 |
-| SRAM clock lead: 0.29 to 3.71 ns slow and 0.14 to 2.28 ns fast at 115 MHz, 0.63 to 2.45 and 0.14 to 2.03 ns for the grade; SRAM clock slew 0.2 ns (slow) | 0.419 to 0.467 ns, 0.193 to 0.211 ns; 0.080 ns | clock tree unchanged (frozen) | 0.771 to 0.810 ns, 0.369 to 0.378 ns; 0.081 ns | `make clock-report`, `make clock-report-grade` |
-| Outline: die at most 4,116,000 um2 (2,306.88 x 1,784.16 um) | 4,115,843 um2 | 4,115,843 um2 | 4,115,843 um2; outline, pins, order, keep-out and feed points equal the base's | sign-off goals; `make check-grade-outline` |
-| Keep-out 200 x 200 um north-east; pin edges | empty; held | unchanged (frozen pins, pin order) | empty; held | `make check-floorplan`, sign-off frozen |
-| Signals on Metal1 to Metal5, TopMetal2 left to the chip | no signal above Metal5; nothing on TopMetal2 | same | same | sign-off routing, `make check-topmetal2` |
-| Static IR drop 3% per rail (1% share, integration notes) | 0.43 mV (0.036%); 28.2 mW on the workload | 0.43 mV (0.036%); 28.1 mW | 0.41 mV (0.034%); 32.3 mW | sign-off ir, power |
-| DRC with no marker, LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 021); LVS clean | sign-off drc, lvs |
-| About 32,000 cells, KIN_WIDTH 14 to 18 | 31,717 cells at KIN_WIDTH 14 | 31,753 synthesized from its RTL; layout 0 cells added | 31,983 synthesized at 7.5 ns | synthesis |
-| ECO: at most 300 instances added or moved; SRAMs, pins, grid, clock tree unchanged | not applicable | 0 added, 0 moved, 0 removed, 0 resized; 21 nets rerouted; supply and macros unchanged | not applicable (a layout of its own) | sign-off frozen, goals; `make eco-supply-check` |
-| Equivalence with the RTL | sign-off equiv and rtl pass on the final netlist; placed netlist proved in CI | ECO final netlist proved equal to the ECO RTL | final netlist proved equal to the ECO RTL; sign-off equiv and rtl pass | `make equiv`, `make eco-equiv`, `make equiv-grade`, sign-off equiv |
-| Sustained throughput at least 1.6 events per cycle | 1.871 | 1.871 | 1.871 (1.8705) | testbench `workload` |
-| Acceptance to map write at most 40 cycles | 32 | 32 | 32 | testbench `latency` |
-| ECO rule: lane 1 wins after exactly two consecutive losses | not applicable (lanes take turns) | one win in three on a persistent conflict | as the ECO | testbench `eco_arbitration` |
-| Coverage 90% lines, 90% branches; mutant bars | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | sign-off coverage, mutants |
-| Identical per-cycle traces against the trial-netlist RTL | 27,346 cycles, 0 mismatches | differs from the second conflict on, as the rule says (record 012) | the ECO's traces, byte for byte | `make trace-compare`, `make eco-trace-diff`, `make grade-trace-diff` |
+| Target (specification) | Base | ECO | 133 MHz grade | Lower-power | Source |
+|---|---|---|---|---|---|
+| Core clock: 115 MHz (8.695 ns) for base, ECO and the lower-power revision, 133 MHz (7.5 ns) for the grade; setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | +0.634 ns | +0.634 ns | +0.075 ns (binning range test) | +0.736 ns (binning range test) | sign-off slack |
+| Hold at every corner, 0.05 ns uncertainty | +0.070 ns | +0.070 ns | +0.065 ns | +0.058 ns | sign-off slack |
+| Control clock at half the core clock, divided and synchronous | generated on the clock gate, timed with `clk` | same | same, 15.0 ns | same; register file gates beside the `ctrl_clk` gate | sign-off sdc, clocks |
+| Scan shift 25 MHz | setup +22.7 ns in `shift` | +22.7 ns | +23.2 ns | +24.1 ns | sign-off slack |
+| Full scan and clock gating | 6,627 scan flops in 8 chains of 828 or 829; 116 clock gates; shift simulation passes | same chains; shift passes | 6,628 scan flops in 8 chains of 828 or 829; shift passes | 6,628 scan flops in 8 chains of 828 or 829; 145 clock gates; shift passes | `make scan-shift`, `make eco-scan-shift`, `make scan-shift-grade`, `make scan-shift-lp` |
+| Port budgets: events 3.5 ns, readout 4.3 ns, AXI4-Lite 7.8 ns; grade's `ctrl_phase` 4.35 ns | met, port skew 0.10 ns; worst port path +0.634 ns (event inputs) | same | met; worst port path +0.446 ns (readout input) | met, port skew 0.13 ns; worst port path +1.161 ns (readout input) | sign-off sdc, clocks; records 011, 020 |
+| SRAM clock lead: 0.29 to 3.71 ns slow and 0.14 to 2.28 ns fast at 115 MHz, 0.63 to 2.45 and 0.14 to 2.03 ns for the grade; SRAM clock slew 0.2 ns (slow) | 0.419 to 0.467 ns, 0.193 to 0.211 ns; 0.080 ns | clock tree unchanged (frozen) | 0.771 to 0.810 ns, 0.369 to 0.378 ns; 0.081 ns | 0.543 to 0.582 ns, 0.223 to 0.234 ns; 0.079 ns; every register and gate clock pin at most 0.129 ns slow | `make clock-report`, `make clock-report-grade`, `make clock-report-lp` |
+| Outline: die at most 4,116,000 um2 (2,306.88 x 1,784.16 um) | 4,115,843 um2 | 4,115,843 um2 | 4,115,843 um2; outline, pins, order, keep-out and feed points equal the base's | 4,115,843 um2; outline, pins, order, keep-out, SRAMs and feed points equal the base's | sign-off goals; `make check-grade-outline`, `make check-lp-outline` |
+| Keep-out 200 x 200 um north-east; pin edges | empty; held | unchanged (frozen pins, pin order) | empty; held | empty; held | `make check-floorplan`, sign-off frozen |
+| Signals on Metal1 to Metal5, TopMetal2 left to the chip | no signal above Metal5; nothing on TopMetal2 | same | same | same | sign-off routing, `make check-topmetal2` |
+| Static IR drop 3% per rail (1% share, integration notes) | 0.43 mV (0.036%); 28.2 mW on the workload | 0.43 mV (0.036%); 28.1 mW | 0.41 mV (0.034%); 32.3 mW | 0.51 mV (0.042%); 22.8 mW | sign-off ir, power |
+| DRC with no marker, LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 021); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 025); LVS clean | sign-off drc, lvs |
+| About 32,000 cells, KIN_WIDTH 14 to 18 | 31,717 cells at KIN_WIDTH 14 | 31,753 synthesized from its RTL; layout 0 cells added | 31,983 synthesized at 7.5 ns | 31,139 synthesized from its RTL | synthesis |
+| ECO: at most 300 instances added or moved; SRAMs, pins, grid, clock tree unchanged | not applicable | 0 added, 0 moved, 0 removed, 0 resized; 21 nets rerouted; supply and macros unchanged | not applicable (a layout of its own) | not applicable (a layout of its own) | sign-off frozen, goals; `make eco-supply-check` |
+| Equivalence with the RTL | sign-off equiv and rtl pass on the final netlist; placed netlist proved in CI | ECO final netlist proved equal to the ECO RTL | final netlist proved equal to the ECO RTL; sign-off equiv and rtl pass | final netlist proved equal to its RTL; sign-off equiv and rtl pass; its RTL proved equal to the ECO's with gates read as enables | `make equiv`, `make eco-equiv`, `make equiv-grade`, `make equiv-lp`, `make lp-rtl-equiv`, sign-off equiv |
+| Sustained throughput at least 1.6 events per cycle | 1.871 | 1.871 | 1.871 (1.8705) | 1.871 (1.8705) | testbench `workload` |
+| Acceptance to map write at most 40 cycles | 32 | 32 | 32 | 32 | testbench `latency` |
+| ECO rule: lane 1 wins after exactly two consecutive losses | not applicable (lanes take turns) | one win in three on a persistent conflict | as the ECO | as the ECO | testbench `eco_arbitration` |
+| Coverage 90% lines, 90% branches; mutant bars | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | 98.9%, 97.2%; 30 of 30, 18 of 20 | sign-off coverage, mutants |
+| Identical per-cycle traces against the trial-netlist RTL | 27,346 cycles, 0 mismatches | differs from the second conflict on, as the rule says (record 012) | the ECO's traces, byte for byte | the ECO's traces, byte for byte | `make trace-compare`, `make eco-trace-diff`, `make grade-trace-diff`, `make lp-trace-compare` |
+| Power on the workload: at most 23.9 mW for the lower-power revision | 28.2 mW | 28.1 mW | 32.3 mW | 22.8 mW (22.829) | sign-off power, goals |
 
 ## Closed and open
 
-**Closed.** Release 1.1 is the design of commit `1c6fe58`, tagged
-`release-1.1`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-of it built the three layouts and their views, ran the project's own checks
-and ended in **SIGNOFF PASS** under the release bars for the base (31
-checks), the ECO revision (32 checks) and the 133 MHz grade (31
-checks), with `record` comparing every main figure with `runs/signoff.csv`
-(record 022), in 80 minutes. The base and ECO layouts are those of release
-1.0, byte for byte in their final DEF and netlist. The RTL, the testbench, the reference
-model and the layouts are complete at full size, and all testbench runs pass
-on the RTL and on both netlists of each configuration. The hand-off views of
-the three (GDS, LEF, Liberty at three corners, netlist, SPEF per corner, SDC
-per mode, RTL) are built by `make handoff`; the LEF and Liberty files are
-committed under `views/` and held by the sign-off `rebuilt` check, and each
-model is checked against its routed block. The final GDS of every
-configuration passed DRC with the kit's extra rules (records 014 and 021).
-Release 1.0 (commit `d4ac875`, record 015) holds the two 115 MHz revisions
-alone.
+**Closed.** Release 1.2 is the design of commit `e3330a8`, tagged
+`release-1.2`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+built the four layouts and their views, ran the project's own checks and
+ended in **SIGNOFF PASS** under the release bars for the base (31 checks),
+the ECO revision (32 checks), the 133 MHz grade (31 checks) and
+the lower-power revision (31 checks), with `record` comparing every main
+figure with `runs/signoff.csv` (record 025, which says how the grade's part
+was called a second time and how the lower-power revision's recorded row
+reached the clone). The base, ECO and grade layouts
+are those of releases 1.0 and 1.1, byte for byte in their final DEF and
+netlist. The lower-power revision draws 22.83 mW on the workload against the
+ECO revision's 28.12 mW, below its goal of 23.9 mW, and behaves as the ECO
+revision in every port value in every cycle. The RTL, the testbench, the
+reference model and the layouts are complete at full size, and all
+testbench runs pass on the RTL and on both netlists of each configuration.
+The hand-off views of the four (GDS, LEF, Liberty at three corners, netlist,
+SPEF per corner, SDC per mode, RTL) are built by `make handoff` and
+`make handoff-lp`; the LEF and Liberty files are committed under `views/`
+and held by the sign-off `rebuilt` check, and each model is checked against
+its routed block. The final GDS of every configuration passed DRC with the
+kit's extra rules (records 014, 021 and 025). Release 1.1 (commit `1c6fe58`,
+record 022) holds the first three configurations, and release 1.0 (commit
+`d4ac875`, record 015) the two 115 MHz revisions alone.
+
+Power on the workload, typical corner, by group (mW, `make power-report`):
+
+| Group | ECO revision (release 1.1) | Lower-power revision (record 024) |
+|---|---|---|
+| Registers | 13.85 | 11.06 |
+| Clock network | 7.42 | 5.07 |
+| SRAMs | 3.38 | 3.38 |
+| Logic | 3.45 | 3.31 |
+| Leakage | 0.01 | 0.01 |
+| Total | 28.12 | 22.83 |
 
 **Open and known limits.**
 
-- Two mutants survive in control logic in every configuration; tb/README.rst
-  argues that neither can be seen at the ports.
+- Two mutants survive in control logic in every configuration, since the
+  locked testbench misses them; tb/README.rst argues that the base's and
+  ECO's two cannot be seen at the ports. The lower-power revision's draw
+  leaves one of those and a bank forwarding mutant that can be seen after a
+  second run: `make test-bank-forward` (in CI) catches it outside the locked
+  testbench, which runs one run after each reset.
 - At the ports, a core reset and a `START` both return the ECO's loss count
   to 0, so the bench cannot tell the two apart; a copy of the ECO's
   `rbn_priority` without its register resets passed the bench.
@@ -116,6 +149,22 @@ alone.
 - Two layout attempts of the grade are recorded, not three. The first met
   timing with more margin but moved the pins, and the cause inside the
   placement of the second attempt's lower margin was not traced.
+- The lower-power revision's clock report holds every register and gate
+  clock pin to 0.2 ns at the slow and fast corners. The released grade,
+  whose plan set no such limit, reaches 0.219 ns at the slow corner and is
+  reported without a verdict; the base and ECO reach 0.152 ns. Sign-off's
+  own limit of 150 ps at the typical corner passes in all four.
+- The lower-power revision's power was judged on routed layouts with
+  sign-off's power check, not after the clock tree as planned, because that
+  check needs routed wires and the flow routes in minutes. Item 3 of its
+  budget, downsizing logic after routing, was not needed and not tried.
+- The equivalence of the lower-power revision's RTL with the ECO's runs on
+  Yosys and ABC, because the team's equivalence tool left it undecided
+  (tools/README.rst); it covers functional mode only, with macro outputs
+  and the register file's neighbours left free.
+- The lower-power revision's register file groups capture in scan capture
+  mode only when their functional enable is on, where the ECO's capture on
+  every `ctrl_clk` edge; scan shift is unchanged.
 
 signoff/pending lists every item that a check still fails, and is empty. The outline is derived in the specification (Floorplan) and held by the locked die goal.
 
@@ -132,14 +181,18 @@ signoff/pending lists every item that a check still fails, and is empty. The out
 | `make final` | the base's routing to GDS |
 | `make eco-layout`, `make eco-equiv`, `make eco-supply-check` | the ECO stage on the base's routed database, its proof against the ECO's RTL, its supply nets and macros against the base's |
 | `make scan-shift`, `make eco-scan-shift`, `make xcheck` | scan shift through every chain; unknown control outputs after reset |
-| `make handoff`, `make views-check`, `make views-check-grade` | the hand-off views of the three configurations under `build/flow/views/` and `build/grade/flow/views/`, and each model against its routed block |
+| `make handoff`, `make views-check`, `make views-check-grade`, `make views-check-lp` | the hand-off views of the configurations under `build/flow/views/`, `build/grade/flow/views/` and `build/lp/flow/views/`, and each model against its routed block |
 | `make clock-report`, `make timing-budget` | clock figures at each corner; slack by path group from a sign-off run |
 | `make grade-endpoints` | every endpoint of a signed-off 115 MHz layout that fails at 133 MHz |
 | `make grade-final`, `make handoff-grade`, `make signoff-grade` | the 133 MHz grade's layout, its views, and its own checks followed by `signoff run` |
 | `make check-grade-outline`, `make test-check-outline` | the grade's outline, pins, keep-out and feed points against the base's, and the check failing on two swapped pins |
 | `make grade-bench`, `make grade-model-compare`, `make grade-trace-diff` | the grade's testbench, its traces against the model and against the ECO's (`GRADE_PATCH=grade/timing.patch` for the RTL trial) |
 | `make drc-full-deck` | DRC with the kit's extra rules (about an hour; `DRC_CONFIG` and `DRC_RESULTS` for another layout) |
-| `make signoff` | all three configurations from a clean checkout to GDS and views, the project's own checks, then `signoff run` on each (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make lp-bench`, `make lp-trace-compare`, `make lp-model-compare`, `make lp-rtl-equiv`, `make lp-ctrl-gates-proof` | the lower-power revision's testbench, its traces against the ECO's and the model, its RTL against the ECO's with gates read as enables, and the register file gates' proof; each `test-` target shows its check failing |
+| `make lp-final`, `make handoff-lp`, `make signoff-lp`, `make check-lp-outline` | the lower-power revision's layout, its views, its own checks followed by `signoff run`, and its outline, pins, SRAMs and feed points against the base's |
+| `make power-report`, `make test-power-report` | power of a sign-off run by group, unit, cell and clock tree part (`POWER_NAME`), and the breakdown failing on a truncated table |
+| `make test-bank-forward` | two runs meeting on one bank word, passing on the RTL and failing on the forwarding mutant |
+| `make signoff` | all four configurations from a clean checkout to GDS and views, the project's own checks, then `signoff run` on each (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make layout-image` | the picture above |
 | `make test-content-keys` | a scratch stage run again on a changed input or setting and not on a touched one, and make stopped by a missing input |
 | `.ci/run` | what CI runs on every landing |
