@@ -264,13 +264,19 @@ eco-model-compare: $(ECO_TRACE)/eco/.traced
 	  $(PYTHON) model/compare_trace.py --rule eco $(ECO_TRACE)/eco/$$stimulus.trace || exit 1; \
 	done
 
+# Run the model comparison on a trace that must fail it
+# $(1) is the trace, $(2) the log, $(3) the comparison's options and $(4)
+# what to say if it passes.
+define compare_must_fail
+	$(PYTHON) model/compare_trace.py $(3) --limit 4 $(1) > $(2); \
+	  status=$$?; tail -n 8 $(2); \
+	  [ $$status -eq 1 ] && grep -Eq '^FAIL: [0-9]+ cycles compared, [1-9][0-9]* mismatches' $(2) \
+	  || { echo "$(4)"; exit 1; }
+endef
+
 # Show that the comparison fails on the base's trace
 test-eco-model-compare: $(ECO_TRACE)/base/.traced
-	$(PYTHON) model/compare_trace.py --rule eco --limit 4 $(ECO_TRACE)/base/conflicts.trace \
-	  > $(ECO_TRACE)/base/compare_eco.log; \
-	  status=$$?; tail -n 8 $(ECO_TRACE)/base/compare_eco.log; \
-	  [ $$status -eq 1 ] && grep -Eq '^FAIL: [0-9]+ cycles compared, [1-9][0-9]* mismatches' $(ECO_TRACE)/base/compare_eco.log \
-	  || { echo "the comparison with the ECO's rule did not fail on the base's trace"; exit 1; }
+	$(call compare_must_fail,$(ECO_TRACE)/base/conflicts.trace,$(ECO_TRACE)/base/compare_eco.log,--rule eco,the comparison with the ECO's rule did not fail on the base's trace)
 	@echo "the comparison with the ECO's rule failed on the base's trace, as it must"
 
 # Where the two revisions' traces part
@@ -490,12 +496,9 @@ test-grade-trace-compare: $(GRADE_TRACE)/.traced
 	  [ $$(grep -c '^[<>] W [0-9]* bank' $(GRADE_TRACE_TEST)/changed_word.diff) -eq 2 ] \
 	  && [ $$(grep -c '^[<>]' $(GRADE_TRACE_TEST)/changed_word.diff) -eq 2 ] \
 	  || { echo "the copy does not differ from the trace in exactly one map word"; exit 1; }
-	$(PYTHON) model/compare_trace.py --rule eco --pipeline $(GRADE_PIPELINE) --limit 4 $(GRADE_TRACE_TEST)/changed_word.trace \
-	  > $(GRADE_TRACE_TEST)/compare.log; \
-	  status=$$?; tail -n 6 $(GRADE_TRACE_TEST)/compare.log; \
-	  [ $$status -eq 1 ] && grep -Eq '^FAIL: [0-9]+ cycles compared, [1-9][0-9]* mismatches' $(GRADE_TRACE_TEST)/compare.log \
-	  && grep -q ' bank_write: ' $(GRADE_TRACE_TEST)/compare.log \
-	  || { echo "the comparison at the grade's latency did not fail on a changed map word"; exit 1; }
+	$(call compare_must_fail,$(GRADE_TRACE_TEST)/changed_word.trace,$(GRADE_TRACE_TEST)/compare.log,--rule eco --pipeline $(GRADE_PIPELINE),the comparison at the grade's latency did not fail on a changed map word)
+	grep -q ' bank_write: ' $(GRADE_TRACE_TEST)/compare.log \
+	  || { echo "the comparison at the grade's latency did not fail on the changed map word"; exit 1; }
 	@echo "the comparison at the grade's latency failed on a changed map word, as it must"
 
 # Where the grade's traces part from the ECO's
@@ -811,9 +814,5 @@ test-bank-forward: $(LP_RTL)/.patched tests/cases/rerun.stim
 	  || { echo "FAIL: no match_delayed2 line to change in rbn_bank.v"; exit 1; }
 	tb/trace/trace_compare.sh --rtl $(FORWARD_TEST)/rtl --build $(FORWARD_TEST)/mutant --trace-only tests/cases/rerun.stim
 	@echo "comparing the mutant's trace, which must fail"
-	$(PYTHON) model/compare_trace.py --rule eco --limit 4 $(FORWARD_TEST)/mutant/rerun.trace \
-	  > $(FORWARD_TEST)/mutant/compare.log; \
-	  status=$$?; tail -n 8 $(FORWARD_TEST)/mutant/compare.log; \
-	  [ $$status -eq 1 ] && grep -Eq '^FAIL: [0-9]+ cycles compared, [1-9][0-9]* mismatches' $(FORWARD_TEST)/mutant/compare.log \
-	  || { echo "FAIL: the comparison did not fail on the mutant"; exit 1; }
+	$(call compare_must_fail,$(FORWARD_TEST)/mutant/rerun.trace,$(FORWARD_TEST)/mutant/compare.log,--rule eco,FAIL: the comparison did not fail on the mutant)
 	@echo "PASS: rerun.stim passes on $(LP_RTL) and fails on the mutant"
