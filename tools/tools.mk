@@ -110,7 +110,7 @@ flow_from = $(FLOW_MAKE) -o $(FLOW_RESULTS)/$(1).odb -o $(FLOW_RESULTS)/$(1).sdc
 LAYOUT_SETTINGS  = NUM_CORES LAYPNR FLOW_HOME
 FLOORPLAN_INPUTS = $(addprefix $(ROOT_DIR)/flow/,config.mk floorplan.tcl scan.tcl pdn.tcl tracks.tcl) \
 	$(or $(SYNTH_AREA),$(SYNTH_DIR)/area.txt)
-PLACE_INPUTS     = $(addprefix $(ROOT_DIR)/flow/,pins.tcl regions.tcl scan.tcl spares.tcl) $(PIN_PLACES)
+PLACE_INPUTS     = $(addprefix $(ROOT_DIR)/flow/,pins.tcl regions.tcl scan.tcl spares.tcl) $(PIN_PLACES) $(PIN_ORDER)
 CTS_INPUTS       = $(addprefix $(ROOT_DIR)/flow/,pre_cts.tcl post_cts.tcl) $(CONSTRAINTS_DIR)/flow.sdc
 GRT_INPUTS       = $(ROOT_DIR)/flow/global_route.tcl
 ROUTE_INPUTS     = $(ROOT_DIR)/flow/post_route.tcl
@@ -120,10 +120,11 @@ $(KEY_DIR)/netlist.key: $(SYNTH_KEY) FORCE
 	+$(call content_key,$<,)
 
 $(KEY_DIR)/floorplan.key: $(KEY_DIR)/netlist.key FORCE
-	+$(call content_key,$< $(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS) COLUMN_GAP_SHARE)
+	+$(call content_key,$< $(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS) COLUMN_GAP_SHARE TABLE_PLACE COLUMN_GAP \
+	  BANK_CHANNEL CORE_DIMENSIONS MACRO_PLACE_HALO)
 
 $(KEY_DIR)/place.key: $(KEY_DIR)/floorplan.key FORCE
-	+$(call content_key,$< $(PLACE_INPUTS),$(LAYOUT_SETTINGS))
+	+$(call content_key,$< $(PLACE_INPUTS),$(LAYOUT_SETTINGS) PORT_BUFFER)
 
 $(KEY_DIR)/cts.key: $(KEY_DIR)/place.key FORCE
 	+$(call content_key,$< $(CTS_INPUTS),$(LAYOUT_SETTINGS) SRAM_CLOCK_LEAD CTS_ROOT_BUFFER CTS_LOAD_RATIO CTS_MAX_SINK_SLEW)
@@ -489,6 +490,21 @@ test-check-floorplan: $(FLOW_RESULTS)/3_place.def
 	  echo "check passed a bank in the keep-out"; exit 1; fi
 	grep -q "^FAIL keep-out holds" $(FLOW_LOGS)/check_macro_in_keepout.log
 	@echo "check failed on a bank in the keep-out, as it must"
+
+# Show that the check fails on a turned table that the grid does not reach
+SUPPLY_TEST_DEF = $(FLOW_BUILD)/supply_test/cut.def
+
+.PHONY: test-check-floorplan-supply
+test-check-floorplan-supply: $(FLOW_RESULTS)/3_place.def
+	mkdir -p $(dir $(SUPPLY_TEST_DEF))
+	python3 $(ROOT_DIR)/tests/cases/cut_table_supply.py $< $(SUPPLY_TEST_DEF)
+	if $(FLOW_MAKE) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(ROOT_DIR)/flow/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_cut_supply CHECK_DEF=$(SUPPLY_TEST_DEF) CHECK_REPORTS=$(dir $(SUPPLY_TEST_DEF)) \
+	  > $(dir $(SUPPLY_TEST_DEF))check.log 2>&1; then \
+	  echo "check passed a turned table without supply vias"; exit 1; fi
+	grep "^FAIL" $(FLOW_LOGS)/check_cut_supply.log
+	grep -q "^FAIL u_lane0.u_table.u_macro VDD!: .* take no via of VDD" $(FLOW_LOGS)/check_cut_supply.log
+	@echo "check failed on a turned table without supply vias, as it must"
 
 # Check the placed layout against the sign-off limits
 .PHONY: early
