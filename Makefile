@@ -816,3 +816,68 @@ test-bank-forward: $(LP_RTL)/.patched tests/cases/rerun.stim
 	@echo "comparing the mutant's trace, which must fail"
 	$(call compare_must_fail,$(FORWARD_TEST)/mutant/rerun.trace,$(FORWARD_TEST)/mutant/compare.log,--rule eco,FAIL: the comparison did not fail on the mutant)
 	@echo "PASS: rerun.stim passes on $(LP_RTL) and fails on the mutant"
+
+# Compact derivative at 115 MHz
+# The lower-power revision's RTL in an outline of its own: the pixel tables
+# turned and stood on the west edge, the core set on the grid for a die
+# under 3,700,000 um2, the base's pin order on each edge, port buffers of
+# drive 4 for the long event inputs over the tables, and the lower-power
+# revision's clock tree settings (specification, Compact derivative).
+COMPACT_CONFIG   = signoff/nemours_rbn_compact.toml
+COMPACT_DIR      = build/compact
+COMPACT_FLOW     = $(COMPACT_DIR)/flow
+COMPACT_RESULTS  = $(COMPACT_FLOW)/results/ihp-sg13g2/$(DESIGN_NAME)/base
+COMPACT_SETTINGS ?= CORE_DIMENSIONS="2174.40 1663.20" TABLE_PLACE=west COLUMN_GAP=91.63 BANK_CHANNEL=160.0 \
+	MACRO_PLACE_HALO="0 0" \
+	PIN_ORDER=$(FLOW_RESULTS)/3_2_place_iop.tcl PORT_BUFFER=sg13g2_buf_4 \
+	CTS_ROOT_BUFFER=sg13g2_buf_8 CTS_LOAD_RATIO=1.0 CTS_MAX_SINK_SLEW=0.12
+COMPACT_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_BUILD=$(CURDIR)/$(COMPACT_FLOW) \
+	RTL_FILES="$(abspath $(LP_RTL_FILES))" $(COMPACT_SETTINGS)
+COMPACT_INPUTS = $(LP_RTL)/.patched $(FLOW_RESULTS)/3_place.odb
+
+.PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-final
+compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-final: compact-%: $(COMPACT_INPUTS)
+	$(COMPACT_MAKE) $*
+
+$(COMPACT_RESULTS)/6_final.def: $(COMPACT_INPUTS)
+	$(COMPACT_MAKE) final
+
+# Hold the derivative to its outline
+# The base's placed layout holds the pin order of every edge. The check
+# reads the derivative's placed layout, or its final one once it exists.
+COMPACT_OUTLINE_DEF = $(if $(wildcard $(COMPACT_RESULTS)/6_final.def),$(COMPACT_RESULTS)/6_final.def,$(COMPACT_RESULTS)/3_place.def)
+COMPACT_OUTLINE_TEST = $(COMPACT_DIR)/outline_test
+
+.PHONY: check-compact-outline test-check-compact-outline
+check-compact-outline: $(FLOW_RESULTS)/3_place.def
+	$(COMPACT_MAKE) $(abspath $(COMPACT_RESULTS))/3_place.def
+	$(PYTHON) flow/check_compact_outline.py $(FLOW_RESULTS)/3_place.def $(COMPACT_OUTLINE_DEF)
+
+# Show that the check fails on two event pins that trade places and on a
+# table turned to face west
+test-check-compact-outline: check-compact-outline
+	rm -rf $(COMPACT_OUTLINE_TEST)
+	mkdir -p $(COMPACT_OUTLINE_TEST)
+	$(PYTHON) tests/cases/swap_pins.py $(COMPACT_OUTLINE_DEF) $(COMPACT_OUTLINE_TEST)/swapped.def evt0_valid evt1_valid
+	if $(PYTHON) flow/check_compact_outline.py $(FLOW_RESULTS)/3_place.def $(COMPACT_OUTLINE_TEST)/swapped.def \
+	  > $(COMPACT_OUTLINE_TEST)/swapped.log; then \
+	  cat $(COMPACT_OUTLINE_TEST)/swapped.log; echo "check passed two pins that traded places"; exit 1; fi
+	grep "^FAIL" $(COMPACT_OUTLINE_TEST)/swapped.log
+	grep -q "^FAIL pins and their order on the west edge" $(COMPACT_OUTLINE_TEST)/swapped.log
+	$(PYTHON) tests/cases/turn_table.py $(COMPACT_OUTLINE_DEF) $(COMPACT_OUTLINE_TEST)/turned.def
+	if $(PYTHON) flow/check_compact_outline.py $(FLOW_RESULTS)/3_place.def $(COMPACT_OUTLINE_TEST)/turned.def \
+	  > $(COMPACT_OUTLINE_TEST)/turned.log; then \
+	  cat $(COMPACT_OUTLINE_TEST)/turned.log; echo "check passed a table turned to face west"; exit 1; fi
+	grep "^FAIL" $(COMPACT_OUTLINE_TEST)/turned.log
+	grep -q "^FAIL SRAM places and orientations" $(COMPACT_OUTLINE_TEST)/turned.log
+	@echo "check failed on two pins that traded places and on a table turned to face west, as it must"
+
+.PHONY: check-floorplan-compact clock-report-compact check-topmetal2-compact
+check-floorplan-compact clock-report-compact check-topmetal2-compact: %-compact: $(COMPACT_INPUTS)
+	$(COMPACT_MAKE) $*
+
+# Show that the floorplan check fails on a turned table that the grid does
+# not reach
+.PHONY: test-check-floorplan-compact
+test-check-floorplan-compact: $(COMPACT_INPUTS)
+	$(COMPACT_MAKE) test-check-floorplan-supply

@@ -180,7 +180,12 @@ set synthesized [dict create {*}[read $stream]]
 close $stream
 set planned [expr {100.0 * ([dict get $synthesized cell_area_um2] + $macro_area) / $free_area}]
 set placed [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
-if {abs($planned - 52.0) > 1.0} {
+# A core set in microns (CORE_DIMENSIONS) is not sized from the 52% rule,
+# and its utilization is reported against the placed limit alone.
+if {[info exists ::env(CORE_DIMENSIONS)] && $::env(CORE_DIMENSIONS) ne ""} {
+    pass [format "synthesized cells and macros fill %.1f%% of the core less the keep-out (core set at %s um)" \
+        $planned $::env(CORE_DIMENSIONS)]
+} elseif {abs($planned - 52.0) > 1.0} {
     fail [format "synthesized cells and macros fill %.1f%% of the core less the keep-out, not 52%%" $planned]
 } else {
     pass [format "synthesized cells and macros fill %.1f%% of the core less the keep-out" $planned]
@@ -199,7 +204,8 @@ if {$placed > 65.0} {
 # Macros
 # Each lies in the core on the manufacturing grid, overlaps no other, and
 # turns its pin edge to at least 100 um of rows before the next macro or the
-# core edge. Signal pins are on the south edge in R0.
+# core edge. Signal pins are on the south edge in R0, so MX faces them north
+# and R90 east.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -235,23 +241,32 @@ foreach inst $macros {
             fail "$name overlaps [$other getName]"
         }
     }
-    if {$orientation ni {R0 MX}} {
-        fail "$name is turned $orientation, which puts its pins on a side edge"
+    if {![dict exists {R0 south MX north R90 east} $orientation]} {
+        fail "$name is turned $orientation, which faces its pins away from the planned side"
         continue
     }
-    set facing_north [expr {$orientation eq "MX"}]
-    set room [expr {$facing_north ? [$core_area yMax] - [$box yMax] : [$box yMin] - [$core_area yMin]}]
+    set facing [dict get {R0 south MX north R90 east} $orientation]
+    set room [dict get [list north [expr {[$core_area yMax] - [$box yMax]}] south [expr {[$box yMin] - [$core_area yMin]}] \
+        east [expr {[$core_area xMax] - [$box xMax]}]] $facing]
     foreach other $macros {
         set other_box [$other getBBox]
-        if {$other eq $inst || [$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} continue
-        if {$facing_north && [$other_box yMin] >= [$box yMax]} {
+        if {$other eq $inst} continue
+        if {$facing eq "east"} {
+            if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+            if {[$other_box xMin] >= [$box xMax]} {
+                set room [expr {min($room, [$other_box xMin] - [$box xMax])}]
+            }
+            continue
+        }
+        if {[$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} continue
+        if {$facing eq "north" && [$other_box yMin] >= [$box yMax]} {
             set room [expr {min($room, [$other_box yMin] - [$box yMax])}]
-        } elseif {!$facing_north && [$other_box yMax] <= [$box yMin]} {
+        } elseif {$facing eq "south" && [$other_box yMax] <= [$box yMin]} {
             set room [expr {min($room, [$box yMin] - [$other_box yMax])}]
         }
     }
     if {[microns $room] < 100.0} {
-        fail [format "%s faces its pins %s to only %.1f um of rows" $name [expr {$facing_north ? "north" : "south"}] [microns $room]]
+        fail [format "%s faces its pins %s to only %.1f um of rows" $name $facing [microns $room]]
     } else {
         puts [format "pass %s %s, pins face %.1f um of rows" $name $orientation [microns $room]]
     }
@@ -264,6 +279,77 @@ foreach inst [$block getInsts] {
             fail "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
         }
     }
+}
+# Every supply pin shape of every macro on Metal4, its pin layer, takes at
+# least one via of its net's grid, whether the grid's stripes cross it on
+# Metal5 or, on a turned macro, on TopMetal1 through a stacked via
+set pin_layer [[[ord::get_db] getTech] findLayer Metal4]
+# A master's shape in the layout's coordinates: each orientation as DEF
+# places it, the turned box's lower-left corner at the instance's
+proc place_shape {inst x0 y0 x1 y1} {
+    set box [$inst getBBox]
+    set lx [$box xMin]
+    set ly [$box yMin]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    switch [$inst getOrient] {
+        R0    { return [list [expr {$lx + $x0}] [expr {$ly + $y0}] [expr {$lx + $x1}] [expr {$ly + $y1}]] }
+        MX    { return [list [expr {$lx + $x0}] [expr {$ly + $height - $y1}] [expr {$lx + $x1}] [expr {$ly + $height - $y0}]] }
+        MY    { return [list [expr {$lx + $width - $x1}] [expr {$ly + $y0}] [expr {$lx + $width - $x0}] [expr {$ly + $y1}]] }
+        R180  { return [list [expr {$lx + $width - $x1}] [expr {$ly + $height - $y1}] [expr {$lx + $width - $x0}] [expr {$ly + $height - $y0}]] }
+        R90   { return [list [expr {$lx + $height - $y1}] [expr {$ly + $x0}] [expr {$lx + $height - $y0}] [expr {$ly + $x1}]] }
+        R270  { return [list [expr {$lx + $y0}] [expr {$ly + $width - $x1}] [expr {$lx + $y1}] [expr {$ly + $width - $x0}]] }
+        MXR90 { return [list [expr {$lx + $y0}] [expr {$ly + $x0}] [expr {$lx + $y1}] [expr {$ly + $x1}]] }
+        MYR90 { return [list [expr {$lx + $height - $y1}] [expr {$ly + $width - $x1}] [expr {$lx + $height - $y0}] [expr {$ly + $width - $x0}]] }
+    }
+    error "unknown orientation [$inst getOrient]"
+}
+set bare_pins 0
+foreach inst $macros {
+    set inst_box [$inst getBBox]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        set net [[$inst findITerm [$mterm getName]] getNet]
+        if {$net eq "NULL"} continue
+        set vias {}
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                if {[$via getBottomLayer] ne $pin_layer} continue
+                if {[$sbox xMax] <= [$inst_box xMin] || [$sbox xMin] >= [$inst_box xMax]
+                    || [$sbox yMax] <= [$inst_box yMin] || [$sbox yMin] >= [$inst_box yMax]} continue
+                lappend vias [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+        set shapes 0
+        set bare 0
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] ne $pin_layer} continue
+                set rect [place_shape $inst [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                incr shapes
+                set reached 0
+                foreach via $vias {
+                    if {[overlaps $via {*}$rect]} {
+                        set reached 1
+                        break
+                    }
+                }
+                if {!$reached} {
+                    incr bare
+                }
+            }
+        }
+        if {$bare || !$shapes} {
+            incr bare_pins
+            fail [format "%s %s: %d of its %d Metal4 shapes take no via of %s" [$inst getName] [$mterm getName] \
+                $bare $shapes [$net getName]]
+        }
+    }
+}
+if {!$bare_pins} {
+    pass "every Metal4 supply shape of the [llength $macros] macros takes a via of its grid"
 }
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {

@@ -41,12 +41,15 @@ CORE_MARGIN_X           = 9.6
 CORE_MARGIN_Y           = 11.34
 export SYNTH_AREA      ?= $(SYNTH_DIR)/area.txt
 
-CORE_SIZE := $(shell test -f $(SYNTH_AREA) && awk \
+# A derivative in an outline of its own sets its core in microns on the site
+# and row grid (CORE_DIMENSIONS), which the sizing rule would round up.
+export CORE_DIMENSIONS ?=
+CORE_SIZE := $(if $(CORE_DIMENSIONS),$(CORE_DIMENSIONS),$(shell test -f $(SYNTH_AREA) && awk \
 	-v util=$(CORE_UTILIZATION_TARGET) -v ratio=$(CORE_WIDTH_RATIO) -v keepout=$(KEEPOUT_SIZE) \
 	'/^cell_area_um2/ { cells = $$2 } /^macro_area_um2/ { macros = $$2 } \
 	END { area = (cells + macros) / util + keepout * keepout; height = sqrt(area / ratio); \
 	      width = ratio * height; width = int(width / 0.48 + 0.999) * 0.48; \
-	      height = int(height / 3.78 + 0.999) * 3.78; printf "%.2f %.2f", width, height }' $(SYNTH_AREA))
+	      height = int(height / 3.78 + 0.999) * 3.78; printf "%.2f %.2f", width, height }' $(SYNTH_AREA)))
 CORE_WIDTH  = $(word 1,$(CORE_SIZE))
 CORE_HEIGHT = $(word 2,$(CORE_SIZE))
 export CORE_AREA = $(shell awk 'BEGIN { printf "%.2f %.2f %.2f %.2f", $(CORE_MARGIN_X), $(CORE_MARGIN_Y), \
@@ -61,16 +64,35 @@ export KEEPOUT_SIZE
 # gap beside the tables keeps only its two halos.
 export COLUMN_GAP_SHARE ?= 1.0
 
+# Arrangement of the macros
+# TABLE_PLACE = corners puts the pixel tables upright in the west corners, as
+# the base does. TABLE_PLACE = west turns them by 90 degrees and stands them
+# on the west edge, pins east, for a narrower outline; the gap between the
+# bank columns is then COLUMN_GAP and the lanes take the width that is left.
+# BANK_CHANNEL is the height of the two channels between facing bank rows.
+export TABLE_PLACE  ?= corners
+export COLUMN_GAP   ?=
+export BANK_CHANNEL ?= 180.0
+
 # Floorplan and grid
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scan.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
-export MACRO_PLACE_HALO    = 20 20
+# The macro placer places nothing here, since floorplan.tcl fixes every
+# macro and blocks a halo round each, but it adds soft blockages of its own:
+# halos and, on a die where macros close a channel against the core edge,
+# the whole channel. A derivative whose bank channels meet the east edge
+# gives it no halo (MACRO_PLACE_HALO = 0 0).
+export MACRO_PLACE_HALO   ?= 20 20
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PIN_PLACES          ?=
+# A layout in another outline takes each edge's pin order from an earlier
+# layout's pin places (PIN_ORDER) and spreads the pins evenly over the
+# edge's region, on the layers that they had there.
+export PIN_ORDER           ?=
 
 # Placement
 # The bank accumulators get their regions before the first placement, chains
@@ -80,6 +102,12 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/spares.tcl
 export PRE_RESIZE_TCL                = $(FLOW_DIR)/regions.tcl
+# Port buffers
+# PORT_BUFFER names the cell that placement puts on every port, where the
+# smallest buffer's gate would leave a long input wire over the antenna
+# limit.
+export PORT_BUFFER       ?=
+export BUFFER_PORTS_ARGS  = $(if $(PORT_BUFFER),-buffer_cell $(PORT_BUFFER))
 export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1

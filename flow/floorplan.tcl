@@ -65,11 +65,11 @@ proc find_macro {master_pattern name_pattern} {
 
 # Place a macro with its pins facing its logic
 # The macros have every signal pin on their south edge in R0, so MX turns them
-# to the north.
+# to the north and R90 to the east.
 set halo 20.0
 proc place_sram {inst x y pins} {
     global dbu
-    set orientation [expr {$pins eq "north" ? "MX" : "R0"}]
+    set orientation [dict get {north MX south R0 east R90} $pins]
     $inst setOrient $orientation
     $inst setLocation [to_dbu [snap_x $x]] [to_dbu [snap_y $y]]
     $inst setPlacementStatus FIRM
@@ -79,13 +79,29 @@ proc place_sram {inst x y pins} {
     return $inst
 }
 
-# Place the pixel tables in the west corners
+# Place the pixel tables
+# Upright in the west corners, pins facing the lanes between them, or turned
+# and stood on the west edge, lane 1's at the south end and lane 0's at the
+# north end, pins facing east into the lanes. The tables then take only
+# their height of the width.
 set table_master RM_IHPSG13_1P_512x64*
 set table_height 191.34
+set table_width 784.48
+set table_place $::env(TABLE_PLACE)
 set placed_macros {}
-lappend placed_macros [place_sram [find_macro $table_master u_lane1.*] $core_x0 $core_y0 north]
-lappend placed_macros [place_sram [find_macro $table_master u_lane0.*] $core_x0 \
-    [expr {$core_y1 - $table_height}] south]
+if {$table_place eq "corners"} {
+    set table_zone $table_width
+    lappend placed_macros [place_sram [find_macro $table_master u_lane1.*] $core_x0 $core_y0 north]
+    lappend placed_macros [place_sram [find_macro $table_master u_lane0.*] $core_x0 \
+        [expr {$core_y1 - $table_height}] south]
+} elseif {$table_place eq "west"} {
+    set table_zone $table_height
+    lappend placed_macros [place_sram [find_macro $table_master u_lane1.*] $core_x0 $core_y0 east]
+    lappend placed_macros [place_sram [find_macro $table_master u_lane0.*] $core_x0 \
+        [expr {$core_y1 - $table_width}] east]
+} else {
+    utl::error FLW 905 "TABLE_PLACE is $table_place, not corners or west."
+}
 
 # Place the banks in two columns of facing pairs
 # Column B is flush with the east edge and the tables hold the west corners,
@@ -93,23 +109,29 @@ lappend placed_macros [place_sram [find_macro $table_master u_lane0.*] $core_x0 
 # column B. Each keeps both halos, so that no halo covers another macro. The
 # column gap carries the nets between the middle band and both columns'
 # channels, while west of column A only the table corners are narrow, so the
-# column gap takes the share COLUMN_GAP_SHARE of the rest.
+# column gap takes the share COLUMN_GAP_SHARE of the rest. With the tables
+# on the west edge the column gap is set (COLUMN_GAP), and the lanes take
+# the width between the tables and column A.
 set bank_master RM_IHPSG13_2P_512x32*
 set bank_width 685.49
 set bank_height 219.77
-set table_width 784.48
-set channel 180.0
-set column_share $::env(COLUMN_GAP_SHARE)
-set spare_width [expr {$core_x1 - $core_x0 - $table_width - 2 * $bank_width - 4 * $halo - 2 * $site_width}]
+set channel $::env(BANK_CHANNEL)
+if {$::env(COLUMN_GAP) ne ""} {
+    set column_gap $::env(COLUMN_GAP)
+    set spare_width [expr {$core_x1 - $core_x0 - $table_zone - 2 * $bank_width - $column_gap - 2 * $halo}]
+} else {
+    set column_share $::env(COLUMN_GAP_SHARE)
+    set spare_width [expr {$core_x1 - $core_x0 - $table_zone - 2 * $bank_width - 4 * $halo - 2 * $site_width}]
+    set column_gap [expr {2 * $halo + $column_share * $spare_width}]
+}
 if {$spare_width < 0} {
     utl::error FLW 902 [format "The core is %.1f um short of width for the tables and two bank columns with their halos." \
         [expr {-$spare_width}]]
 }
-set column_gap [expr {2 * $halo + $column_share * $spare_width}]
 set column_b [snap_x [expr {$core_x1 - $bank_width}]]
 set column_a [snap_x [expr {$column_b - $column_gap - $bank_width}]]
 set column_gap [expr {$column_b - $column_a - $bank_width}]
-set table_gap [expr {$column_a - $core_x0 - $table_width}]
+set table_gap [expr {$column_a - $core_x0 - $table_zone}]
 set row_1 $core_y0
 set row_2 [expr {$row_1 + $bank_height + $channel}]
 set row_4 [expr {$keepout_y0 - 20.0 - $bank_height}]
@@ -153,7 +175,13 @@ foreach {row pins} $bank_rows {
 
 # Report the bands left for logic
 set middle_band [expr {$row_3 - $row_2 - $bank_height}]
-puts [format "Middle band %.1f um high, channels %.1f um" $middle_band $channel]
+puts [format "Middle band %.1f um high, channels %.1f and %.1f um, as placed on the rows" \
+    [expr {[snap_y $row_3] - [snap_y $row_2] - $bank_height}] \
+    [expr {[snap_y $row_2] - [snap_y $row_1] - $bank_height}] [expr {[snap_y $row_4] - [snap_y $row_3] - $bank_height}]]
+if {$table_place eq "west"} {
+    puts [format "Lane zone %.2f um wide between the tables' and column A's halos" \
+        [expr {$column_a - $halo - $core_x0 - $table_zone - $halo}]]
+}
 if {$table_gap < 2 * $halo || $column_gap < 2 * $halo} {
     utl::error FLW 904 [format "A gap is narrower than two halos: %.2f and %.2f um." $table_gap $column_gap]
 }

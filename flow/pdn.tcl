@@ -25,8 +25,35 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # Metal5 stripes across each macro join VDD!, VDDARRAY! and VSS! and carry
 # them up to TopMetal1. The offset puts a VDD stripe over the short VDD! pins
 # in both orientations.
-define_pdn_grid -name sram -voltage_domains CORE -macro -halo 2.0 \
-    -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set upright_orients {R0 MX MY R180}
+set turned_orients {R90 R270 MXR90 MYR90}
+set turned 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" && [$inst getOrient] in $turned_orients} {
+        incr turned
+    }
+}
+if {!$turned} {
+    define_pdn_grid -name sram -voltage_domains CORE -macro -halo 2.0 \
+        -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+} else {
+    define_pdn_grid -name sram -voltage_domains CORE -macro -halo 2.0 -orient $upright_orients \
+        -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+}
 add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 40.0 -offset 15.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# Grid of a turned SRAM
+# Turned by 90 degrees, the Metal4 supply pins run east-west, parallel to
+# Metal5, so the core's TopMetal1 straps, which cross them, reach them
+# through stacked vias. At the straps' 50 um pitch each VSS! stripe is
+# crossed four times and each VDDARRAY! stripe three times across the
+# macro's 191 um, and one VDD strap crosses the 38.8 um band of short VDD!
+# pins beside the pin edge.
+if {$turned} {
+    define_pdn_grid -name sram_turned -voltage_domains CORE -macro -halo 2.0 -orient $turned_orients \
+        -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+    add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
+    puts "Grid: $turned turned macros joined to the TopMetal1 straps"
+}

@@ -24,16 +24,26 @@ foreach inst [$block getInsts] {
 }
 set tables [lsort -real -index 1 $tables]
 
-# Event lanes and test pins on the west edge, between the pixel tables
+# Event lanes and test pins on the west edge
 # Lane 1 sits in the south half and lane 0 in the north half, so the clock,
-# reset and scan pins go between them.
-set west_low [expr {[lindex $tables 0 3] + $clearance}]
-set west_high [expr {[lindex $tables end 1] - $clearance}]
-set west_middle [expr {($west_low + $west_high) / 2}]
-set test_half 60.0
-set lane1_region "left:$west_low-[expr {$west_middle - $test_half}]"
-set test_region "left:[expr {$west_middle - $test_half}]-[expr {$west_middle + $test_half}]"
-set lane0_region "left:[expr {$west_middle + $test_half}]-$west_high"
+# reset and scan pins go between them. With upright tables in the west
+# corners all go between the tables. With the tables turned and stood on the
+# west edge, each lane's pins lie in front of its own table, whose length
+# their wires cross on the top signal layer, and the clock, reset and scan
+# pins in the gap between the tables.
+if {$::env(TABLE_PLACE) eq "west"} {
+    set lane1_region "left:[expr {[lindex $tables 0 1] + $clearance}]-[expr {[lindex $tables 0 3] - $clearance}]"
+    set test_region "left:[expr {[lindex $tables 0 3] + $clearance}]-[expr {[lindex $tables end 1] - $clearance}]"
+    set lane0_region "left:[expr {[lindex $tables end 1] + $clearance}]-[expr {[lindex $tables end 3] - $clearance}]"
+} else {
+    set west_low [expr {[lindex $tables 0 3] + $clearance}]
+    set west_high [expr {[lindex $tables end 1] - $clearance}]
+    set west_middle [expr {($west_low + $west_high) / 2}]
+    set test_half 60.0
+    set lane1_region "left:$west_low-[expr {$west_middle - $test_half}]"
+    set test_region "left:[expr {$west_middle - $test_half}]-[expr {$west_middle + $test_half}]"
+    set lane0_region "left:[expr {$west_middle + $test_half}]-$west_high"
+}
 
 # Readout on the east edge, beside the middle band between the banks
 set east_banks {}
@@ -91,4 +101,48 @@ if {[llength $missing]} {
 if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne ""} {
     source $::env(PIN_PLACES)
     puts "Pins placed as in $::env(PIN_PLACES)"
+}
+
+# Keep an earlier layout's pin order in a new outline
+# Each group's pins are sorted along their edge by their places in the
+# earlier layout and spread evenly over the group's region here, on the
+# same layers, snapped to the tracks (0.48 um across, 0.42 um up).
+if {[info exists ::env(PIN_ORDER)] && $::env(PIN_ORDER) ne ""} {
+    set earlier {}
+    set stream [open $::env(PIN_ORDER)]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^place_pin -pin_name (\S+) -layer (\S+) -location \{(\S+) (\S+)\}} $line -> name layer x y]} {
+            dict set earlier $name [list $layer $x $y]
+        }
+    }
+    close $stream
+    foreach {region patterns} $groups {
+        if {![regexp {^(left|right|top):([-0-9.]+)-([-0-9.]+)$} $region -> edge low high]} {
+            utl::error FLW 912 "Cannot read the pin region $region."
+        }
+        set along [expr {$edge eq "top" ? 2 : 3}]
+        set ordered {}
+        foreach port [get_ports $patterns] {
+            set name [get_full_name $port]
+            if {![dict exists $earlier $name]} {
+                utl::error FLW 913 "$name has no place in $::env(PIN_ORDER)."
+            }
+            lappend ordered [list $name {*}[dict get $earlier $name]]
+        }
+        set ordered [lsort -real -index $along $ordered]
+        set step [expr {($high - $low) / [llength $ordered]}]
+        set index 0
+        foreach pin $ordered {
+            lassign $pin name layer
+            set position [expr {$low + ($index + 0.5) * $step}]
+            if {$edge eq "top"} {
+                set location [list [expr {round($position / 0.48) * 0.48}] $die_y1]
+            } else {
+                set location [list [expr {$edge eq "left" ? 0.0 : $die_x1}] [expr {round($position / 0.42) * 0.42}]]
+            }
+            place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+            incr index
+        }
+        puts [format "Pins %d on %s in the order of %s" [llength $ordered] $region [file tail $::env(PIN_ORDER)]]
+    }
 }
