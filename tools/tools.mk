@@ -127,7 +127,8 @@ $(KEY_DIR)/place.key: $(KEY_DIR)/floorplan.key FORCE
 	+$(call content_key,$< $(PLACE_INPUTS),$(LAYOUT_SETTINGS) PORT_BUFFER)
 
 $(KEY_DIR)/cts.key: $(KEY_DIR)/place.key FORCE
-	+$(call content_key,$< $(CTS_INPUTS),$(LAYOUT_SETTINGS) SRAM_CLOCK_LEAD CTS_ROOT_BUFFER CTS_LOAD_RATIO CTS_MAX_SINK_SLEW)
+	+$(call content_key,$< $(CTS_INPUTS),$(LAYOUT_SETTINGS) SRAM_CLOCK_LEAD CTS_ROOT_BUFFER CTS_LOAD_RATIO CTS_MAX_SINK_SLEW \
+	  CTS_GATE_REACH)
 
 $(KEY_DIR)/grt.key: $(KEY_DIR)/cts.key FORCE
 	+$(call content_key,$< $(GRT_INPUTS),$(LAYOUT_SETTINGS))
