@@ -42,7 +42,8 @@ test-content-keys:
 # Synthesis, placement, equivalence, the early constraint check and the
 # floorplan check come from the tool include
 ci: test-content-keys bench-mutants eco-bench-mutants test-eco-bench trace-compare model-compare eco-model-compare test-eco-model-compare \
-	grade-bench grade-model-compare test-grade-trace-compare place check-floorplan test-check-floorplan equiv early scan-shift test-scan-shift xcheck test-xcheck
+	grade-bench grade-model-compare test-grade-trace-compare place check-floorplan test-check-floorplan equiv early scan-shift test-scan-shift xcheck test-xcheck \
+	compact-place check-compact-outline test-check-compact-outline check-floorplan-compact test-check-floorplan-compact
 
 # Layout picture of the final design for the README
 LAYOUT_IMAGE = doc/images/layout.png
@@ -100,19 +101,24 @@ feed-points-check: $(FLOW_RESULTS)/6_final.def
 # The grade and the lower-power revision need only the base's placement and
 # the ECO's RTL and traces, so they run beside the base and the ECO once
 # those are made, each with its output in a log of its own.
-GRADE_SIGNOFF_LOG = $(SIGNOFF_OUT)/signoff-grade.log
-LP_SIGNOFF_LOG    = $(SIGNOFF_OUT)/signoff-lp.log
+GRADE_SIGNOFF_LOG   = $(SIGNOFF_OUT)/signoff-grade.log
+LP_SIGNOFF_LOG      = $(SIGNOFF_OUT)/signoff-lp.log
+COMPACT_SIGNOFF_LOG = $(SIGNOFF_OUT)/signoff-compact.log
 
+# The compact derivative shares the lower-power revision's RTL copy, its
+# traces and its design file, which are made before the parallel runs start.
 signoff:
-	$(MAKE) --no-print-directory $(FLOW_RESULTS)/3_place.def $(ECO_DIR)/design.json $(ECO_TRACE)/eco/.traced
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/3_place.def $(ECO_DIR)/design.json $(ECO_TRACE)/eco/.traced \
+	  $(LP_DIR)/design.json $(LP_TRACE)/.traced
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	{ $(MAKE) --no-print-directory signoff-grade > $(GRADE_SIGNOFF_LOG) 2>&1; echo $$? > $(GRADE_SIGNOFF_LOG).status; } & \
 	{ $(MAKE) --no-print-directory signoff-lp > $(LP_SIGNOFF_LOG) 2>&1; echo $$? > $(LP_SIGNOFF_LOG).status; } & \
+	{ $(MAKE) --no-print-directory signoff-compact > $(COMPACT_SIGNOFF_LOG) 2>&1; echo $$? > $(COMPACT_SIGNOFF_LOG).status; } & \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	wait; \
-	for log in $(GRADE_SIGNOFF_LOG) $(LP_SIGNOFF_LOG); do \
+	for log in $(GRADE_SIGNOFF_LOG) $(LP_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG); do \
 	  echo "=== $$log"; \
 	  grep -E "^(PASS|FAIL|SIGNOFF|figures)" $$log; \
 	  [ "$$(cat $$log.status)" = 0 ] || { tail -20 $$log; status=1; }; \
@@ -830,7 +836,7 @@ COMPACT_RESULTS  = $(COMPACT_FLOW)/results/ihp-sg13g2/$(DESIGN_NAME)/base
 COMPACT_SETTINGS ?= CORE_DIMENSIONS="2174.40 1663.20" TABLE_PLACE=west COLUMN_GAP=91.63 BANK_CHANNEL=160.0 \
 	MACRO_PLACE_HALO="0 0" \
 	PIN_ORDER=$(FLOW_RESULTS)/3_2_place_iop.tcl PORT_BUFFER=sg13g2_buf_4 \
-	CTS_ROOT_BUFFER=sg13g2_buf_8 CTS_LOAD_RATIO=1.0 CTS_MAX_SINK_SLEW=0.12
+	CTS_ROOT_BUFFER=sg13g2_buf_8 CTS_LOAD_RATIO=1.0 CTS_MAX_SINK_SLEW=0.12 CTS_GATE_REACH=400
 COMPACT_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_BUILD=$(CURDIR)/$(COMPACT_FLOW) \
 	RTL_FILES="$(abspath $(LP_RTL_FILES))" $(COMPACT_SETTINGS)
 COMPACT_INPUTS = $(LP_RTL)/.patched $(FLOW_RESULTS)/3_place.odb
@@ -870,6 +876,14 @@ test-check-compact-outline: check-compact-outline
 	  cat $(COMPACT_OUTLINE_TEST)/turned.log; echo "check passed a table turned to face west"; exit 1; fi
 	grep "^FAIL" $(COMPACT_OUTLINE_TEST)/turned.log
 	grep -q "^FAIL SRAM places and orientations" $(COMPACT_OUTLINE_TEST)/turned.log
+	if [ -f $(COMPACT_RESULTS)/6_final.def ]; then \
+	  $(PYTHON) tests/cases/wire_in_keepout.py $(COMPACT_RESULTS)/6_final.def $(COMPACT_OUTLINE_TEST)/wired.def || exit 1; \
+	  if $(PYTHON) flow/check_compact_outline.py $(FLOW_RESULTS)/3_place.def $(COMPACT_OUTLINE_TEST)/wired.def \
+	    > $(COMPACT_OUTLINE_TEST)/wired.log; then \
+	    cat $(COMPACT_OUTLINE_TEST)/wired.log; echo "check passed a wire in the keep-out"; exit 1; fi; \
+	  grep "^FAIL" $(COMPACT_OUTLINE_TEST)/wired.log; \
+	  grep -q "^FAIL keep-out holds none of the" $(COMPACT_OUTLINE_TEST)/wired.log || exit 1; \
+	  echo "check failed on a wire in the keep-out of the routed layout, as it must"; fi
 	@echo "check failed on two pins that traded places and on a table turned to face west, as it must"
 
 .PHONY: check-floorplan-compact clock-report-compact check-topmetal2-compact
@@ -881,3 +895,76 @@ check-floorplan-compact clock-report-compact check-topmetal2-compact: %-compact:
 .PHONY: test-check-floorplan-compact
 test-check-floorplan-compact: $(COMPACT_INPUTS)
 	$(COMPACT_MAKE) test-check-floorplan-supply
+
+# Placed density by zone of the derivative (ZONE_STAGE: 3_place or 6_final)
+ZONE_STAGE ?= 3_place
+.PHONY: zone-report-compact
+zone-report-compact:
+	mkdir -p $(COMPACT_DIR)/zones
+	TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef SC_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  ADDITIONAL_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" ZONE_DEF=$(COMPACT_RESULTS)/$(ZONE_STAGE).def \
+	  $(OPENROAD) -exit -no_init flow/zone_report.tcl > $(COMPACT_DIR)/zones/$(ZONE_STAGE).log 2>&1 \
+	  || { tail -5 $(COMPACT_DIR)/zones/$(ZONE_STAGE).log; exit 1; }
+	sed -n '/^zone /,$$p' $(COMPACT_DIR)/zones/$(ZONE_STAGE).log
+
+# Hand-off views and own checks of the derivative
+# Each runs the base's target in the derivative's recursive make. The
+# derivative's RTL is the lower-power revision's copy itself, so that
+# revision's trace comparison with the ECO's, its model comparison and its
+# register file gate proof are the derivative's.
+COMPACT_VIEWS = $(COMPACT_FLOW)/views/base
+
+.PHONY: handoff-compact views-check-compact xcheck-compact equiv-compact scan-shift-compact \
+	timing-budget-compact layout-image-compact feed-points-check-compact
+handoff-compact: $(COMPACT_INPUTS)
+	$(COMPACT_MAKE) views-base
+	rm -rf $(COMPACT_VIEWS)/rtl
+	mkdir -p $(COMPACT_VIEWS)/rtl
+	cp $(LP_RTL)/*.v $(COMPACT_VIEWS)/rtl/
+
+views-check-compact: handoff-compact
+	$(COMPACT_MAKE) views-check-base
+
+xcheck-compact: $(COMPACT_INPUTS)
+	$(COMPACT_MAKE) xcheck DFT_BUILD=$(CURDIR)/build/dft_compact
+
+equiv-compact: $(COMPACT_INPUTS)
+	$(COMPACT_MAKE) equiv EQUIV_ODB=$(CURDIR)/$(COMPACT_RESULTS)/6_final.odb
+
+scan-shift-compact: $(COMPACT_INPUTS)
+	$(COMPACT_MAKE) scan-shift SCAN_ODB=$(CURDIR)/$(COMPACT_RESULTS)/6_final.odb DFT_BUILD=$(CURDIR)/build/dft_compact
+
+timing-budget-compact:
+	$(MAKE) --no-print-directory timing-budget SIGNOFF_RUN=build/signoff/nemours_rbn_compact
+
+layout-image-compact:
+	mkdir -p build/images
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(COMPACT_RESULTS)/6_final.def \
+	  IMAGE=build/images/layout_compact_full.png $(OPENROAD) -exit -no_init flow/draw_layout.tcl > build/images/draw_compact.log 2>&1
+	convert build/images/layout_compact_full.png -resize 640x640 -colors 64 doc/images/layout_compact.png
+
+# The feed points follow the derivative's TopMetal1 straps
+feed-points-check-compact: $(COMPACT_RESULTS)/6_final.def
+	mkdir -p build/signoff
+	$(PYTHON) flow/feed_points.py $< --output build/signoff/feed_points_compact.toml
+	cmp build/signoff/feed_points_compact.toml signoff/nemours_rbn_compact.power.toml \
+	  || { echo "signoff/nemours_rbn_compact.power.toml is stale: regenerate it with flow/feed_points.py"; exit 1; }
+
+# The derivative's traces are the lower-power revision's: this reads them,
+# and the ECO's, without writing to either folder, so that it may run beside
+# the revision's sign-off
+.PHONY: compact-trace-compare
+compact-trace-compare: $(LP_TRACE)/.traced $(ECO_TRACE)/eco/.traced
+	for stimulus in $(notdir $(basename $(ECO_STIMULI))); do \
+	  cmp $(ECO_TRACE)/eco/$$stimulus.trace $(LP_TRACE)/$$stimulus.trace || exit 1; \
+	  echo "$$stimulus: the derivative's trace (its RTL is the lower-power revision's) equals the ECO's, $$(grep -c '^C ' $(LP_TRACE)/$$stimulus.trace) cycles"; \
+	done
+
+# Sign-off of the derivative, after its views and the project's own checks
+.PHONY: signoff-compact
+signoff-compact: handoff-compact views-check-compact feed-points-check-compact check-compact-outline \
+	test-check-compact-outline clock-report-compact check-topmetal2-compact check-floorplan-compact \
+	test-check-floorplan-compact xcheck-compact equiv-compact scan-shift-compact compact-trace-compare
+	$(SIGNOFF) run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory timing-budget-compact
+	$(MAKE) --no-print-directory power-report POWER_NAME=nemours_rbn_compact

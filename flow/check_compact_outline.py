@@ -59,6 +59,44 @@ def layer_blockages(path):
     return found
 
 
+def routed_points_inside(path, box):
+    """Count the wire and via points of every net, those of signal nets, and
+    those that lie inside a box."""
+    x0, y0, x1, y1 = box
+    inside = 0
+    points = 0
+    signal_points = 0
+    section = None
+    point = re.compile(r"\( (\*|-?\d+) (\*|-?\d+)(?: -?\d+)? \)")
+    last = None
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if re.match(r"(SPECIALNETS|NETS) \d+ ;", text):
+                section = text.split()[0]
+                continue
+            if text.startswith("END SPECIALNETS") or text.startswith("END NETS"):
+                section = None
+                continue
+            if section is None:
+                continue
+            if text.startswith("- "):
+                last = None
+            if "ROUTED" not in text and not text.startswith("NEW"):
+                continue
+            if "+ ROUTED" in text or text.startswith("NEW"):
+                last = None
+            for x, y in point.findall(text):
+                x = last[0] if x == "*" else int(x)
+                y = last[1] if y == "*" else int(y)
+                last = (x, y)
+                points += 1
+                signal_points += section == "NETS"
+                if x0 < x < x1 and y0 < y < y1:
+                    inside += 1
+    return points, signal_points, inside
+
+
 def pin_layer(text):
     """Return a pin's layer."""
     match = re.search(r"\+ LAYER (\S+)", text)
@@ -100,9 +138,16 @@ def main():
     corner = (die[2] - round(KEEPOUT_UM * units), die[3] - round(KEEPOUT_UM * units), die[2], die[3])
     check("keep-out %s blocked for cells" % (corner,), corner in blockages,
           "no hard placement blockage on it")
-    layers = layer_blockages(arguments.layout_def)
-    missing = [layer for layer in KEEPOUT_LAYERS if (layer, corner) not in layers]
-    check("keep-out blocked on %s" % ", ".join(KEEPOUT_LAYERS), not missing, "missing on %s" % missing)
+    # Before routing the keep-out holds a blockage on each routing layer;
+    # the routed layout, whose DEF keeps no layer blockage, holds no wire or
+    # via of any net in it
+    points, signal_points, inside = routed_points_inside(arguments.layout_def, corner)
+    if not signal_points:
+        layers = layer_blockages(arguments.layout_def)
+        missing = [layer for layer in KEEPOUT_LAYERS if (layer, corner) not in layers]
+        check("keep-out blocked on %s" % ", ".join(KEEPOUT_LAYERS), not missing, "missing on %s" % missing)
+    check("keep-out holds none of the %d wire and via points (%d of signal nets)" % (points, signal_points),
+          points > 0 and inside == 0, "%d lie in it" % inside)
 
     # Pins: names, edges, layers and order along each edge, against the base.
     # The supply pins are the TopMetal1 straps, held below with the feed

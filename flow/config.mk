@@ -126,6 +126,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CTS_ROOT_BUFFER   ?= sg13g2_buf_16
 export CTS_LOAD_RATIO    ?=
 export CTS_MAX_SINK_SLEW ?=
+# A derivative whose tree feeds a clock gate over a long wire sets the reach
+# beyond which post_cts.tcl buffers it half way (CTS_GATE_REACH, um).
+export CTS_GATE_REACH    ?=
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -root_buf $(CTS_ROOT_BUFFER) \
 	-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} $(if $(CTS_LOAD_RATIO),-load_ratio $(CTS_LOAD_RATIO)) \
 	$(if $(CTS_MAX_SINK_SLEW),-max_sink_slew $(CTS_MAX_SINK_SLEW))

@@ -48,6 +48,49 @@ if {$unit_buffers} {
     puts "Unit gates: $unit_buffers clock buffers added"
 }
 
+# Buffer a long clock wire into a clock gate
+# A gate's clock pin can hang on a branch of the tree far from its place:
+# in the compact derivative's lane zone the tree fed lane 0's unit gate from
+# a buffer 860 um away, and the routed wire left 0.214 ns of slew at its
+# clock pin at the slow corner. Where CTS_GATE_REACH is set, a gate whose
+# clock driver lies further than that (in x plus y) gets a buffer of drive 8
+# half way along.
+if {[info exists ::env(CTS_GATE_REACH)] && $::env(CTS_GATE_REACH) ne ""} {
+    set reach [expr {$::env(CTS_GATE_REACH) * $dbu}]
+    set reach_buffers 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} continue
+        set gate_box [$inst getBBox]
+        set driver_box [$driver getBBox]
+        set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2.0}]
+        set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2.0}]
+        set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
+        set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
+        set distance [expr {abs($gate_x - $driver_x) + abs($gate_y - $driver_y)}]
+        if {$distance <= $reach} continue
+        insert_buffer -load_pins [list [$inst getName]/CLK] -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {($gate_x + $driver_x) / 2.0 / $dbu}] [expr {($gate_y + $driver_y) / 2.0 / $dbu}]] \
+            -buffer_name gate_clock_buffer_$reach_buffers -net_name gate_clock_$reach_buffers
+        puts [format "Gate clock: %s fed from %s over %.0f um, buffered half way" [$inst getName] [$driver getName] \
+            [expr {$distance / $dbu}]]
+        incr reach_buffers
+    }
+    if {$reach_buffers} {
+        detailed_placement
+    }
+    puts "Gate clock: $reach_buffers buffers on clock wires longer than $::env(CTS_GATE_REACH) um"
+}
+
 # Start the SRAM branch at the clock port
 set port_net [[$block findBTerm clk] getNet]
 set branch_net [odb::dbNet_create $block sram_clock]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a copy of a DEF with two pins' places swapped."""
+"""Write a copy of a DEF with two pins' places swapped (placed or fixed)."""
 
 import re
 import sys
@@ -13,7 +13,7 @@ def main():
     # Find each pin's placement
     places = {}
     for name in (first, second):
-        match = re.search(r"^    - %s \+ NET .*?(\+ PLACED \( -?\d+ -?\d+ \) \w+)" % re.escape(name), text,
+        match = re.search(r"^    - %s \+ NET .*?(\+ (?:PLACED|FIXED) \( -?\d+ -?\d+ \) \w+)" % re.escape(name), text,
                           re.MULTILINE | re.DOTALL)
         if not match:
             sys.exit("no placed pin %s in %s" % (name, source))
