@@ -521,3 +521,77 @@ status column says what a run has shown since.
        the slow and fast corners.
      - the clock report of the revision
      - done: largest register or gate clock-pin slew 0.129 ns slow, 0.059 ns fast (run 024), after the clock report failed attempts 1 to 4
+
+Compact derivative at 115 MHz
+-----------------------------
+
+The plan of the compact derivative (Design specification, Compact derivative
+at 115 MHz) was reviewed against its budgets and physical feasibility before
+any layout, from the requirements, the plan, the released floorplan, pin and
+grid scripts, the layout records and the SRAM macros' abstracts, with the
+base's placed cell areas by unit; nothing was run for the review. Rows CD1 to
+CD3 are its findings, named apart from the C rows above. The status column
+says what a run has shown since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - CD1
+     - The lane zone was sized from the lanes' flops alone. With their logic
+       the lanes take about 340,000 um² in the base's west zone, which in a
+       370 um zone is 55 to 60%, against a placement density of 0.60. The
+       gaps had been sized at 110 um where the released layout routes with
+       40.16 and 91.63 um.
+     - serious
+     - The column gap as released (91.63 um), the lane zone about 450 um
+       wide; lane 0's first stages may use the west end of the register
+       file's strip.
+     - placement density and global-route overflow by zone on the first
+       placed trial
+     - done: lane zone 480.02 um wide at 39.6%, the lanes' cells 239,338 um²
+       in all, channels at about 65%, no global-route overflow in any zone
+       (run 026)
+   * - CD2
+     - The die goal is missed as written and is not checked: the flow rounds
+       a 2,174 x 1,664 um core up to 2,174.40 x 1,666.98 um, a die of
+       3,706,438 um², and the released limits allow up to 4,116,000 um² with
+       no ratio.
+     - serious
+     - The core set on the grid at 2,174.40 x 1,663.20 um (4,530 sites, 440
+       rows), a die of 2,193.60 x 1,685.88 um = 3,698,146 um², ratio 1.301;
+       the die goal in the derivative's sign-off configuration; the ratio,
+       keep-out and pin order per edge in the project's outline check.
+     - the sign-off goal ``die_area_um2`` at most 3,700,000, and ``make
+       check-compact-outline`` with its failing cases
+     - done: die 3,698,146 um² in sign-off, outline check passing and shown
+       failing on swapped pins, a table turned the other way and a wire in
+       the keep-out (run 026)
+   * - CD3
+     - An event input that crosses a turned table runs about 221 um on
+       Metal5, the top signal layer, into a ``sg13g2_buf_2`` port buffer: an
+       antenna ratio of about 218 against the kit's 200, on all 68 event
+       inputs.
+     - minor
+     - A port buffer with a larger gate (``sg13g2_buf_4``, ratio about 148)
+       or a diode on these inputs.
+     - sign-off's antenna check on the first routed trial
+     - done by diodes: the drive-4 port buffers were placed but repair sized
+       most of them down; the router's antenna repair put a diode on 66 of
+       the 68 event inputs, and sign-off's antenna check passed (run 026)
+
+The review recomputed the width (2,172.3 um) and the height stack
+(1,662.74 um) in the gridded core, the TopMetal1 straps' crossings of each
+turned table's supply pins, the free Metal5 tracks over a turned table, the
+room for the 20 test pins between the tables, both loops, the SRAM clock lead
+and the IR drop, and found them to close. It left open, not shown failing,
+that every Metal2 pin of a turned table leaves against Metal2's preferred
+direction; the first routed trial reached every one with no violation (run
+026). It estimated the smallest die of this arrangement at about
+3,650,000 um².

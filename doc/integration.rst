@@ -12,7 +12,9 @@ run ``full2`` and the hand-off views that ``make handoff-base`` built from it.
 The ECO revision's layout (run record 013) gives the same figures wherever
 this text does not name it. The 133 MHz grade and the lower-power revision
 have layouts of their own, and their figures are given where they differ
-(run records 020 and 024).
+(run records 020 and 024). The compact derivative has an outline of its own
+as well; its outline, pins, power, clocks and port timing are in the
+sections below and in Compact derivative (run record 026).
 
 Revisions
 ---------
@@ -50,6 +52,12 @@ decides a conflict between the two event lanes for one bank, and in a
      - its own layout at 115 MHz, with the base's pin places, outline,
        keep-out, SRAM places and power grid
      - see the README for its sign-off and release
+   * - compact derivative
+     - as the lower-power revision, from the same RTL
+     - its own layout at 115 MHz in an outline of 2,193.60 x 1,685.88 um,
+       10% smaller, with the tables turned on the west edge; the base's pin
+       edges and order, keep-out corner and grid pitch
+     - see the README for its sign-off and release
 
 Choose the base unless your system needs lane 0 to be favoured in conflicts.
 Choose the lower-power revision in place of the ECO revision at 115 MHz if
@@ -59,6 +67,16 @@ every cycle, takes the same software, and drops into the same place in the
 floorplan with the same pins, SRAM places and TopMetal2 feed points. Its GDS,
 netlist, SPEF, Liberty and LEF views are its own, and its clock latency is
 about 0.45 ns longer than the ECO revision's (below).
+Choose the compact derivative in place of the lower-power revision where
+the chip has less room for the block: it is 2,193.60 x 1,685.88 um
+(3,698,146 um², against 4,115,843 um²), behaves as the lower-power revision
+and the ECO revision at every port in every cycle, takes the same software,
+and keeps the pin edges and the order of the pins along each edge, the
+200 x 200 um keep-out in the north-east corner, the TopMetal1 strap pitch and
+the TopMetal2 feed rows. Its pins sit at other places along each edge, its
+feed points are fewer, and its GDS, netlist, SPEF, Liberty and LEF views are
+its own (Compact derivative, below). It does not drop into the base's place
+in the floorplan.
 Choose the 133 MHz grade if your chip runs the core clock above 115 MHz; it
 behaves as the ECO revision cycle for cycle, so it takes the same software
 and the same clock ratio for AXI4-Lite, and it drops into the same place in
@@ -619,6 +637,170 @@ holds the LEF's 236 pins to the DEF's by name, layer, edge and position, and
 found no difference. ``make test-views-check`` shows the check failing on a
 model with one arc 20% longer and on an abstract with one pin moved to
 another edge.
+
+Compact derivative
+------------------
+
+The compact derivative is the lower-power revision's RTL in an outline of
+its own (Design specification, Compact derivative at 115 MHz). Wherever this
+section gives no figure, the base's text holds for it. Its figures are from
+its layout of run record 026 and its sign-off run ``nemours_rbn_compact``.
+
+Outline, keep-out and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is a rectangle of 2,193.60 x 1,685.88 um (3,698,146 um², width
+1.301 times the height), a core of 2,174.40 x 1,663.20 um with the base's
+margins of 9.6 um on the west and east and 11.34 um on the south and north.
+The keep-out is the north-east 200 x 200 um of this outline, from x 1,993.6
+and y 1,485.88 um, free of cells, wires and straps and of obstructions in the
+LEF abstract, as in the base. Signals use Metal1 to Metal5, the supply
+TopMetal1, and TopMetal2 is left to you.
+
+Each edge holds the base's ports in the base's order; only the places along
+the edge change. Pin centres from the LEF abstract, measured from the
+outline's south-west corner; west and east pins are on Metal3, north pins on
+Metal2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span
+   * - West
+     - event lanes 0 and 1, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 90
+     - lane 1 at y 42.0 to 765.2, the clock, reset and test pins at y 817.3
+       to 866.9 with ``clk`` at 851.3, lane 0 at y 919.0 to 1,642.2
+   * - East
+     - ``rdo_valid``, ``rdo_ready``, ``rdo_data[31:0]``, ``rdo_last``
+     - 35
+     - y 632.1 to 842.5
+   * - North
+     - ``s_axi_*``, ``irq``, ``ctrl_rst_n``, ``ctrl_phase``
+     - 109
+     - x 229.0 to 1,965.6
+   * - South
+     - none
+     - 0
+     -
+
+The event pins lie in front of the turned pixel tables, whose 191 um their
+wires cross on Metal5 inside the block; the block puts an antenna diode on
+each of those inputs. The event budget still assumes the ingest block beside
+the west edge.
+
+Power
+~~~~~
+
+The supply pins are the TopMetal1 straps at the base's pitch and offsets
+(VSS at x = 24.6 + 50k um, VDD at x = 49.6 + 50k um), running over the
+derivative's core and stopping at its keep-out: 43 VDD and 44 VSS straps.
+Feed them with TopMetal2 straps on the base's rows (VDD at y = 100, 300, ...
+1,500 um, VSS at y = 200, 400, ... 1,600 um); the block's IR analysis takes
+every crossing with a strap of the same net, 340 VDD and 348 VSS feed points
+(``signoff/nemours_rbn_compact.power.toml``, generated by
+``flow/feed_points.py`` from the final DEF). Sign-off measured a static drop
+of 0.365 mV (0.030%) on the worse rail at 22.80 mW on the workload.
+
+The power on the workload, typical corner, by group (mW, ``make
+power-report``), against the lower-power revision's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Total (mW)
+     - Registers
+     - Clock network
+     - SRAMs
+     - Logic
+   * - lower-power revision (run 024)
+     - 22.83
+     - 11.06
+     - 5.07
+     - 3.38
+     - 3.31
+   * - compact derivative (run 026)
+     - 22.80
+     - 11.07
+     - 4.95
+     - 3.38
+     - 3.39
+
+Clocks
+~~~~~~
+
+The clocks are the lower-power revision's at 115 MHz. The derivative's tree
+is shorter than the lower-power revision's on the smaller die: its clock
+report (``make clock-report-compact``) measured the insertion delay to the
+``clk`` registers at 1.978 to 2.317 ns (mean 2.171), 1.233 to 1.450 ns
+(1.351) and 0.805 to 0.946 ns (0.876) at the slow, typical and fast corners,
+and its ``ctrl_clk`` registers within 0.039 ns of that mean. Its views give
+the latencies from the ``clk`` pin; give the pin this latency as its
+insertion delay when you build your tree.
+
+Port timing
+~~~~~~~~~~~
+
+The derivative keeps the 115 MHz budgets. Its views state these worst arcs,
+made as for the base from its own models (``make views-check-compact``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface, compact derivative
+     - Setup
+     - Hold
+     - Latest output
+     - Earliest output
+   * - ``evt0_*``
+     - 0.933
+     - 0.660
+     - 3.061
+     - 1.086
+   * - ``evt1_*``
+     - 0.967
+     - 0.662
+     - 3.100
+     - 1.067
+   * - ``rdo_*``
+     - 0.851
+     - 0.540
+     - 3.035
+     - 1.015
+   * - ``s_axi_*``, ``irq``
+     - 2.194
+     - 0.544
+     - 4.194
+     - 1.111
+   * - ``ctrl_phase``
+     -
+     -
+     - 3.754
+     - 1.298
+   * - ``rst_n``, ``ctrl_rst_n``
+     - -0.957
+     -
+     -
+     -
+   * - ``scan_*``
+     - -0.546
+     - 0.548
+     - 4.077
+     - 1.100
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff-compact`` builds the derivative's views into
+``build/compact/flow/views/base/``, with the same files as the base's, and
+its LEF and Liberty files are committed in ``views/compact/`` and held by the
+sign-off ``rebuilt`` check.
+
 
 After power-up
 --------------

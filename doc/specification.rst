@@ -1743,6 +1743,340 @@ slew bound, needed to hold 0.2 ns at every clock pin, costs about 0.55 mW of
 clock power against the first layout, which had no bound and missed that
 slew at two unit gates.
 
+Compact derivative at 115 MHz
+-----------------------------
+
+The compact derivative (``nemours_rbn_compact``) is the lower-power
+revision's RTL and function at 115 MHz in a smaller outline, for chips that
+have less room for the block. Its RTL is the lower-power revision's copy
+itself (``rtl/`` with ``eco/arbitration.patch`` and ``lp/power.patch``), with
+no patch of its own, so its per-cycle traces are that revision's, equal to
+the ECO's byte for byte. It signs off against the 115 MHz limits, with two
+goals of its own: a die of at most 3,700,000 um², 10% below the base's
+4,115,843 um², and at most 23.9 mW on the testbench's ``workload`` run,
+whole. The clocks, modes, port budgets, IR drop, layers, the 200 x 200 um
+keep-out in the north-east corner and the pin edges are the base's, and each
+edge keeps the base's pin order.
+
+Why the tables turn
+~~~~~~~~~~~~~~~~~~~
+
+The base's arrangement cannot shrink at 1.3:1. Its width is set by the
+upright tables (784.48 um) beside the two bank columns (2 x 685.49 um) and
+two gaps, and its height by the four bank rows (879.08 um), two channels, the
+middle band and the keep-out above column B. The derivative turns both
+tables by 90 degrees and stands them on the west edge, pins east, so that
+they take 191.34 um of the width, and gives the lanes the width between the
+tables and column A.
+
+Outline
+~~~~~~~
+
+The core is set on the site and row grid, not sized by the 52% rule
+(``CORE_DIMENSIONS``): 2,174.40 x 1,663.20 um, 4,530 sites of 0.48 um and
+440 rows of 3.78 um. With the base's margins (9.6 um east and west, 11.34 um
+north and south) the die is 2,193.60 x 1,685.88 um = 3,698,146 um², at a
+width-to-height ratio of 1.301 (core 1.307). The sizing rule, which rounds a
+core up to whole sites and rows, would have given 2,174.40 x 1,666.98 um from
+an estimated 2,174 x 1,664 um core, a die of 3,706,438 um², over the goal;
+the set core avoids that rounding.
+
+By the specification's rule (synthesized cells plus macros over the core
+less the keep-out) the derivative's synthesized cells (its own synthesis of
+the lower-power RTL) and the ten macros fill 57.7% of its core, against 52%
+for the base; the placed cells, with scan, buffers and repair, fill 61.8%
+(floorplan check, run 026).
+
+Macro places
+~~~~~~~~~~~~
+
+Lower-left corners in um from the die's origin, as the floorplan script
+places them and the derivative's outline check holds them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place (x, y)
+     - Orientation
+     - Pins face
+   * - Lane 1 table
+     - 9.60, 11.34
+     - R90 (DEF W)
+     - east
+   * - Lane 0 table
+     - 9.60, 888.30
+     - R90 (DEF W)
+     - east
+   * - Banks 0 and 4 (row 1)
+     - 720.96 and 1,498.08, 11.34
+     - MX (DEF FS)
+     - north
+   * - Banks 1 and 5 (row 2)
+     - 720.96 and 1,498.08, 389.34
+     - R0 (DEF N)
+     - south
+   * - Banks 2 and 6 (row 3)
+     - 720.96 and 1,498.08, 865.62
+     - MX (DEF FS)
+     - north
+   * - Banks 3 and 7 (row 4)
+     - 720.96 and 1,498.08, 1,243.62
+     - R0 (DEF N)
+     - south
+
+Column B is flush with the core's east edge. Column A stands 91.63 um west of
+it (``COLUMN_GAP``), the column gap with which the base routes. The channels
+are set at 160 um (``BANK_CHANNEL``) and land on the rows at 158.2 um each;
+the middle band between rows 2 and 3 is 256.5 um high; row 4 ends 22.49 um
+below the keep-out. The bands and gaps, from the floorplan script's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band or gap
+     - Size
+     - Set by
+   * - Tables and their halo
+     - 191.34 + 20 um wide
+     - the tables' turned width
+   * - Lane zone
+     - 480.02 um wide (between the tables' and column A's halos), 1,663.20 um
+       high
+     - the width left over; the review's case CD1 asked for about 450 um
+   * - Column gap
+     - 91.63 um
+     - the base's routed column gap
+   * - Bank channels
+     - 158.2 um each
+     - ``BANK_CHANNEL`` 160 um, snapped to rows
+   * - Middle band
+     - 256.5 um
+     - the height left between the bank rows and the keep-out
+   * - Gap between the tables
+     - 94.24 um (52.48 um of pins)
+     - the tables' length and the core's height
+
+Density by zone
+~~~~~~~~~~~~~~~
+
+``make zone-report-compact`` reports the placed cells by zone, with the
+zone's free row area (rows less hard blockages). On the first placed trial
+(run 026):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Cells (um²)
+     - Free rows (um²)
+     - Density
+     - Of which lanes (um²)
+   * - Lane zone
+     - 315,907
+     - 798,369
+     - 39.6%
+     - 155,095
+   * - Bank channels, each
+     - 50,092 to 50,524
+     - 77,735 to 77,783
+     - 64.4 to 65.0%
+     - 0
+   * - Middle band
+     - 122,644
+     - 309,696
+     - 39.6%
+     - 40,889
+   * - Strip above the bank rows
+     - 61,383
+     - 244,309
+     - 25.1%
+     - 40,670
+   * - Column gap, south and north
+     - 230 and 337
+     - 31,811 and 32,787
+     - 0.7 and 1.0%
+     - 0
+
+The lanes' cells take 239,338 um² in all: 155,095 um² in the lane zone, the
+rest in the middle band and the strip above the bank rows, beside their
+pins and the arbiter. The bank channels hold their accumulators by placement
+regions, as in the base, at about 65%. Global routing ended with no overflow
+in any zone (run 026).
+
+Routing supply in the gaps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every net between the middle band and the channels of column B crosses the
+column gap, and those of column A pass west of it through the lane zone. The
+91.63 um column gap gives 190 tracks at 0.48 um on each vertical layer
+(Metal2, Metal4) and, across its height, the horizontal layers (Metal3,
+Metal5); the global router keeps 30% of Metal2 and 5% of Metal4 in
+reserve there, as in the base. The gap between the tables carries only the
+clock, reset and test pins.
+
+Grid over the turned tables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Turned by 90 degrees, a table's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on
+Metal4 run east-west, parallel to the Metal5 stripes of the bank's grid, so a
+grid of its own orientation joins them to the core's TopMetal1 straps
+(5 um at a 50 um pitch, VSS at 24.6 um + k x 50 um and VDD at 49.6 um + k x
+50 um from the die's west edge) by stacked vias from Metal4 to TopMetal1
+where the straps cross them. Each of the 68 ``VSS!`` stripes is crossed by
+four VSS straps and each of the 64 ``VDDARRAY!`` stripes by three VDD straps;
+the 68 short ``VDD!`` pins, in a 38.8 um band beside the pin edge, are
+crossed by the VDD strap at 199.6 um, which overlaps them by 3.84 um, enough
+for one via stack of 3.84 x 2.81 um on each. The floorplan check fails
+where any supply shape of any macro takes no via of its grid, and is shown
+failing on a turned table whose vias are taken out.
+
+Pins
+~~~~
+
+Each edge keeps the base's pin order, read from the base's placed pins
+(``PIN_ORDER``) and spread evenly over the edge's region, on the base's
+layers, snapped to the tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Region (um from the die's south or west corner)
+   * - Lane 1, ``evt1_*`` (35)
+     - west, in front of the lane 1 table
+     - 31.34 to 775.82
+   * - Clock, reset and test (20)
+     - west, between the tables
+     - 815.82 to 868.30
+   * - Lane 0, ``evt0_*`` (35)
+     - west, in front of the lane 0 table
+     - 908.30 to 1,652.78
+   * - Readout, ``rdo_*`` (35)
+     - east, beside the middle band
+     - 629.11 to 845.62
+   * - AXI4-Lite, interrupt and control (109)
+     - north, from the lane 0 table to the keep-out
+     - 220.94 to 1,973.60
+
+An event input crosses its table on Metal5, the top signal layer, about
+221 um, with no room for a buffer. The derivative places port buffers of
+drive 4 (``PORT_BUFFER``) for the larger gate that the review's case CD3
+asked for; repair later sized most event inputs' first cells down to drive 1
+or put hold delay cells first, and the router's antenna repair put a diode
+on 66 of the 68 event inputs instead (79 diodes in the signed-off layout,
+the rest on scan, AXI and one internal net). Sign-off's antenna check passed
+(run 026).
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps the lower-power revision's settings and limits: roots of
+drive 8, a load ratio of 1.0, sinks bounded at 0.12 ns, fanout 8 on every
+clock net, a skew bound of 0.2 ns and the SRAM lead of 0.5 ns, and the
+clock report holds the ``ctrl_clk`` window, the SRAM lead range and 0.2 ns at
+every SRAM, register and gate clock pin at the slow and fast corners.
+
+Re-judged on the new floorplan, the first routed trial met every figure but
+one: the tree fed lane 0's unit gate, which stands at the middle of its
+lane's stage gates in the north of the lane zone, from a buffer of the trunk
+860 um away, and its clock pin reached 0.214 ns at the slow corner. The
+derivative therefore sets ``CTS_GATE_REACH`` to 400 um: once the tree is
+built, a clock gate whose clock driver lies further away than that (in x
+plus y) gets a ``sg13g2_buf_8`` half way. Seven gates took one (lane 0's and
+banks 1 and 2's unit gates and the four dispatch gates, 458 to 860 um). The
+figures of the signed-off layout (run 026, attempt 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+     - Limit
+   * - ``clk`` register insertion delay, min, mean, max
+     - 1.978, 2.171, 2.317 ns
+     - 0.805, 0.876, 0.946 ns
+     - none
+   * - ``ctrl_clk`` registers from the ``clk`` mean
+     - -0.039 ns
+     - -0.011 ns
+     - -0.59 to +0.33 ns slow, -0.19 to +0.10 ns fast
+   * - SRAM clock lead over the ``clk`` mean
+     - 0.467 to 0.517 ns
+     - 0.189 to 0.205 ns
+     - 0.29 to 3.71 ns slow, 0.14 to 2.28 ns fast
+   * - SRAM clock-pin slew, largest
+     - 0.083 ns
+     - 0.036 ns
+     - 0.2 ns
+   * - Register and gate clock-pin slew, largest
+     - 0.128 ns
+     - 0.066 ns
+     - 0.2 ns
+
+Fanout stays at 8 at most on every net (sign-off's electrical check), and the
+port registers' skew is within the port rule (sign-off's clocks check).
+
+Macro placer halo
+~~~~~~~~~~~~~~~~~
+
+The floorplan script fixes every macro and blocks a hard halo of 20 um round
+each. The flow's macro placer, which then places nothing, added soft
+blockages of its own: halos round each macro, and on this die the whole of
+both channels of column B and the gap between the tables, which it read as
+notches closed against the core's edge. Global placement then found no room
+for the column B channels' regions. The derivative gives the macro placer no
+halo (``MACRO_PLACE_HALO`` 0 0), so that it adds none.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells are placed as in the base, by the same script: 145 cells
+(the same kinds and counts as the base's, tie cells included) beside the
+arbiter's placed centre, here at (1,360.1, 736.5) um in the middle band, with
+the 8 spare flops heading the scan chains.
+
+Results
+~~~~~~~
+
+The derivative signed off in its second layout (run 026, sign-off run
+``nemours_rbn_compact``, 30 checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative
+     - Base
+   * - Die
+     - 2,193.60 x 1,685.88 um, 3,698,146 um² (goal at most 3,700,000)
+     - 2,306.88 x 1,784.16 um, 4,115,843 um²
+   * - Width to height
+     - 1.301 (die), 1.307 (core)
+     - 1.293 (die), 1.299 (core)
+   * - Utilization, synthesized cells and macros over the core less the
+       keep-out
+     - 57.7%
+     - 52%
+   * - Power on the workload
+     - 22.804 mW (goal at most 23.9)
+     - 28.2 mW (the lower-power revision 22.829)
+   * - Setup, slow corner with OCV; hold, fast corner
+     - +0.847 ns; +0.088 ns
+     - +0.634 ns; +0.070 ns
+   * - Static IR drop, worse rail
+     - 0.365 mV (0.030%)
+     - 0.43 mV (0.036%)
+   * - Stall loop, farthest held register from the priority register
+     - 1,888 um (lane 0), +2.580 ns of setup
+     - 1,383 um
+
+The stall loop's far corner is further than the plan's 1,420 um, since the
+lanes' cells also use the strip above the bank rows, and keeps 2.58 ns of
+slack (``make timing-budget-compact``).
+
 Sizing parameter
 ----------------
 

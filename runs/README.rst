@@ -187,6 +187,16 @@ router's violations, and area is the cell area without fill and macros.
      -
      - 0 markers, the extra rules included on the lower-power revision
      - 0.755, 0.755, 0.747, 0.743
+   * - 026 Layout of the compact derivative
+     - first placement stopped by the macro placer's soft blockages; two
+       attempts to routing, the first failing the clock report on one gate,
+       the second signed off with its views and own checks
+     - +0.847 (sign-off ``nemours_rbn_compact``)
+     - 0
+     - +0.088 (sign-off ``nemours_rbn_compact``)
+     - 0 in every zone
+     - 0
+     - 0.746
 
 Record 012 covers the verification of the ECO revision's RTL (bench, mutants,
 coverage and traces) and made no layout. Record 016 changes how make decides

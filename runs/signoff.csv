@@ -31,6 +31,23 @@ nemours_rbn_133,setup_slack_ns,0.07485
 nemours_rbn_133,synth_cells,31983
 nemours_rbn_133,timed_endpoints,29484
 nemours_rbn_133,wire_length_um,2.66537e+06
+nemours_rbn_compact,bench_conflict_free_latency_cycles,32
+nemours_rbn_compact,bench_cycles,12092
+nemours_rbn_compact,bench_sustained_events_per_cycle,1.8705
+nemours_rbn_compact,cell_area_um2,745909
+nemours_rbn_compact,core_area_um2,3.61646e+06
+nemours_rbn_compact,die_area_um2,3.69815e+06
+nemours_rbn_compact,excepted_endpoints,16
+nemours_rbn_compact,exceptions,8
+nemours_rbn_compact,hold_slack_ns,0.087622
+nemours_rbn_compact,max_delays_ns,4.3475
+nemours_rbn_compact,multicycles,3
+nemours_rbn_compact,period_ns,8.695
+nemours_rbn_compact,power_mw,22.804
+nemours_rbn_compact,setup_slack_ns,0.846969
+nemours_rbn_compact,synth_cells,31139
+nemours_rbn_compact,timed_endpoints,29541
+nemours_rbn_compact,wire_length_um,2.42596e+06
 nemours_rbn_eco,bench_conflict_free_latency_cycles,32
 nemours_rbn_eco,bench_cycles,12092
 nemours_rbn_eco,bench_sustained_events_per_cycle,1.8705

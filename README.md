@@ -12,13 +12,16 @@ and clears the map, and software controls the block over AXI4-Lite.
 The picture is the routed layout of flow run 010 (`make layout-image`). The
 133 MHz grade's layout (record 020) is in
 [doc/images/layout_133.png](doc/images/layout_133.png) (`make layout-image-grade`),
-and the lower-power revision's (record 024) in
-[doc/images/layout_lp.png](doc/images/layout_lp.png) (`make layout-image-lp`).
+the lower-power revision's (record 024) in
+[doc/images/layout_lp.png](doc/images/layout_lp.png) (`make layout-image-lp`),
+and the compact derivative's (record 026) below.
 
 ## Revisions
 
-The block is delivered in four configurations with the same ports, pin
-places and order, outline, keep-out, SRAMs and power grid. The base and ECO
+The block is delivered in five configurations with the same ports. The
+first four share the pin places and order, outline, keep-out, SRAMs and
+power grid; the compact derivative keeps the pin edges and order, the
+keep-out corner and the grid's pitch in a smaller outline. The base and ECO
 revisions run at 115 MHz and share one clock tree:
 
 - **Base.** Bank conflicts are won by the lanes in turn. Its RTL is `rtl/`,
@@ -41,6 +44,18 @@ revisions run at 115 MHz and share one clock tree:
   a layout of its own that takes the base's pin places and its own clock tree
   settings (`make lp-final`). Its limits are the 115 MHz ones, with a goal of
   at most 23.9 mW on the workload (specification, Power at 115 MHz).
+- **Compact derivative.** The lower-power revision's RTL and function at
+  115 MHz in a die of 2,193.60 x 1,685.88 um (3,698,146 um², 10% below the
+  base's), with the pixel tables turned and stood on the west edge, the
+  base's pin edges and order, and the lower-power revision's tree settings
+  (`make compact-final`). Its limits are the 115 MHz ones, with goals of a
+  die of at most 3,700,000 um² and at most 23.9 mW on the workload
+  (specification, Compact derivative at 115 MHz).
+
+![Compact derivative, routed layout](doc/images/layout_compact.png)
+
+The picture is the compact derivative's routed layout of record 026 (`make
+layout-image-compact`).
 
 The integration notes tell you how to choose among them.
 
@@ -55,36 +70,47 @@ and 025) gave the same figures. Figures of the 133 MHz grade are from
 byte from the present commits (final DEF and netlist, record 025). Figures
 of the lower-power revision are from `make signoff-lp` on its layout of
 record 024 (sign-off run `nemours_rbn_lp`), which the release 1.2 run
-repeated. Another run or record is named where it applies. Runs are
+repeated. Figures of the compact derivative are from its sign-off run
+`nemours_rbn_compact` (with `--record`) and its own checks on its layout of
+record 026, at commit `538cc0c` with the documents after it. Another run or
+record is named where it applies. Runs are
 recorded in [runs/](runs/README.rst).
 
-| Target (specification) | Base | ECO | 133 MHz grade | Lower-power | Source |
-|---|---|---|---|---|---|
-| Core clock: 115 MHz (8.695 ns) for base, ECO and the lower-power revision, 133 MHz (7.5 ns) for the grade; setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | +0.634 ns | +0.634 ns | +0.075 ns (binning range test) | +0.736 ns (binning range test) | sign-off slack |
-| Hold at every corner, 0.05 ns uncertainty | +0.070 ns | +0.070 ns | +0.065 ns | +0.058 ns | sign-off slack |
-| Control clock at half the core clock, divided and synchronous | generated on the clock gate, timed with `clk` | same | same, 15.0 ns | same; register file gates beside the `ctrl_clk` gate | sign-off sdc, clocks |
-| Scan shift 25 MHz | setup +22.7 ns in `shift` | +22.7 ns | +23.2 ns | +24.1 ns | sign-off slack |
-| Full scan and clock gating | 6,627 scan flops in 8 chains of 828 or 829; 116 clock gates; shift simulation passes | same chains; shift passes | 6,628 scan flops in 8 chains of 828 or 829; shift passes | 6,628 scan flops in 8 chains of 828 or 829; 145 clock gates; shift passes | `make scan-shift`, `make eco-scan-shift`, `make scan-shift-grade`, `make scan-shift-lp` |
-| Port budgets: events 3.5 ns, readout 4.3 ns, AXI4-Lite 7.8 ns; grade's `ctrl_phase` 4.35 ns | met, port skew 0.10 ns; worst port path +0.634 ns (event inputs) | same | met; worst port path +0.446 ns (readout input) | met, port skew 0.13 ns; worst port path +1.161 ns (readout input) | sign-off sdc, clocks; records 011, 020 |
-| SRAM clock lead: 0.29 to 3.71 ns slow and 0.14 to 2.28 ns fast at 115 MHz, 0.63 to 2.45 and 0.14 to 2.03 ns for the grade; SRAM clock slew 0.2 ns (slow) | 0.419 to 0.467 ns, 0.193 to 0.211 ns; 0.080 ns | clock tree unchanged (frozen) | 0.771 to 0.810 ns, 0.369 to 0.378 ns; 0.081 ns | 0.543 to 0.582 ns, 0.223 to 0.234 ns; 0.079 ns; every register and gate clock pin at most 0.129 ns slow | `make clock-report`, `make clock-report-grade`, `make clock-report-lp` |
-| Outline: die at most 4,116,000 um2 (2,306.88 x 1,784.16 um) | 4,115,843 um2 | 4,115,843 um2 | 4,115,843 um2; outline, pins, order, keep-out and feed points equal the base's | 4,115,843 um2; outline, pins, order, keep-out, SRAMs and feed points equal the base's | sign-off goals; `make check-grade-outline`, `make check-lp-outline` |
-| Keep-out 200 x 200 um north-east; pin edges | empty; held | unchanged (frozen pins, pin order) | empty; held | empty; held | `make check-floorplan`, sign-off frozen |
-| Signals on Metal1 to Metal5, TopMetal2 left to the chip | no signal above Metal5; nothing on TopMetal2 | same | same | same | sign-off routing, `make check-topmetal2` |
-| Static IR drop 3% per rail (1% share, integration notes) | 0.43 mV (0.036%); 28.2 mW on the workload | 0.43 mV (0.036%); 28.1 mW | 0.41 mV (0.034%); 32.3 mW | 0.51 mV (0.042%); 22.8 mW | sign-off ir, power |
-| DRC with no marker, LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 021); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 025); LVS clean | sign-off drc, lvs |
-| About 32,000 cells, KIN_WIDTH 14 to 18 | 31,717 cells at KIN_WIDTH 14 | 31,753 synthesized from its RTL; layout 0 cells added | 31,983 synthesized at 7.5 ns | 31,139 synthesized from its RTL | synthesis |
-| ECO: at most 300 instances added or moved; SRAMs, pins, grid, clock tree unchanged | not applicable | 0 added, 0 moved, 0 removed, 0 resized; 21 nets rerouted; supply and macros unchanged | not applicable (a layout of its own) | not applicable (a layout of its own) | sign-off frozen, goals; `make eco-supply-check` |
-| Equivalence with the RTL | sign-off equiv and rtl pass on the final netlist; placed netlist proved in CI | ECO final netlist proved equal to the ECO RTL | final netlist proved equal to the ECO RTL; sign-off equiv and rtl pass | final netlist proved equal to its RTL; sign-off equiv and rtl pass; its RTL proved equal to the ECO's with gates read as enables | `make equiv`, `make eco-equiv`, `make equiv-grade`, `make equiv-lp`, `make lp-rtl-equiv`, sign-off equiv |
-| Sustained throughput at least 1.6 events per cycle | 1.871 | 1.871 | 1.871 (1.8705) | 1.871 (1.8705) | testbench `workload` |
-| Acceptance to map write at most 40 cycles | 32 | 32 | 32 | 32 | testbench `latency` |
-| ECO rule: lane 1 wins after exactly two consecutive losses | not applicable (lanes take turns) | one win in three on a persistent conflict | as the ECO | as the ECO | testbench `eco_arbitration` |
-| Coverage 90% lines, 90% branches; mutant bars | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | 98.9%, 97.2%; 30 of 30, 18 of 20 | sign-off coverage, mutants |
-| Identical per-cycle traces against the trial-netlist RTL | 27,346 cycles, 0 mismatches | differs from the second conflict on, as the rule says (record 012) | the ECO's traces, byte for byte | the ECO's traces, byte for byte | `make trace-compare`, `make eco-trace-diff`, `make grade-trace-diff`, `make lp-trace-compare` |
-| Power on the workload: at most 23.9 mW for the lower-power revision | 28.2 mW | 28.1 mW | 32.3 mW | 22.8 mW (22.829) | sign-off power, goals |
+| Target (specification) | Base | ECO | 133 MHz grade | Lower-power | Compact | Source |
+|---|---|---|---|---|---|---|
+| Core clock: 115 MHz (8.695 ns) for base, ECO, the lower-power revision and the compact derivative, 133 MHz (7.5 ns) for the grade; setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | +0.634 ns | +0.634 ns | +0.075 ns (binning range test) | +0.736 ns (binning range test) | +0.847 ns (binning range test) | sign-off slack |
+| Hold at every corner, 0.05 ns uncertainty | +0.070 ns | +0.070 ns | +0.065 ns | +0.058 ns | +0.088 ns | sign-off slack |
+| Control clock at half the core clock, divided and synchronous | generated on the clock gate, timed with `clk` | same | same, 15.0 ns | same; register file gates beside the `ctrl_clk` gate | as the lower-power revision | sign-off sdc, clocks |
+| Scan shift 25 MHz | setup +22.7 ns in `shift` | +22.7 ns | +23.2 ns | +24.1 ns | +25.4 ns | sign-off slack |
+| Full scan and clock gating | 6,627 scan flops in 8 chains of 828 or 829; 116 clock gates; shift simulation passes | same chains; shift passes | 6,628 scan flops in 8 chains of 828 or 829; shift passes | 6,628 scan flops in 8 chains of 828 or 829; 145 clock gates; shift passes | 6,628 scan flops in 8 chains of 828 or 829; 145 clock gates; shift passes | `make scan-shift`, `make eco-scan-shift`, `make scan-shift-grade`, `make scan-shift-lp`, `make scan-shift-compact` |
+| Port budgets: events 3.5 ns, readout 4.3 ns, AXI4-Lite 7.8 ns; grade's `ctrl_phase` 4.35 ns | met, port skew 0.10 ns; worst port path +0.634 ns (event inputs) | same | met; worst port path +0.446 ns (readout input) | met, port skew 0.13 ns; worst port path +1.161 ns (readout input) | met, port skew 0.13 ns; worst port path +1.183 ns (readout input) | sign-off sdc, clocks; records 011, 020 |
+| SRAM clock lead: 0.29 to 3.71 ns slow and 0.14 to 2.28 ns fast at 115 MHz, 0.63 to 2.45 and 0.14 to 2.03 ns for the grade; SRAM clock slew 0.2 ns (slow) | 0.419 to 0.467 ns, 0.193 to 0.211 ns; 0.080 ns | clock tree unchanged (frozen) | 0.771 to 0.810 ns, 0.369 to 0.378 ns; 0.081 ns | 0.543 to 0.582 ns, 0.223 to 0.234 ns; 0.079 ns; every register and gate clock pin at most 0.129 ns slow | 0.467 to 0.517 ns, 0.189 to 0.205 ns; 0.083 ns; every register and gate clock pin at most 0.128 ns slow | `make clock-report`, `make clock-report-grade`, `make clock-report-lp`, `make clock-report-compact` |
+| Outline: die at most 4,116,000 um2 (2,306.88 x 1,784.16 um); compact derivative at most 3,700,000 um2, width 1.28 to 1.32 times the height | 4,115,843 um2 | 4,115,843 um2 | 4,115,843 um2; outline, pins, order, keep-out and feed points equal the base's | 4,115,843 um2; outline, pins, order, keep-out, SRAMs and feed points equal the base's | 3,698,146 um2 (2,193.60 x 1,685.88 um), goal at most 3,700,000; width 1.301 times the height; pin edges and order, keep-out, SRAMs and feed points as specified | sign-off goals; `make check-grade-outline`, `make check-lp-outline`, `make check-compact-outline` |
+| Keep-out 200 x 200 um north-east; pin edges | empty; held | unchanged (frozen pins, pin order) | empty; held | empty; held | empty; held | `make check-floorplan`, sign-off frozen, `make check-floorplan-compact` |
+| Signals on Metal1 to Metal5, TopMetal2 left to the chip | no signal above Metal5; nothing on TopMetal2 | same | same | same | same | sign-off routing, `make check-topmetal2` |
+| Static IR drop 3% per rail (1% share, integration notes) | 0.43 mV (0.036%); 28.2 mW on the workload | 0.43 mV (0.036%); 28.1 mW | 0.41 mV (0.034%); 32.3 mW | 0.51 mV (0.042%); 22.8 mW | 0.37 mV (0.030%); 22.8 mW | sign-off ir, power |
+| DRC with no marker, LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 021); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 025); LVS clean | 0 markers without the extra rules; LVS clean | sign-off drc, lvs |
+| About 32,000 cells, KIN_WIDTH 14 to 18 | 31,717 cells at KIN_WIDTH 14 | 31,753 synthesized from its RTL; layout 0 cells added | 31,983 synthesized at 7.5 ns | 31,139 synthesized from its RTL | 31,139 synthesized from its RTL (the lower-power revision's) | synthesis |
+| ECO: at most 300 instances added or moved; SRAMs, pins, grid, clock tree unchanged | not applicable | 0 added, 0 moved, 0 removed, 0 resized; 21 nets rerouted; supply and macros unchanged | not applicable (a layout of its own) | not applicable (a layout of its own) | not applicable (a layout of its own) | sign-off frozen, goals; `make eco-supply-check` |
+| Equivalence with the RTL | sign-off equiv and rtl pass on the final netlist; placed netlist proved in CI | ECO final netlist proved equal to the ECO RTL | final netlist proved equal to the ECO RTL; sign-off equiv and rtl pass | final netlist proved equal to its RTL; sign-off equiv and rtl pass; its RTL proved equal to the ECO's with gates read as enables | final netlist proved equal to its RTL; sign-off equiv and rtl pass | `make equiv`, `make eco-equiv`, `make equiv-grade`, `make equiv-lp`, `make lp-rtl-equiv`, sign-off equiv, `make equiv-compact` |
+| Sustained throughput at least 1.6 events per cycle | 1.871 | 1.871 | 1.871 (1.8705) | 1.871 (1.8705) | 1.871 (1.8705) | testbench `workload` |
+| Acceptance to map write at most 40 cycles | 32 | 32 | 32 | 32 | 32 | testbench `latency` |
+| ECO rule: lane 1 wins after exactly two consecutive losses | not applicable (lanes take turns) | one win in three on a persistent conflict | as the ECO | as the ECO | as the ECO | testbench `eco_arbitration` |
+| Coverage 90% lines, 90% branches; mutant bars | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | 98.9%, 97.2%; 30 of 30, 18 of 20 | 98.9%, 97.2%; 30 of 30, 18 of 20 | sign-off coverage, mutants |
+| Identical per-cycle traces against the trial-netlist RTL | 27,346 cycles, 0 mismatches | differs from the second conflict on, as the rule says (record 012) | the ECO's traces, byte for byte | the ECO's traces, byte for byte | the ECO's traces, byte for byte (its RTL is the lower-power revision's) | `make trace-compare`, `make eco-trace-diff`, `make grade-trace-diff`, `make lp-trace-compare`, `make compact-trace-compare` |
+| Power on the workload: at most 23.9 mW for the lower-power revision and the compact derivative | 28.2 mW | 28.1 mW | 32.3 mW | 22.8 mW (22.829) | 22.8 mW (22.804) | sign-off power, goals |
 
 ## Closed and open
 
-**Closed.** Release 1.2 is the design of commit `e3330a8`, tagged
+**Closed.** The compact derivative signed off: sign-off run
+`nemours_rbn_compact` on its layout of record 026 ended in **SIGNOFF PASS**
+(30 checks, its figures written to `runs/signoff.csv`), with a die of
+3,698,146 um2 against its goal of 3,700,000 um2, 22.80 mW on the workload,
+setup +0.847 ns and hold +0.088 ns, and its own checks passed. Release 1.3,
+which rebuilds and signs off all five from a clean checkout under the
+release bars, is recorded below once it has run.
+
+Release 1.2 is the design of commit `e3330a8`, tagged
 `release-1.2`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
 built the four layouts and their views, ran the project's own checks and
 ended in **SIGNOFF PASS** under the release bars for the base (31 checks),
@@ -164,7 +190,24 @@ Power on the workload, typical corner, by group (mW, `make power-report`):
   and the register file's neighbours left free.
 - The lower-power revision's register file groups capture in scan capture
   mode only when their functional enable is on, where the ECO's capture on
-  every `ctrl_clk` edge; scan shift is unchanged.
+  every `ctrl_clk` edge; scan shift is unchanged. The compact derivative
+  shares its RTL, and so this and the bank forwarding mutant above.
+- The compact derivative places drive-4 buffers on its ports for the long
+  event inputs over the turned tables, but repair sizes most of them down
+  again; the antenna rule is met by the router's diodes (66 of the 68 event
+  inputs), which sign-off's antenna check passed. The kit's stricter antenna
+  deck was not run.
+- The compact derivative's pins are spread evenly over each edge's region in
+  the base's order, not placed by the pin placer, so some wires run far
+  along the edge (`evt0_valid` runs about 420 um down the west margin on
+  Metal4 before it crosses its table).
+- The compact derivative's stall loop reaches 1,888 um from the priority
+  register to lane 0's farthest held register, beyond the plan's 1,420 um,
+  with +2.580 ns of setup slack.
+- The compact derivative's floorplan was judged on one placed trial and two
+  routed ones; it met the die goal at once, so no other floorplan or a
+  smaller die was tried (the review put the smallest die of this
+  arrangement at about 3,650,000 um2).
 
 signoff/pending lists every item that a check still fails, and is empty. The outline is derived in the specification (Floorplan) and held by the locked die goal.
 
@@ -190,9 +233,12 @@ signoff/pending lists every item that a check still fails, and is empty. The out
 | `make drc-full-deck` | DRC with the kit's extra rules (about an hour; `DRC_CONFIG` and `DRC_RESULTS` for another layout) |
 | `make lp-bench`, `make lp-trace-compare`, `make lp-model-compare`, `make lp-rtl-equiv`, `make lp-ctrl-gates-proof` | the lower-power revision's testbench, its traces against the ECO's and the model, its RTL against the ECO's with gates read as enables, and the register file gates' proof; each `test-` target shows its check failing |
 | `make lp-final`, `make handoff-lp`, `make signoff-lp`, `make check-lp-outline` | the lower-power revision's layout, its views, its own checks followed by `signoff run`, and its outline, pins, SRAMs and feed points against the base's |
+| `make compact-place`, `make compact-final`, `make handoff-compact`, `make signoff-compact` | the compact derivative's placement and layout, its views, and its own checks followed by `signoff run` |
+| `make check-compact-outline`, `make test-check-compact-outline`, `make check-floorplan-compact`, `make test-check-floorplan-compact` | the derivative's die, ratio, keep-out, pin edges and order, SRAM places and feed points against its specification and the base's pins; its floorplan, supply vias and scan; each shown failing |
+| `make zone-report-compact`, `make compact-trace-compare` | the derivative's placed cells by zone (`ZONE_STAGE`), and its traces against the ECO's |
 | `make power-report`, `make test-power-report` | power of a sign-off run by group, unit, cell and clock tree part (`POWER_NAME`), and the breakdown failing on a truncated table |
 | `make test-bank-forward` | two runs meeting on one bank word, passing on the RTL and failing on the forwarding mutant |
-| `make signoff` | all four configurations from a clean checkout to GDS and views, the project's own checks, then `signoff run` on each (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | all five configurations from a clean checkout to GDS and views, the project's own checks, then `signoff run` on each (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make layout-image` | the picture above |
 | `make test-content-keys` | a scratch stage run again on a changed input or setting and not on a touched one, and make stopped by a missing input |
 | `.ci/run` | what CI runs on every landing |
