@@ -20,11 +20,9 @@ final GDS, and each sign-off run 16 to 19 minutes.
 First placement: the macro placer's soft blockages
 --------------------------------------------------
 
-The first global placement stopped at once:
-
-::
-
-    [ERROR GPL-0303] Region channel_6_7 has no free row area for its instances.
+The first global placement stopped at once: the placement region of
+channel 6-7 (banks 6 and 7, column B's north channel) had no free row area
+for its cells (the message is in the tool notes).
 
 The flow's macro placer places no macro here (all are fixed by the floorplan
 script, which also blocks a hard 20 um halo round each), but it added soft
