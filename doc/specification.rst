@@ -2059,7 +2059,7 @@ The derivative signed off in its second layout (run 026, sign-off run
    * - Utilization, synthesized cells and macros over the core less the
        keep-out
      - 57.7%
-     - 52%
+     - 51.9% (sized at 52%)
    * - Power on the workload
      - 22.804 mW (goal at most 23.9)
      - 28.2 mW (the lower-power revision 22.829)
@@ -2072,6 +2072,9 @@ The derivative signed off in its second layout (run 026, sign-off run
    * - Stall loop, farthest held register from the priority register
      - 1,888 um (lane 0), +2.580 ns of setup
      - 1,383 um
+   * - DRC with the kit's extra rules, LVS
+     - 862 rules, 0 markers; LVS clean
+     - 0 markers (record 014); LVS clean
 
 The stall loop's far corner is further than the plan's 1,420 um, since the
 lanes' cells also use the strip above the bank rows, and keeps 2.58 ns of

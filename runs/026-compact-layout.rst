@@ -174,6 +174,9 @@ clock report, which failed at the slow corner:
     Register and gate clock-pin slew, largest 0.214                at most 0.20     FAIL
         at u_lane0.u_unit_gate.u_cell/CLK
 
+The routed layout of this trial is in ``runs/026-compact-attempt1.png``
+(drawn by ``make layout-image-compact``).
+
 The tree fed lane 0's unit gate, placed at the middle of its lane's stage
 gates at (692, 1353) um, straight from a buffer of the trunk at (831, 631) um,
 860 um away, with 0.207 pF of wire on the net; at the fast corner the largest
@@ -285,6 +288,10 @@ derivative's row of ``runs/signoff.csv`` and passed every check:
      - 0.214 ns (fail)
      - 0.128 ns
 
+The power breakdown of this run by group, unit, cell and clock tree part is
+in ``runs/026-power-compact.txt`` (``make power-report
+POWER_NAME=nemours_rbn_compact``).
+
 The timing budget by path group (``make timing-budget-compact``) gave, at the
 slow corner, event lane inputs +1.565 ns of setup (+0.092 ns of hold at the
 fast corner), the readout input +1.183 ns, the accumulate loops +1.397 to
@@ -302,3 +309,18 @@ traces of both stimuli against the ECO's.
 
 One attempt was enough for the die goal, so no other floorplan was tried.
 The picture of the routed layout is ``doc/images/layout_compact.png``.
+
+DRC with the kit's extra rules
+------------------------------
+
+``make drc-full-deck DRC_CONFIG=signoff/nemours_rbn_compact.toml
+DRC_RESULTS=build/compact/flow/results/ihp-sg13g2/nemours_rbn/base`` ran
+sign-off's drc check with the extra rules on this final GDS, beside other
+runs, in 59 minutes:
+
+::
+
+    PASS  drc          3 of 3 items passed, 3530 s
+        note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+        note: density was not checked
+    deck | ran 862 KLayout rules; 0 shapes of the database are missing from the GDS; 0 cells differ

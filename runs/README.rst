@@ -197,6 +197,14 @@ router's violations, and area is the cell area without fill and macros.
      - 0 in every zone
      - 0
      - 0.746
+   * - 027 Clean-checkout sign-off and release 1.3
+     - all five layouts rebuilt, views, own checks and release bars
+     - +0.634, +0.634, +0.075, +0.736, +0.847 (sign-off)
+     - 0
+     - +0.070, +0.070, +0.065, +0.058, +0.088 (sign-off)
+     -
+     - 0 markers
+     - 0.755, 0.755, 0.747, 0.743, 0.746
 
 Record 012 covers the verification of the ECO revision's RTL (bench, mutants,
 coverage and traces) and made no layout. Record 016 changes how make decides

@@ -63,17 +63,18 @@ The integration notes tell you how to choose among them.
 
 Figures of the base and ECO revisions are from `make signoff` on a clean
 checkout of commit `d4ac875` (release 1.0, record 015), which rebuilt both
-layouts and signed both off, and the release 1.1 and 1.2 runs (records 022
-and 025) gave the same figures. Figures of the 133 MHz grade are from
+layouts and signed both off, and the release 1.1, 1.2 and 1.3 runs (records
+022, 025 and 027) gave the same figures. Figures of the 133 MHz grade are from
 `make signoff-grade` on its layout of record 020 (sign-off run
 `nemours_rbn_133`), and the base, ECO and grade layouts rebuild byte for
 byte from the present commits (final DEF and netlist, record 025). Figures
 of the lower-power revision are from `make signoff-lp` on its layout of
-record 024 (sign-off run `nemours_rbn_lp`), which the release 1.2 run
-repeated. Figures of the compact derivative are from its sign-off run
-`nemours_rbn_compact` (with `--record`) and its own checks on its layout of
-record 026, at commit `538cc0c` with the documents after it. Another run or
-record is named where it applies. Runs are
+record 024 (sign-off run `nemours_rbn_lp`), which the release 1.2 and 1.3
+runs repeated. Figures of the compact derivative are from its sign-off run
+`nemours_rbn_compact` and its own checks on its layout of record 026, which
+the release 1.3 run (record 027, commit `8f85c13`) rebuilt byte for byte and
+signed off with the same figures. Another run or record is named where it
+applies. Runs are
 recorded in [runs/](runs/README.rst).
 
 | Target (specification) | Base | ECO | 133 MHz grade | Lower-power | Compact | Source |
@@ -89,7 +90,7 @@ recorded in [runs/](runs/README.rst).
 | Keep-out 200 x 200 um north-east; pin edges | empty; held | unchanged (frozen pins, pin order) | empty; held | empty; held | empty; held | `make check-floorplan`, sign-off frozen, `make check-floorplan-compact` |
 | Signals on Metal1 to Metal5, TopMetal2 left to the chip | no signal above Metal5; nothing on TopMetal2 | same | same | same | same | sign-off routing, `make check-topmetal2` |
 | Static IR drop 3% per rail (1% share, integration notes) | 0.43 mV (0.036%); 28.2 mW on the workload | 0.43 mV (0.036%); 28.1 mW | 0.41 mV (0.034%); 32.3 mW | 0.51 mV (0.042%); 22.8 mW | 0.37 mV (0.030%); 22.8 mW | sign-off ir, power |
-| DRC with no marker, LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 021); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 025); LVS clean | 0 markers without the extra rules; LVS clean | sign-off drc, lvs |
+| DRC with no marker, LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 021); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 025); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 026); LVS clean | sign-off drc, lvs |
 | About 32,000 cells, KIN_WIDTH 14 to 18 | 31,717 cells at KIN_WIDTH 14 | 31,753 synthesized from its RTL; layout 0 cells added | 31,983 synthesized at 7.5 ns | 31,139 synthesized from its RTL | 31,139 synthesized from its RTL (the lower-power revision's) | synthesis |
 | ECO: at most 300 instances added or moved; SRAMs, pins, grid, clock tree unchanged | not applicable | 0 added, 0 moved, 0 removed, 0 resized; 21 nets rerouted; supply and macros unchanged | not applicable (a layout of its own) | not applicable (a layout of its own) | not applicable (a layout of its own) | sign-off frozen, goals; `make eco-supply-check` |
 | Equivalence with the RTL | sign-off equiv and rtl pass on the final netlist; placed netlist proved in CI | ECO final netlist proved equal to the ECO RTL | final netlist proved equal to the ECO RTL; sign-off equiv and rtl pass | final netlist proved equal to its RTL; sign-off equiv and rtl pass; its RTL proved equal to the ECO's with gates read as enables | final netlist proved equal to its RTL; sign-off equiv and rtl pass | `make equiv`, `make eco-equiv`, `make equiv-grade`, `make equiv-lp`, `make lp-rtl-equiv`, sign-off equiv, `make equiv-compact` |
@@ -102,16 +103,35 @@ recorded in [runs/](runs/README.rst).
 
 ## Closed and open
 
-**Closed.** The compact derivative signed off: sign-off run
-`nemours_rbn_compact` on its layout of record 026 ended in **SIGNOFF PASS**
-(30 checks, its figures written to `runs/signoff.csv`), with a die of
-3,698,146 um2 against its goal of 3,700,000 um2, 22.80 mW on the workload,
-setup +0.847 ns and hold +0.088 ns, and its own checks passed. Release 1.3,
-which rebuilds and signs off all five from a clean checkout under the
-release bars, is recorded below once it has run.
+**Closed.** Release 1.3 is the design of commit `8f85c13`, tagged
+`release-1.3`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+built the five layouts and their views, ran the project's own checks and
+ended in **SIGNOFF PASS** under the release bars for the base (31 checks),
+the ECO revision (32), the 133 MHz grade (31), the lower-power revision (31)
+and the compact derivative (31), with `record` comparing every main figure
+with `runs/signoff.csv`, in one call (record 027). The base, ECO, grade and
+lower-power layouts are those of release 1.2, byte for byte in their final
+DEF and netlist. The compact derivative is the lower-power revision's
+function in a die of 3,698,146 um2 (goal at most 3,700,000 um2, 10.1% below
+the base's 4,115,843 um2), width 1.301 times the height, at 57.7%
+utilization by the specification's rule (base 51.9%), with 22.80 mW on the
+workload, setup +0.847 ns and hold +0.088 ns; its final GDS passed DRC with
+the kit's extra rules (record 026). Its views (`make handoff-compact`) are
+built like the others', and its LEF and Liberty files are committed in
+`views/compact/` and held by the `rebuilt` check.
 
-Release 1.2 is the design of commit `e3330a8`, tagged
-`release-1.2`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+| Outline (floorplan checks of the release 1.3 run) | Base | Compact derivative |
+|---|---|---|
+| Die (um) | 2,306.88 x 1,784.16 | 2,193.60 x 1,685.88 |
+| Die area (um2) | 4,115,843 | 3,698,146 |
+| Width to height | 1.293 | 1.301 |
+| Core (um) | 2,287.68 x 1,761.48 | 2,174.40 x 1,663.20 |
+| Utilization, synthesized cells and macros over the core less the keep-out | 51.9% (sized at 52%) | 57.7% (core set) |
+| Placed cells and macros, same rule | 55.5% | 61.8% |
+
+Release 1.2 (commit `e3330a8`, record 025) holds the first four
+configurations; in it
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout
 built the four layouts and their views, ran the project's own checks and
 ended in **SIGNOFF PASS** under the release bars for the base (31 checks),
 the ECO revision (32 checks), the 133 MHz grade (31 checks) and
@@ -136,14 +156,14 @@ record 022) holds the first three configurations, and release 1.0 (commit
 
 Power on the workload, typical corner, by group (mW, `make power-report`):
 
-| Group | ECO revision (release 1.1) | Lower-power revision (record 024) |
-|---|---|---|
-| Registers | 13.85 | 11.06 |
-| Clock network | 7.42 | 5.07 |
-| SRAMs | 3.38 | 3.38 |
-| Logic | 3.45 | 3.31 |
-| Leakage | 0.01 | 0.01 |
-| Total | 28.12 | 22.83 |
+| Group | ECO revision (release 1.1) | Lower-power revision (record 024) | Compact derivative (record 026) |
+|---|---|---|---|
+| Registers | 13.85 | 11.06 | 11.07 |
+| Clock network | 7.42 | 5.07 | 4.95 |
+| SRAMs | 3.38 | 3.38 | 3.38 |
+| Logic | 3.45 | 3.31 | 3.39 |
+| Leakage | 0.01 | 0.01 | 0.01 |
+| Total | 28.12 | 22.83 | 22.80 |
 
 **Open and known limits.**
 
