@@ -324,3 +324,15 @@ runs, in 59 minutes:
         note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
         note: density was not checked
     deck | ran 862 KLayout rules; 0 shapes of the database are missing from the GDS; 0 cells differ
+
+A stricter antenna check
+------------------------
+
+The kit's antenna deck credits a net's driver even where only a higher
+metal joins it. A stricter copy of the kit's
+antenna deck, made in a scratch folder outside the project, gives no such
+credit and takes a net with a diode as protected only by that diode. Run by
+hand with KLayout on this final GDS (top cell ``nemours_rbn``), it evaluated
+its 31 rule categories (Ant.a to Ant.i on every layer) in 16 minutes and
+marked nothing. It is not part of any make target, so a later layout is not
+held to it.

@@ -215,8 +215,11 @@ Power on the workload, typical corner, by group (mW, `make power-report`):
 - The compact derivative places drive-4 buffers on its ports for the long
   event inputs over the turned tables, but repair sizes most of them down
   again; the antenna rule is met by the router's diodes (66 of the 68 event
-  inputs), which sign-off's antenna check passed. The kit's stricter antenna
-  deck was not run.
+  inputs), which sign-off's antenna check passed. A stricter copy of the
+  kit's antenna deck, made in a scratch folder outside the project, which
+  gives no credit to a driver joined only from a higher metal, also found
+  0 markers on the final GDS (record 026); it is not part of any make
+  target.
 - The compact derivative's pins are spread evenly over each edge's region in
   the base's order, not placed by the pin placer, so some wires run far
   along the edge (`evt0_valid` runs about 420 um down the west margin on
