@@ -84,14 +84,58 @@ $(KEY_ROOT)/base/views/rtl.copied: $(KEY_ROOT)/base/views/rtl.key
 	cp rtl/*.v $(VIEWS_ROOT)/base/rtl/
 	touch $@
 
+# Feed points of a final DEF against the committed power sources
+# $(1) is the DEF, $(2) the file written from it and $(3) the committed file.
+define check_feed_points
+	mkdir -p build/signoff
+	$(PYTHON) flow/feed_points.py $(1) --output $(2)
+	cmp $(2) $(3) || { echo "$(3) is stale: regenerate it with flow/feed_points.py"; exit 1; }
+endef
+
+# Hand-off views and own checks of a configuration laid out in a recursive
+# make of its own: each runs the base's target in that make. $(1) is the
+# targets' suffix, $(2) the prefix of the configuration's _MAKE, _INPUTS,
+# _RESULTS and _VIEWS variables, $(3) its sign-off run and $(4) the folder
+# of its RTL copy, which goes with its views.
+define CONFIG_WRAPPERS
+.PHONY: handoff-$(1) views-check-$(1) clock-report-$(1) check-topmetal2-$(1) check-floorplan-$(1) \
+	xcheck-$(1) equiv-$(1) scan-shift-$(1) timing-budget-$(1) layout-image-$(1)
+handoff-$(1): $$($(2)_INPUTS)
+	$$($(2)_MAKE) views-base
+	rm -rf $$($(2)_VIEWS)/rtl
+	mkdir -p $$($(2)_VIEWS)/rtl
+	cp $(4)/*.v $$($(2)_VIEWS)/rtl/
+
+views-check-$(1): handoff-$(1)
+	$$($(2)_MAKE) views-check-base
+
+clock-report-$(1) check-topmetal2-$(1) check-floorplan-$(1): %-$(1): $$($(2)_INPUTS)
+	$$($(2)_MAKE) $$*
+
+xcheck-$(1): $$($(2)_INPUTS)
+	$$($(2)_MAKE) xcheck DFT_BUILD=$$(CURDIR)/build/dft_$(1)
+
+equiv-$(1): $$($(2)_INPUTS)
+	$$($(2)_MAKE) equiv EQUIV_ODB=$$(CURDIR)/$$($(2)_RESULTS)/6_final.odb
+
+scan-shift-$(1): $$($(2)_INPUTS)
+	$$($(2)_MAKE) scan-shift SCAN_ODB=$$(CURDIR)/$$($(2)_RESULTS)/6_final.odb DFT_BUILD=$$(CURDIR)/build/dft_$(1)
+
+timing-budget-$(1):
+	$$(MAKE) --no-print-directory timing-budget SIGNOFF_RUN=build/signoff/$(3)
+
+layout-image-$(1):
+	mkdir -p build/images
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$$(LAYOUT_LEFS)" DEF_FILE=$$($(2)_RESULTS)/6_final.def \
+	  IMAGE=build/images/layout_$(1)_full.png $$(OPENROAD) -exit -no_init flow/draw_layout.tcl > build/images/draw_$(1).log 2>&1
+	convert build/images/layout_$(1)_full.png -resize 640x640 -colors 64 doc/images/layout_$(1).png
+endef
+
 # Full sign-off from a clean checkout: the layout, the views, the project's
 # own checks, then the sign-off command on every check
 .PHONY: signoff feed-points-check
 feed-points-check: $(FLOW_RESULTS)/6_final.def
-	mkdir -p build/signoff
-	$(PYTHON) flow/feed_points.py $< --output build/signoff/feed_points.toml
-	cmp build/signoff/feed_points.toml signoff/nemours_rbn.power.toml \
-	  || { echo "signoff/nemours_rbn.power.toml is stale: regenerate it with flow/feed_points.py"; exit 1; }
+	$(call check_feed_points,$<,build/signoff/feed_points.toml,signoff/nemours_rbn.power.toml)
 
 # The four configurations are signed off, the base first, whose routed
 # database the ECO starts from and whose pin places the grade and the
@@ -666,37 +710,7 @@ check-lp-outline: $(LP_RESULTS)/6_final.def $(FLOW_RESULTS)/3_place.def
 # Each runs the base's target in the revision's recursive make.
 LP_VIEWS = $(LP_FLOW)/views/base
 
-.PHONY: handoff-lp views-check-lp clock-report-lp check-topmetal2-lp check-floorplan-lp \
-	xcheck-lp equiv-lp scan-shift-lp timing-budget-lp layout-image-lp
-handoff-lp: $(LP_INPUTS)
-	$(LP_MAKE) views-base
-	rm -rf $(LP_VIEWS)/rtl
-	mkdir -p $(LP_VIEWS)/rtl
-	cp $(LP_RTL)/*.v $(LP_VIEWS)/rtl/
-
-views-check-lp: handoff-lp
-	$(LP_MAKE) views-check-base
-
-clock-report-lp check-topmetal2-lp check-floorplan-lp: %-lp: $(LP_INPUTS)
-	$(LP_MAKE) $*
-
-xcheck-lp: $(LP_INPUTS)
-	$(LP_MAKE) xcheck DFT_BUILD=$(CURDIR)/build/dft_lp
-
-equiv-lp: $(LP_INPUTS)
-	$(LP_MAKE) equiv EQUIV_ODB=$(CURDIR)/$(LP_RESULTS)/6_final.odb
-
-scan-shift-lp: $(LP_INPUTS)
-	$(LP_MAKE) scan-shift SCAN_ODB=$(CURDIR)/$(LP_RESULTS)/6_final.odb DFT_BUILD=$(CURDIR)/build/dft_lp
-
-timing-budget-lp:
-	$(MAKE) --no-print-directory timing-budget SIGNOFF_RUN=build/signoff/nemours_rbn_lp
-
-layout-image-lp:
-	mkdir -p build/images
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(LP_RESULTS)/6_final.def \
-	  IMAGE=build/images/layout_lp_full.png $(OPENROAD) -exit -no_init flow/draw_layout.tcl > build/images/draw_lp.log 2>&1
-	convert build/images/layout_lp_full.png -resize 640x640 -colors 64 doc/images/layout_lp.png
+$(eval $(call CONFIG_WRAPPERS,lp,LP,nemours_rbn_lp,$(LP_RTL)))
 
 # Sign-off of the revision, after its views and the project's own checks
 .PHONY: signoff-lp
@@ -886,10 +900,6 @@ test-check-compact-outline: check-compact-outline
 	  echo "check failed on a wire in the keep-out of the routed layout, as it must"; fi
 	@echo "check failed on two pins that traded places and on a table turned to face west, as it must"
 
-.PHONY: check-floorplan-compact clock-report-compact check-topmetal2-compact
-check-floorplan-compact clock-report-compact check-topmetal2-compact: %-compact: $(COMPACT_INPUTS)
-	$(COMPACT_MAKE) $*
-
 # Show that the floorplan check fails on a turned table that the grid does
 # not reach
 .PHONY: test-check-floorplan-compact
@@ -914,41 +924,12 @@ zone-report-compact:
 # register file gate proof are the derivative's.
 COMPACT_VIEWS = $(COMPACT_FLOW)/views/base
 
-.PHONY: handoff-compact views-check-compact xcheck-compact equiv-compact scan-shift-compact \
-	timing-budget-compact layout-image-compact feed-points-check-compact
-handoff-compact: $(COMPACT_INPUTS)
-	$(COMPACT_MAKE) views-base
-	rm -rf $(COMPACT_VIEWS)/rtl
-	mkdir -p $(COMPACT_VIEWS)/rtl
-	cp $(LP_RTL)/*.v $(COMPACT_VIEWS)/rtl/
+$(eval $(call CONFIG_WRAPPERS,compact,COMPACT,nemours_rbn_compact,$(LP_RTL)))
 
-views-check-compact: handoff-compact
-	$(COMPACT_MAKE) views-check-base
-
-xcheck-compact: $(COMPACT_INPUTS)
-	$(COMPACT_MAKE) xcheck DFT_BUILD=$(CURDIR)/build/dft_compact
-
-equiv-compact: $(COMPACT_INPUTS)
-	$(COMPACT_MAKE) equiv EQUIV_ODB=$(CURDIR)/$(COMPACT_RESULTS)/6_final.odb
-
-scan-shift-compact: $(COMPACT_INPUTS)
-	$(COMPACT_MAKE) scan-shift SCAN_ODB=$(CURDIR)/$(COMPACT_RESULTS)/6_final.odb DFT_BUILD=$(CURDIR)/build/dft_compact
-
-timing-budget-compact:
-	$(MAKE) --no-print-directory timing-budget SIGNOFF_RUN=build/signoff/nemours_rbn_compact
-
-layout-image-compact:
-	mkdir -p build/images
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(COMPACT_RESULTS)/6_final.def \
-	  IMAGE=build/images/layout_compact_full.png $(OPENROAD) -exit -no_init flow/draw_layout.tcl > build/images/draw_compact.log 2>&1
-	convert build/images/layout_compact_full.png -resize 640x640 -colors 64 doc/images/layout_compact.png
-
+.PHONY: feed-points-check-compact
 # The feed points follow the derivative's TopMetal1 straps
 feed-points-check-compact: $(COMPACT_RESULTS)/6_final.def
-	mkdir -p build/signoff
-	$(PYTHON) flow/feed_points.py $< --output build/signoff/feed_points_compact.toml
-	cmp build/signoff/feed_points_compact.toml signoff/nemours_rbn_compact.power.toml \
-	  || { echo "signoff/nemours_rbn_compact.power.toml is stale: regenerate it with flow/feed_points.py"; exit 1; }
+	$(call check_feed_points,$<,build/signoff/feed_points_compact.toml,signoff/nemours_rbn_compact.power.toml)
 
 # The derivative's traces are the lower-power revision's: this reads them,
 # and the ECO's, without writing to either folder, so that it may run beside

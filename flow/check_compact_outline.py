@@ -8,11 +8,10 @@ TopMetal1 straps that carry the feed points at the base's pitch. Any
 difference fails.
 """
 
-import argparse
 import re
 import sys
 
-from check_outline import read_def, pin_place, edge_order
+from check_outline import read_def, pin_place, edge_order, finish, two_defs
 from feed_points import feed_points, read_stripes
 
 # Specification, Compact derivative at 115 MHz: die, ratio and goal
@@ -104,11 +103,7 @@ def pin_layer(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("base_def")
-    parser.add_argument("layout_def")
-    arguments = parser.parse_args()
-
+    arguments = two_defs(__doc__)
     failures = []
 
     def check(label, good, detail=""):
@@ -204,10 +199,7 @@ def main():
               rows and rows == [y for y in base_rows if y <= rows[-1]] and rows[-1] < height,
               "rows %s here, %s in the base" % (rows[:3], base_rows[:3]))
 
-    if failures:
-        print("FAIL %d of the checks above" % len(failures))
-        sys.exit(1)
-    print("PASS die, keep-out, pins, SRAMs and feed points hold the compact outline")
+    finish(failures, "die, keep-out, pins, SRAMs and feed points hold the compact outline")
 
 
 if __name__ == "__main__":

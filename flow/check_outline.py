@@ -91,12 +91,24 @@ def keepout(blockages, die, units):
     return sorted(box for box in blockages if box[2] > corner_x and box[3] > corner_y)
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+def two_defs(description):
+    """Read the command line: the base's DEF, then the layout's."""
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("base_def")
     parser.add_argument("layout_def")
-    arguments = parser.parse_args()
+    return parser.parse_args()
 
+
+def finish(failures, summary):
+    """End a check: fail with the count of failed items, or pass with the summary."""
+    if failures:
+        print("FAIL %d of the checks above" % len(failures))
+        sys.exit(1)
+    print("PASS %s" % summary)
+
+
+def main():
+    arguments = two_defs(__doc__)
     failures = []
 
     def compare(label, base, layout):
@@ -145,10 +157,7 @@ def main():
         base_points = feed_points(base_stripes, net)
         compare("%s feed points (%d)" % (net, len(base_points)), base_points, feed_points(stripes, net))
 
-    if failures:
-        print("FAIL %d of the checks above" % len(failures))
-        sys.exit(1)
-    print("PASS outline, pins, keep-out, SRAMs and feed points equal the base's")
+    finish(failures, "outline, pins, keep-out, SRAMs and feed points equal the base's")
 
 
 if __name__ == "__main__":

@@ -247,7 +247,7 @@ signoff/pending lists every item that a check still fails, and is empty. The out
 | `make final` | the base's routing to GDS |
 | `make eco-layout`, `make eco-equiv`, `make eco-supply-check` | the ECO stage on the base's routed database, its proof against the ECO's RTL, its supply nets and macros against the base's |
 | `make scan-shift`, `make eco-scan-shift`, `make xcheck` | scan shift through every chain; unknown control outputs after reset |
-| `make handoff`, `make views-check`, `make views-check-grade`, `make views-check-lp` | the hand-off views of the configurations under `build/flow/views/`, `build/grade/flow/views/` and `build/lp/flow/views/`, and each model against its routed block |
+| `make handoff`, `make views-check`, `make views-check-grade`, `make views-check-lp`, `make views-check-compact` | the hand-off views of the configurations under `build/flow/views/`, `build/grade/flow/views/`, `build/lp/flow/views/` and `build/compact/flow/views/`, and each model against its routed block |
 | `make clock-report`, `make timing-budget` | clock figures at each corner; slack by path group from a sign-off run |
 | `make grade-endpoints` | every endpoint of a signed-off 115 MHz layout that fails at 133 MHz |
 | `make grade-final`, `make handoff-grade`, `make signoff-grade` | the 133 MHz grade's layout, its views, and its own checks followed by `signoff run` |
@@ -262,7 +262,7 @@ signoff/pending lists every item that a check still fails, and is empty. The out
 | `make power-report`, `make test-power-report` | power of a sign-off run by group, unit, cell and clock tree part (`POWER_NAME`), and the breakdown failing on a truncated table |
 | `make test-bank-forward` | two runs meeting on one bank word, passing on the RTL and failing on the forwarding mutant |
 | `make signoff` | all five configurations from a clean checkout to GDS and views, the project's own checks, then `signoff run` on each (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make layout-image` | the picture above |
+| `make layout-image`, `make layout-image-compact` | the pictures above |
 | `make test-content-keys` | a scratch stage run again on a changed input or setting and not on a touched one, and make stopped by a missing input |
 | `.ci/run` | what CI runs on every landing |
 
