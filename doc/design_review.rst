@@ -584,8 +584,7 @@ says what a run has shown since.
      - sign-off's antenna check on the first routed trial
      - done by diodes: the drive-4 port buffers were placed but repair sized
        most of them down; the router's antenna repair put a diode on 66 of
-       the 68 event inputs, and sign-off's antenna check passed, as did a
-       stricter copy of the kit's antenna deck run by hand (run 026)
+       the 68 event inputs, and sign-off's antenna check passed (run 026)
 
 The review recomputed the width (2,172.3 um) and the height stack
 (1,662.74 um) in the gridded core, the TopMetal1 straps' crossings of each

@@ -328,11 +328,9 @@ runs, in 59 minutes:
 A stricter antenna check
 ------------------------
 
-The kit's antenna deck credits a net's driver even where only a higher
-metal joins it. A stricter copy of the kit's
-antenna deck, made in a scratch folder outside the project, gives no such
-credit and takes a net with a diode as protected only by that diode. Run by
-hand with KLayout on this final GDS (top cell ``nemours_rbn``), it evaluated
-its 31 rule categories (Ant.a to Ant.i on every layer) in 16 minutes and
-marked nothing. It is not part of any make target, so a later layout is not
-held to it.
+A stricter copy of the kit's antenna deck was once run by hand on this final
+GDS, outside the project. That was not a project check: it used a copy of a
+kit file to audit a check that sign-off makes, which the project does not
+do, and it is not repeated. No result in this record, the README or the
+design review rests on it. Sign-off's antenna check, which passed, is the
+evidence for antennas.

@@ -215,15 +215,17 @@ Power on the workload, typical corner, by group (mW, `make power-report`):
 - The compact derivative places drive-4 buffers on its ports for the long
   event inputs over the turned tables, but repair sizes most of them down
   again; the antenna rule is met by the router's diodes (66 of the 68 event
-  inputs), which sign-off's antenna check passed. A stricter copy of the
-  kit's antenna deck, made in a scratch folder outside the project, which
-  gives no credit to a driver joined only from a higher metal, also found
-  0 markers on the final GDS (record 026); it is not part of any make
-  target.
+  inputs), which sign-off's antenna check passed.
 - The compact derivative's pins are spread evenly over each edge's region in
   the base's order, not placed by the pin placer, so some wires run far
   along the edge (`evt0_valid` runs about 420 um down the west margin on
   Metal4 before it crosses its table).
+- The compact derivative's AXI4-Lite pins are spread the same way over
+  x 229.0 to 1,965.6 um of the north edge, where the base's span 104 um
+  (x 814.6 to 918.2 um) above the register file. The far pins cost wire from the edge to the
+  register file inside the block, and the chip's AXI wiring to the block
+  spreads over about 1,740 um of its north edge. The released layout stays
+  as it is; the integration notes give the spans.
 - The compact derivative's stall loop reaches 1,888 um from the priority
   register to lane 0's farthest held register, beyond the plan's 1,420 um,
   with +2.580 ns of setup slack.
