@@ -43,6 +43,14 @@ link_design $top
 # Keep every instantiated clock gate, open ones too
 set_dont_touch [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 
+# Keep the form of logic of the instances named in SYNTH_KEEP_FORM
+# A reset bypass built as a mux stays blocked by test_mode's case analysis.
+# Rebuilt with a consensus term, it leaves a timed path from the reset port
+# through the whole reset tree in functional mode.
+if {[info exists ::env(SYNTH_KEEP_FORM)] && $::env(SYNTH_KEEP_FORM) ne ""} {
+    set_dont_touch [get_cells $::env(SYNTH_KEEP_FORM)]
+}
+
 read_sdc -read_dir /opt/signoff $constraints
 
 synthesize -stages $output/stages

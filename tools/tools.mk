@@ -42,7 +42,7 @@ KIN_WIDTH   ?= 14
 RTL_FILES   ?= $(sort $(wildcard $(ROOT_DIR)/rtl/*.v))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     = /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_MACROS  = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_MACROS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # Build folders
 FLOW_BUILD  ?= $(ROOT_DIR)/build/flow
@@ -66,7 +66,8 @@ KEY_DIR  = $(KEY_ROOT)/$(notdir $(FLOW_RESULTS))
 SYNTH_DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
 SYNTH_KEY      = $(SYNTH_DIR)/synth.key
-SYNTH_SETTINGS = DESIGN_NAME KIN_WIDTH SYNTH_DONT_USE PLATFORM_DIR SRAM_DIR SRAM_MACROS NUM_CORES GATESYN
+SYNTH_KEEP_FORM ?=
+SYNTH_SETTINGS = DESIGN_NAME KIN_WIDTH SYNTH_DONT_USE SYNTH_KEEP_FORM PLATFORM_DIR SRAM_DIR SRAM_MACROS NUM_CORES GATESYN
 synth_inputs   = $(1) $(CONSTRAINTS_DIR)/func.sdc $(TOOLS_DIR)/synth.tcl
 
 $(SYNTH_KEY): FORCE
@@ -78,7 +79,7 @@ $(SYNTH_NETLIST): $(SYNTH_KEY)
 	DESIGN_NAME=$(DESIGN_NAME) SYNTH_OUTPUT=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" RTL_FILES="$(RTL_FILES)" \
 	SYNTH_PARAMETERS="KIN_WIDTH=$(KIN_WIDTH)" SYNTH_SDC=$(CONSTRAINTS_DIR)/func.sdc \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" NUM_CORES=$(NUM_CORES) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_FORM="$(SYNTH_KEEP_FORM)" NUM_CORES=$(NUM_CORES) \
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json $(TOOLS_DIR)/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "^(Warning|Note: \[FLOW-040\])" $(SYNTH_DIR)/synth.log || true
@@ -124,11 +125,11 @@ $(KEY_DIR)/floorplan.key: $(KEY_DIR)/netlist.key FORCE
 	  BANK_CHANNEL CORE_DIMENSIONS MACRO_PLACE_HALO)
 
 $(KEY_DIR)/place.key: $(KEY_DIR)/floorplan.key FORCE
-	+$(call content_key,$< $(PLACE_INPUTS),$(LAYOUT_SETTINGS) PORT_BUFFER)
+	+$(call content_key,$< $(PLACE_INPUTS),$(LAYOUT_SETTINGS) PORT_BUFFER PIN_SHIFT PIN_INSERT LANE_REGION)
 
 $(KEY_DIR)/cts.key: $(KEY_DIR)/place.key FORCE
 	+$(call content_key,$< $(CTS_INPUTS),$(LAYOUT_SETTINGS) SRAM_CLOCK_LEAD CTS_ROOT_BUFFER CTS_LOAD_RATIO CTS_MAX_SINK_SLEW \
-	  CTS_GATE_REACH)
+	  CTS_GATE_REACH TABLE_CLOCK_LEAD)
 
 $(KEY_DIR)/grt.key: $(KEY_DIR)/cts.key FORCE
 	+$(call content_key,$< $(GRT_INPUTS),$(LAYOUT_SETTINGS))
@@ -591,17 +592,17 @@ scan-netlist:
 
 # Shift a pattern through every scan chain
 scan-shift: scan-netlist
-	THREADS=$(DFT_THREADS) $(ROOT_DIR)/tb/scan/scan_shift.sh $(SCAN_NETLIST) $(DFT_BUILD)/scan/check
+	THREADS=$(DFT_THREADS) TABLE_MACRO=$(word 1,$(SRAM_MACROS)) $(ROOT_DIR)/tb/scan/scan_shift.sh $(SCAN_NETLIST) $(DFT_BUILD)/scan/check
 
 # Show that the shift check fails on a chain with one link cut
 test-scan-shift: scan-netlist
-	THREADS=$(DFT_THREADS) $(ROOT_DIR)/tb/scan/test_cut_link.sh $(SCAN_NETLIST) $(DFT_BUILD)/scan/cut
+	THREADS=$(DFT_THREADS) TABLE_MACRO=$(word 1,$(SRAM_MACROS)) $(ROOT_DIR)/tb/scan/test_cut_link.sh $(SCAN_NETLIST) $(DFT_BUILD)/scan/cut
 
 # Check the control outputs for unknown values after reset
 XCHECK_DIR    = $(DFT_BUILD)/xcheck
 XCHECK_MODELS = $(ROOT_DIR)/tb/cells/sg13g2_slgcp_1.v \
-	$(addprefix $(SRAM_DIR)/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	  RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+	$(addprefix $(SRAM_DIR)/verilog/,$(word 1,$(SRAM_MACROS)).v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(word 2,$(SRAM_MACROS)).v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 XCHECK_SIM    = $(POPPY) sim --top tb_xcheck --seed 1 --threads $(DFT_THREADS) --build-threads $(DFT_THREADS)
 
 .PHONY: xcheck test-xcheck
