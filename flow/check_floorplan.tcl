@@ -182,7 +182,16 @@ set planned [expr {100.0 * ([dict get $synthesized cell_area_um2] + $macro_area)
 set placed [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
 # A core set in microns (CORE_DIMENSIONS) is not sized from the 52% rule,
 # and its utilization is reported against the placed limit alone.
-if {[info exists ::env(CORE_DIMENSIONS)] && $::env(CORE_DIMENSIONS) ne ""} {
+# A derivative in a set core may give its own planned figure
+# (PLANNED_UTILIZATION, percent), which then holds within one point.
+set planned_target [expr {[info exists ::env(PLANNED_UTILIZATION)] ? $::env(PLANNED_UTILIZATION) : ""}]
+if {$planned_target ne "" && abs($planned - $planned_target) > 1.0} {
+    fail [format "synthesized cells and macros fill %.1f%% of the core less the keep-out, not %.1f%%" \
+        $planned $planned_target]
+} elseif {$planned_target ne ""} {
+    pass [format "synthesized cells and macros fill %.1f%% of the core less the keep-out, planned %.1f%% (core set at %s um)" \
+        $planned $planned_target $::env(CORE_DIMENSIONS)]
+} elseif {[info exists ::env(CORE_DIMENSIONS)] && $::env(CORE_DIMENSIONS) ne ""} {
     pass [format "synthesized cells and macros fill %.1f%% of the core less the keep-out (core set at %s um)" \
         $planned $::env(CORE_DIMENSIONS)]
 } elseif {abs($planned - 52.0) > 1.0} {
@@ -216,7 +225,14 @@ set masters {}
 foreach inst $macros {
     dict incr masters [[$inst getMaster] getName]
 }
-if {[dict get $masters RM_IHPSG13_1P_512x64_c2_bm_bist] != 2 || [dict get $masters RM_IHPSG13_2P_512x32_c2_bm_bist] != 8} {
+set tables 0
+dict for {master count} $masters {
+    if {[string match RM_IHPSG13_1P_* $master]} {
+        incr tables $count
+    }
+}
+if {$tables != 2 || [dict size $masters] != 2 || ![dict exists $masters RM_IHPSG13_2P_512x32_c2_bm_bist]
+        || [dict get $masters RM_IHPSG13_2P_512x32_c2_bm_bist] != 8} {
     fail "macros are $masters, not 2 tables and 8 banks"
 }
 set grid [expr {round(0.005 * $dbu)}]

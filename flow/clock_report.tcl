@@ -32,6 +32,14 @@ if {[info exists ::env($lead_range)] && $::env($lead_range) ne ""} {
     dict set limits lead $::env($lead_range)
 }
 
+# Take a table lead range of its own
+# Where the pixel tables read more slowly than the banks, their branch leads
+# by more, and its range is derived for the table macro alone.
+set table_range CLOCK_TABLE_LEAD_[string toupper $corner]
+if {[info exists ::env($table_range)] && $::env($table_range) ne ""} {
+    dict set limits table_lead $::env($table_range)
+}
+
 # Load one corner with the functional constraints
 # The saved stages' constraints name the slow library in their drivers, so
 # the functional constraints are read instead.
@@ -75,6 +83,7 @@ proc clock_source {pin} {
 # Measure every register of each clock
 set register_pins {}
 set sram_pins {}
+set table_pins {}
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
@@ -82,6 +91,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     foreach name {A_CLK B_CLK} {
         if {[$inst findITerm $name] ne "NULL"} {
             lappend sram_pins [get_pins [$inst getName]/$name]
+            if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+                lappend table_pins [$inst getName]/$name
+            }
         }
     }
 }
@@ -141,15 +153,22 @@ proc outside {value range} {
 set failures {}
 puts [format "%-34s %9s %9s %9s" "SRAM clock pin" "arrival" "lead" "slew"]
 set leads {}
+set table_leads {}
 set slews {}
 foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $sram_pins] {
     set arrival [latency $pin]
     set lead [expr {$register_mean - $arrival}]
     set slew [get_property $pin slew_max]
-    lappend leads $lead
+    set range_name lead
+    if {[dict exists $limits table_lead] && [get_full_name $pin] in $table_pins} {
+        set range_name table_lead
+        lappend table_leads $lead
+    } else {
+        lappend leads $lead
+    }
     lappend slews $slew
     set flags ""
-    if {[dict exists $limits lead] && [outside $lead [dict get $limits lead]]} {
+    if {[dict exists $limits $range_name] && [outside $lead [dict get $limits $range_name]]} {
         append flags " FAIL lead"
     }
     if {[dict exists $limits slew] && $slew > [dict get $limits slew]} {
@@ -192,6 +211,13 @@ set most [tcl::mathfunc::max {*}$leads]
 set range [expr {[dict exists $limits lead] ? [dict get $limits lead] : {}}]
 figure "SRAM clock lead over the clk mean" [format "%.3f to %.3f" $least $most] [range_text $range] \
     [expr {![llength $range] ? "-" : [outside $least $range] || [outside $most $range] ? "FAIL" : "pass"}]
+if {[dict exists $limits table_lead]} {
+    set least [tcl::mathfunc::min {*}$table_leads]
+    set most [tcl::mathfunc::max {*}$table_leads]
+    set range [dict get $limits table_lead]
+    figure "Table clock lead over the clk mean" [format "%.3f to %.3f" $least $most] [range_text $range] \
+        [expr {[outside $least $range] || [outside $most $range] ? "FAIL" : "pass"}]
+}
 set slew [tcl::mathfunc::max {*}$slews]
 if {[dict exists $limits slew]} {
     figure "SRAM clock-pin slew, largest" [format %.3f $slew] [format "at most %.2f" [dict get $limits slew]] \

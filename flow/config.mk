@@ -19,7 +19,7 @@ export SDC_FILE         = $(CONSTRAINTS_DIR)/func.sdc
 
 # Memories
 SRAM_DIR    = /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_MACROS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS      = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_GDS       = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
@@ -44,6 +44,9 @@ export SYNTH_AREA      ?= $(SYNTH_DIR)/area.txt
 # A derivative in an outline of its own sets its core in microns on the site
 # and row grid (CORE_DIMENSIONS), which the sizing rule would round up.
 export CORE_DIMENSIONS ?=
+# Its floorplan check then holds the utilization planned for it
+# (PLANNED_UTILIZATION, percent of the core less the keep-out).
+export PLANNED_UTILIZATION ?=
 CORE_SIZE := $(if $(CORE_DIMENSIONS),$(CORE_DIMENSIONS),$(shell test -f $(SYNTH_AREA) && awk \
 	-v util=$(CORE_UTILIZATION_TARGET) -v ratio=$(CORE_WIDTH_RATIO) -v keepout=$(KEEPOUT_SIZE) \
 	'/^cell_area_um2/ { cells = $$2 } /^macro_area_um2/ { macros = $$2 } \
@@ -93,6 +96,11 @@ export PIN_PLACES          ?=
 # layout's pin places (PIN_ORDER) and spreads the pins evenly over the
 # edge's region, on the layers that they had there.
 export PIN_ORDER           ?=
+# A derivative that keeps an earlier layout's pin places but moves a group
+# along its edge (PIN_SHIFT, pattern and distance in um) or adds pins, each
+# after a named pin (PIN_INSERT), states the moves, which pins.tcl applies.
+export PIN_SHIFT           ?=
+export PIN_INSERT          ?=
 
 # Placement
 # The bank accumulators get their regions before the first placement, chains
@@ -102,6 +110,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/spares.tcl
 export PRE_RESIZE_TCL                = $(FLOW_DIR)/regions.tcl
+# A derivative whose taller tables leave the lanes less height holds the
+# lanes' registers between the tables (LANE_REGION).
+export LANE_REGION ?=
 # Port buffers
 # PORT_BUFFER names the cell that placement puts on every port, where the
 # smallest buffer's gate would leave a long input wire over the antenna
@@ -133,6 +144,10 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2 -root_buf $(CTS_ROOT_BUF
 	-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} $(if $(CTS_LOAD_RATIO),-load_ratio $(CTS_LOAD_RATIO)) \
 	$(if $(CTS_MAX_SINK_SLEW),-max_sink_slew $(CTS_MAX_SINK_SLEW))
 export SRAM_CLOCK_LEAD ?= 0.5
+# A derivative whose pixel tables read more slowly than the banks gives them
+# a branch of their own with a longer lead (TABLE_CLOCK_LEAD, ns at the slow
+# corner).
+export TABLE_CLOCK_LEAD ?=
 export PRE_CTS_TCL  = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

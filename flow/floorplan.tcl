@@ -84,21 +84,20 @@ proc place_sram {inst x y pins} {
 # and stood on the west edge, lane 1's at the south end and lane 0's at the
 # north end, pins facing east into the lanes. The tables then take only
 # their height of the width.
-set table_master RM_IHPSG13_1P_512x64*
-set table_height 191.34
-set table_width 784.48
+set lane1_table [find_macro RM_IHPSG13_1P_* u_lane1.*]
+set lane0_table [find_macro RM_IHPSG13_1P_* u_lane0.*]
+set table_height [expr {[[$lane1_table getMaster] getHeight] / double($dbu)}]
+set table_width [expr {[[$lane1_table getMaster] getWidth] / double($dbu)}]
 set table_place $::env(TABLE_PLACE)
 set placed_macros {}
 if {$table_place eq "corners"} {
     set table_zone $table_width
-    lappend placed_macros [place_sram [find_macro $table_master u_lane1.*] $core_x0 $core_y0 north]
-    lappend placed_macros [place_sram [find_macro $table_master u_lane0.*] $core_x0 \
-        [expr {$core_y1 - $table_height}] south]
+    lappend placed_macros [place_sram $lane1_table $core_x0 $core_y0 north]
+    lappend placed_macros [place_sram $lane0_table $core_x0 [expr {$core_y1 - $table_height}] south]
 } elseif {$table_place eq "west"} {
     set table_zone $table_height
-    lappend placed_macros [place_sram [find_macro $table_master u_lane1.*] $core_x0 $core_y0 east]
-    lappend placed_macros [place_sram [find_macro $table_master u_lane0.*] $core_x0 \
-        [expr {$core_y1 - $table_width}] east]
+    lappend placed_macros [place_sram $lane1_table $core_x0 $core_y0 east]
+    lappend placed_macros [place_sram $lane0_table $core_x0 [expr {$core_y1 - $table_width}] east]
 } else {
     utl::error FLW 905 "TABLE_PLACE is $table_place, not corners or west."
 }

@@ -28,17 +28,21 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 set upright_orients {R0 MX MY R180}
 set turned_orients {R90 R270 MXR90 MYR90}
 set turned 0
+set sram_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK" && [$inst getOrient] in $turned_orients} {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    lappend sram_cells [[$inst getMaster] getName]
+    if {[$inst getOrient] in $turned_orients} {
         incr turned
     }
 }
+set sram_cells [lsort -unique $sram_cells]
 if {!$turned} {
     define_pdn_grid -name sram -voltage_domains CORE -macro -halo 2.0 \
-        -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+        -cells $sram_cells
 } else {
     define_pdn_grid -name sram -voltage_domains CORE -macro -halo 2.0 -orient $upright_orients \
-        -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+        -cells $sram_cells
 }
 add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 40.0 -offset 15.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
@@ -53,7 +57,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # pins beside the pin edge.
 if {$turned} {
     define_pdn_grid -name sram_turned -voltage_domains CORE -macro -halo 2.0 -orient $turned_orients \
-        -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+        -cells $sram_cells
     add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
     puts "Grid: $turned turned macros joined to the TopMetal1 straps"
 }

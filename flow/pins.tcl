@@ -98,9 +98,85 @@ if {[llength $missing]} {
 # A grade that must drop into the base's place in the chip takes the pin
 # places that the base's placement wrote. Each pin is then fixed, and the
 # placer finds none left to move.
-if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne ""} {
+set pin_shift [expr {[info exists ::env(PIN_SHIFT)] ? $::env(PIN_SHIFT) : ""}]
+set pin_insert [expr {[info exists ::env(PIN_INSERT)] ? $::env(PIN_INSERT) : ""}]
+if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne "" && $pin_shift eq "" && $pin_insert eq ""} {
     source $::env(PIN_PLACES)
     puts "Pins placed as in $::env(PIN_PLACES)"
+}
+
+# Take the places with stated moves
+# A derivative that keeps the earlier layout's edges but not every pin moves
+# the groups named in PIN_SHIFT (pattern and distance along the edge, um) and
+# puts each new pin of PIN_INSERT (new pin and the pin it follows) one pin
+# pitch past the pin it follows, pushing the pins that it meets on along the
+# edge. The pitch is the earlier layout's, two tracks.
+if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne "" && ($pin_shift ne "" || $pin_insert ne "")} {
+    set pin_pitch 0.84
+    set places {}
+    set stream [open $::env(PIN_PLACES)]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^place_pin -pin_name (\S+) -layer (\S+) -location \{(\S+) (\S+)\}} $line -> name layer x y]} {
+            dict set places $name [list $layer $x $y]
+        } elseif {[string trim $line] ne "" && ![string match "#*" $line]} {
+            utl::error FLW 914 "Cannot read the pin place $line."
+        }
+    }
+    close $stream
+
+    # Shift the named groups
+    foreach {pattern distance} $pin_shift {
+        set moved 0
+        dict for {name place} $places {
+            if {![string match $pattern $name]} continue
+            lassign $place layer x y
+            if {$x < 1.0 || $x > $die_x1 - 1.0} {
+                set y [expr {$y + $distance}]
+            } else {
+                set x [expr {$x + $distance}]
+            }
+            dict set places $name [list $layer $x $y]
+            incr moved
+        }
+        puts [format "Pins %d matching %s moved %.2f um along their edge" $moved $pattern $distance]
+    }
+
+    # Insert each new pin after its neighbour
+    foreach {name after} $pin_insert {
+        if {![dict exists $places $after] || [dict exists $places $name]} {
+            utl::error FLW 915 "Cannot put $name after $after."
+        }
+        lassign [dict get $places $after] layer x y
+        set upright [expr {$x < 1.0 || $x > $die_x1 - 1.0}]
+        set position [expr {($upright ? $y : $x) + $pin_pitch}]
+        set beyond {}
+        dict for {other place} $places {
+            lassign $place other_layer other_x other_y
+            if {$upright && abs($other_x - $x) < 1e-6 && $other_y > $y + 1e-6} {
+                lappend beyond [list $other $other_y]
+            } elseif {!$upright && abs($other_y - $y) < 1e-6 && $other_x > $x + 1e-6} {
+                lappend beyond [list $other $other_x]
+            }
+        }
+        dict set places $name [expr {$upright ? [list $layer $x $position] : [list $layer $position $y]}]
+        set pushed 0
+        set last $position
+        foreach item [lsort -real -index 1 $beyond] {
+            if {[lindex $item 1] > $last + $pin_pitch - 1e-6} break
+            set last [expr {$last + $pin_pitch}]
+            lassign [dict get $places [lindex $item 0]] other_layer other_x other_y
+            dict set places [lindex $item 0] [expr {$upright ? [list $other_layer $other_x $last] : [list $other_layer $last $other_y]}]
+            incr pushed
+        }
+        puts [format "Pin %s put after %s, %d pins pushed on by %.2f um" $name $after $pushed $pin_pitch]
+    }
+
+    # Place every pin
+    dict for {name place} $places {
+        lassign $place layer x y
+        place_pin -pin_name $name -layer $layer -location [list [format %.2f $x] [format %.2f $y]] -force_to_die_boundary
+    }
+    puts "Pins placed as in $::env(PIN_PLACES) with the moves above"
 }
 
 # Keep an earlier layout's pin order in a new outline

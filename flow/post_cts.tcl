@@ -1,8 +1,5 @@
 # SRAM clock branch and timing repair of nemours_rbn
 
-# The flow sources this file inside a procedure, so the procedure below
-# reaches the pins as a global.
-global sram_pins
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -92,63 +89,85 @@ if {[info exists ::env(CTS_GATE_REACH)] && $::env(CTS_GATE_REACH) ne ""} {
 }
 
 # Start the SRAM branch at the clock port
+# Where TABLE_CLOCK_LEAD is set, the pixel tables get a branch of their own
+# (table_clock) with that lead, since a slower table read needs more lead
+# than the banks.
+set branches [list sram_clock $sram_pins $::env(SRAM_CLOCK_LEAD)]
+if {[info exists ::env(TABLE_CLOCK_LEAD)] && $::env(TABLE_CLOCK_LEAD) ne ""} {
+    set bank_pins {}
+    set table_pins {}
+    foreach iterm $sram_pins {
+        if {[string match RM_IHPSG13_1P_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend table_pins $iterm
+        } else {
+            lappend bank_pins $iterm
+        }
+    }
+    set branches [list sram_clock $bank_pins $::env(SRAM_CLOCK_LEAD) table_clock $table_pins $::env(TABLE_CLOCK_LEAD)]
+}
 set port_net [[$block findBTerm clk] getNet]
-set branch_net [odb::dbNet_create $block sram_clock]
-$branch_net setSigType CLOCK
-set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] sram_clock_root]
-[$root findITerm A] connect $port_net
-[$root findITerm X] connect $branch_net
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-$root setLocation [expr {[$pin_box xMax] + 5 * $dbu}] [$pin_box yMin]
-$root setPlacementStatus PLACED
-foreach iterm $sram_pins {
-    $iterm connect $branch_net
+set branch_names {}
+foreach {name pins lead} $branches {
+    lappend branch_names $name
+    set branch_net [odb::dbNet_create $block $name]
+    $branch_net setSigType CLOCK
+    set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] ${name}_root]
+    [$root findITerm A] connect $port_net
+    [$root findITerm X] connect $branch_net
+    $root setLocation [expr {[$pin_box xMax] + 5 * $dbu}] [$pin_box yMin]
+    $root setPlacementStatus PLACED
+    foreach iterm $pins {
+        $iterm connect $branch_net
+    }
 }
 global_connect
 
 # Build the branch with a leaf for each facing pair of banks and each table
 # The four clock pins of a pair lie within 30 x 180 um in their channel.
-clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size 4 -sink_clustering_max_diameter 250 \
+clock_tree_synthesis -clk_nets $branch_names -sink_clustering_size 4 -sink_clustering_max_diameter 250 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Give the mean latency of the SRAM clock pins at the slow corner
-proc sram_latency {} {
-    global sram_pins
+# Give the mean latency of SRAM clock pins at the slow corner
+proc sram_latency {pins} {
     set sum 0.0
-    foreach iterm $sram_pins {
+    foreach iterm $pins {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
         regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
         set sum [expr {$sum + ($early + $late) / 2.0}]
     }
-    return [expr {$sum / [llength $sram_pins]}]
+    return [expr {$sum / [llength $pins]}]
 }
 
-# Delay the branch to its lead on the registers
+# Delay each branch to its lead on the registers
 # The branch is shorter than the register tree, so buffers at its root bring
 # it to SRAM_CLOCK_LEAD ahead of the register mean at the slow corner. A
 # buffer goes in while the gap left exceeds half of what the last one gained.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
-set lead $::env(SRAM_CLOCK_LEAD)
 set register_mean [mean_clock_arrival clk slow]
-set target [expr {$register_mean - $lead}]
-set arrival [sram_latency]
-set gain 0.2
-set delays 0
-while {$target - $arrival > $gain / 2 && $delays < 8} {
-    insert_buffer -net $branch_net -buffer_cell sg13g2_buf_4 \
-        -buffer_name sram_clock_delay_$delays -net_name sram_clock_delay_$delays
-    estimate_parasitics -placement
-    set previous $arrival
-    set arrival [sram_latency]
-    set gain [expr {$arrival - $previous}]
-    incr delays
+foreach {name pins lead} $branches {
+    set branch_net [$block findNet $name]
+    set target [expr {$register_mean - $lead}]
+    set arrival [sram_latency $pins]
+    set gain 0.2
+    set delays 0
+    while {$target - $arrival > $gain / 2 && $delays < 8} {
+        insert_buffer -net $branch_net -buffer_cell sg13g2_buf_4 \
+            -buffer_name ${name}_delay_$delays -net_name ${name}_delay_$delays
+        estimate_parasitics -placement
+        set previous $arrival
+        set arrival [sram_latency $pins]
+        set gain [expr {$arrival - $previous}]
+        incr delays
+    }
+    puts [format "%s: %d delay buffers, pins at %.3f ns against a register mean of %.3f ns (%+.3f)" \
+        [dict get {sram_clock "SRAM clock" table_clock "Table clock"} $name] $delays $arrival $register_mean \
+        [expr {$arrival - $register_mean}]]
 }
-puts [format "SRAM clock: %d delay buffers, pins at %.3f ns against a register mean of %.3f ns (%+.3f)" \
-    $delays $arrival $register_mean [expr {$arrival - $register_mean}]]
 
 # Put a buffer at every port that meets logic
 # Placement buffers the ports, but timing-driven placement took the buffer

@@ -141,3 +141,40 @@ dict for {box banks} $channels {
     }
     puts [format "Region %s: %.1f %.1f %.1f %.1f, %d cells" $name {*}$box $members]
 }
+
+# Keep the lanes between the tables
+# Where the taller tables leave the lanes less height, the placer spread the
+# kinematics of lane 0 into the strip above the bank rows and of both lanes
+# into the middle band, and their nets crowded the 40 um gap beside table 0
+# and the gap between the bank columns. With LANE_REGION set, a region
+# between the tables' halos, out to column A's halo, holds every register
+# and clock gate of both lanes; logic follows its registers.
+if {[info exists ::env(LANE_REGION)] && $::env(LANE_REGION) ne ""} {
+    set tables {}
+    set column_a 1e9
+    foreach inst $macros {
+        if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+            lappend tables [outline $inst]
+        } else {
+            set column_a [expr {min($column_a, [lindex [outline $inst] 0])}]
+        }
+    }
+    set tables [lsort -real -index 1 $tables]
+    set core [$block getCoreArea]
+    set box [list [expr {[$core xMin] / double($dbu)}] [expr {[lindex $tables 0 3] + $halo}] \
+        [expr {$column_a - $halo}] [expr {[lindex $tables end 1] - $halo}]]
+    set region [odb::dbRegion_create $block lanes]
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region lanes]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $owner $inst] && [dict get $owner $inst] eq "none"
+                && [string match {u_lane[01].*} [string map {\\ {}} [$inst getName]]]
+                && [[$inst getMaster] getType] ne "BLOCK"} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts [format "Region lanes: %.1f %.1f %.1f %.1f, %d cells" {*}$box $members]
+}

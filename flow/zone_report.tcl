@@ -1,12 +1,4 @@
-# Placed density by zone of nemours_rbn with its tables on the west edge
-#
-# Reads a placed or routed DEF (ZONE_DEF) and reports, for each zone of the
-# compact arrangement, the area of the cells whose centre lies in it, the
-# free row area (rows less hard blockages) and their ratio, and where the
-# lanes' cells lie. The zones follow from the macros' places: the tables,
-# the lane zone between the tables' and column A's halos, the four bank
-# channels, the middle band, the column gap above and below it, and the
-# strip above the bank rows. Fill cells are left out.
+# Placed density by zone of nemours_rbn
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
@@ -56,8 +48,14 @@ lassign $rows row_1 row_2 row_3 row_4
 set bank_height 219.77
 
 # Zones: name x0 y0 x1 y1
+# Turned tables on the west edge leave the lanes the width between the
+# tables' and column A's halos. Upright tables in the west corners leave
+# them the height between the tables, and only a gap beside column A.
+set turned [expr {[lindex $tables 0 3] - [lindex $tables 0 1] > [lindex $tables 0 2] - [lindex $tables 0 0]}]
+set west_name [expr {$turned ? "lane zone" : "west gap"}]
+set between_name [expr {$turned ? "between the tables" : "lane zone"}]
 set zones [list \
-    "lane zone"          [expr {$table_x1 + $halo}] $core_y0 [expr {$column_a - $halo}] $core_y1 \
+    $west_name           [expr {$table_x1 + $halo}] $core_y0 [expr {$column_a - $halo}] $core_y1 \
     "channel A1"         $column_a [expr {$row_1 + $bank_height + $halo}] $column_a_x1 [expr {$row_2 - $halo}] \
     "channel A2"         $column_a [expr {$row_3 + $bank_height + $halo}] $column_a_x1 [expr {$row_4 - $halo}] \
     "channel B1"         $column_b [expr {$row_1 + $bank_height + $halo}] $core_x1 [expr {$row_2 - $halo}] \
@@ -66,7 +64,7 @@ set zones [list \
     "column gap, south"  [expr {$column_a_x1 + $halo}] $core_y0 [expr {$column_b - $halo}] [expr {$row_2 + $bank_height + $halo}] \
     "column gap, north"  [expr {$column_a_x1 + $halo}] [expr {$row_3 - $halo}] [expr {$column_b - $halo}] [expr {$row_4 + $bank_height + $halo}] \
     "north strip"        [expr {$column_a - $halo}] [expr {$row_4 + $bank_height + $halo}] $core_x1 $core_y1 \
-    "between the tables" $core_x0 [expr {[lindex [lsort -real -index 1 $tables] 0 3] + $halo}] $table_x1 [expr {[lindex [lsort -real -index 1 $tables] 1 1] - $halo}]]
+    $between_name        $core_x0 [expr {[lindex [lsort -real -index 1 $tables] 0 3] + $halo}] $table_x1 [expr {[lindex [lsort -real -index 1 $tables] 1 1] - $halo}]]
 
 # Free row area of a box: rows less hard placement blockages, on a 1 um grid
 # of row strips

@@ -16,7 +16,8 @@ threads=${THREADS:-4}
 seed=${SEED:-1}
 liberty=${LIBERTY:-/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib}
 sram=/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-sram_models=("$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+table_macro=${TABLE_MACRO:-RM_IHPSG13_1P_512x64_c2_bm_bist}
+sram_models=("$sram/$table_macro.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 clock_gate=$root/tb/cells/sg13g2_slgcp_1.v
 simulate=${SIMULATE:-$root/tools/simulate.sh}

@@ -30,7 +30,7 @@ TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog 
     || fail "cell models not made"
 rm -f "$work/cut.v"
 python3 "$root/tb/scan/scan_chains.py" "$netlist" --models "$work/cut_cells.v" "$root/tb/cells/sg13g2_slgcp_1.v" \
-    "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+    "$sram/${TABLE_MACRO:-RM_IHPSG13_1P_512x64_c2_bm_bist}.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
     --cut "$chain" --cut-output "$work/cut.v"
 [ -s "$work/cut.v" ] || fail "no cut netlist written"
 cmp -s "$netlist" "$work/cut.v" && fail "cut netlist equals the original"
