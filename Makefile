@@ -49,7 +49,7 @@ ci: test-content-keys bench-mutants eco-bench-mutants test-eco-bench trace-compa
 LAYOUT_IMAGE = doc/images/layout.png
 LAYOUT_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+	$(foreach macro,$(SRAM_MACROS) RM_IHPSG13_1P_1024x64_c2_bm_bist,$(SRAM_DIR)/lef/$(macro).lef)
 
 .PHONY: layout-image layout-image-grade
 layout-image: $(FLOW_RESULTS)/6_final.def
@@ -122,7 +122,7 @@ scan-shift-$(1): $$($(2)_INPUTS)
 	$$($(2)_MAKE) scan-shift SCAN_ODB=$$(CURDIR)/$$($(2)_RESULTS)/6_final.odb DFT_BUILD=$$(CURDIR)/build/dft_$(1)
 
 timing-budget-$(1):
-	$$(MAKE) --no-print-directory timing-budget SIGNOFF_RUN=build/signoff/$(3)
+	$$(MAKE) --no-print-directory timing-budget SIGNOFF_RUN=build/signoff/$(3) $$($(2)_MACROS)
 
 layout-image-$(1):
 	mkdir -p build/images
@@ -623,15 +623,23 @@ LP_STAGE  = $(LP_DIR)/stage
 $(LP_DIR)/keys/rtl.key: FORCE
 	+$(call content_key,$(LP_PATCH),)
 
-$(LP_RTL)/.patched: $(ECO_RTL)/.patched $(LP_DIR)/keys/rtl.key
-	rm -rf $(LP_STAGE)
-	mkdir -p $(LP_STAGE)/rtl $(LP_RTL)
-	cp $(ECO_RTL)/*.v $(LP_STAGE)/rtl/
-	patch -s -p1 -d $(LP_STAGE) < $(LP_PATCH)
-	for file in $(LP_STAGE)/rtl/*; do \
-	  cmp -s $$file $(LP_RTL)/$${file##*/} || cp $$file $(LP_RTL)/; \
+# Patch a copy of an RTL folder in a staging folder and move over only the
+# files whose text changed, so that a copy with the same text keeps its date.
+# $(1) is the source folder, $(2) the patch, $(3) the staging folder and $(4)
+# the copy.
+define patch_rtl
+	rm -rf $(3)
+	mkdir -p $(3)/rtl $(4)
+	cp $(1)/*.v $(3)/rtl/
+	patch -s -p1 -d $(3) < $(2)
+	for file in $(3)/rtl/*; do \
+	  cmp -s $$file $(4)/$${file##*/} || cp $$file $(4)/; \
 	done
-	touch $@
+	touch $(4)/.patched
+endef
+
+$(LP_RTL)/.patched: $(ECO_RTL)/.patched $(LP_DIR)/keys/rtl.key
+	$(call patch_rtl,$(ECO_RTL),$(LP_PATCH),$(LP_STAGE),$(LP_RTL))
 
 $(LP_DIR)/design.json: $(LP_RTL)/.patched $(ECO_DIR)/design.json grade/design_json.py
 	$(PYTHON) grade/design_json.py $(ECO_DIR)/design.json $(LP_RTL) $@
@@ -906,16 +914,21 @@ test-check-compact-outline: check-compact-outline
 test-check-floorplan-compact: $(COMPACT_INPUTS)
 	$(COMPACT_MAKE) test-check-floorplan-supply
 
-# Placed density by zone of the derivative (ZONE_STAGE: 3_place or 6_final)
+# Placed density by zone of a derivative (ZONE_STAGE: 3_place or 6_final)
+# $(1) is the derivative's build folder, $(2) its results and $(3) its SRAMs.
 ZONE_STAGE ?= 3_place
+define zone_report
+	mkdir -p $(1)/zones
+	TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef SC_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  ADDITIONAL_LEFS="$(foreach macro,$(3),$(SRAM_DIR)/lef/$(macro).lef)" ZONE_DEF=$(2)/$(ZONE_STAGE).def \
+	  $(OPENROAD) -exit -no_init flow/zone_report.tcl > $(1)/zones/$(ZONE_STAGE).log 2>&1 \
+	  || { tail -5 $(1)/zones/$(ZONE_STAGE).log; exit 1; }
+	sed -n '/^zone /,$$p' $(1)/zones/$(ZONE_STAGE).log
+endef
+
 .PHONY: zone-report-compact
 zone-report-compact:
-	mkdir -p $(COMPACT_DIR)/zones
-	TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef SC_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  ADDITIONAL_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" ZONE_DEF=$(COMPACT_RESULTS)/$(ZONE_STAGE).def \
-	  $(OPENROAD) -exit -no_init flow/zone_report.tcl > $(COMPACT_DIR)/zones/$(ZONE_STAGE).log 2>&1 \
-	  || { tail -5 $(COMPACT_DIR)/zones/$(ZONE_STAGE).log; exit 1; }
-	sed -n '/^zone /,$$p' $(COMPACT_DIR)/zones/$(ZONE_STAGE).log
+	$(call zone_report,$(COMPACT_DIR),$(COMPACT_RESULTS),$(SRAM_MACROS))
 
 # Hand-off views and own checks of the derivative
 # Each runs the base's target in the derivative's recursive make. The
@@ -949,3 +962,114 @@ signoff-compact: handoff-compact views-check-compact feed-points-check-compact c
 	$(SIGNOFF) run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory timing-budget-compact
 	$(MAKE) --no-print-directory power-report POWER_NAME=nemours_rbn_compact
+
+# 1024-pixel derivative at 115 MHz
+# The lower-power revision's function with a 10-bit pixel number and a
+# 1024x64 pixel table in each lane, in the base's place on the chip with a
+# changed west edge (specification, 1024-pixel derivative). Its RTL is the
+# lower-power revision's copy with px1024/rtl.patch applied to a copy of its
+# own.
+PX_CONFIG = signoff/nemours_rbn_1024.toml
+PX_DIR    = build/px1024
+PX_PATCH  = px1024/rtl.patch
+PX_RTL    = $(PX_DIR)/rtl
+PX_STAGE  = $(PX_DIR)/stage
+
+$(PX_DIR)/keys/rtl.key: FORCE
+	+$(call content_key,$(PX_PATCH),)
+
+$(PX_RTL)/.patched: $(LP_RTL)/.patched $(PX_DIR)/keys/rtl.key
+	$(call patch_rtl,$(LP_RTL),$(PX_PATCH),$(PX_STAGE),$(PX_RTL))
+
+# Layout of the derivative
+# A recursive make runs the base's flow on the derivative's RTL with the
+# 1024x64 tables, in the base's core, with the base's pin places and the
+# stated moves on the west edge: lane 1's group moved north past the taller
+# table (346 tracks), and each tenth pixel pin after the ninth. The tables'
+# clock branch leads by more than the banks' (specification, 1024-pixel
+# derivative).
+PX_FLOW        = $(PX_DIR)/flow
+PX_RESULTS     = $(PX_FLOW)/results/ihp-sg13g2/$(DESIGN_NAME)/base
+PX_RTL_FILES   = $(addprefix $(PX_RTL)/,$(notdir $(RTL_FILES)))
+PX_SRAM_MACROS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+PX_MACROS      = SRAM_MACROS="$(PX_SRAM_MACROS)"
+PX_SETTINGS   ?= $(PX_MACROS) SYNTH_KEEP_FORM=u_clock_reset CORE_DIMENSIONS="2287.68 1761.48" PLANNED_UTILIZATION=57.4 \
+	PIN_PLACES=$(FLOW_RESULTS)/3_2_place_iop.tcl PIN_SHIFT="evt1_* 145.32" \
+	PIN_INSERT="evt0_pixel[9] evt0_pixel[8] evt1_pixel[9] evt1_pixel[8]" \
+	LANE_REGION=1 CTS_ROOT_BUFFER=sg13g2_buf_8 CTS_LOAD_RATIO=1.0 CTS_MAX_SINK_SLEW=0.12 TABLE_CLOCK_LEAD=1.0
+PX_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_BUILD=$(CURDIR)/$(PX_FLOW) \
+	RTL_FILES="$(abspath $(PX_RTL_FILES))" $(PX_SETTINGS)
+PX_INPUTS = $(PX_RTL)/.patched $(FLOW_RESULTS)/3_place.odb
+
+.PHONY: px1024-synth px1024-floorplan px1024-place px1024-place-timing px1024-cts px1024-grt px1024-route px1024-final
+px1024-synth px1024-floorplan px1024-place px1024-place-timing px1024-cts px1024-grt px1024-route px1024-final: px1024-%: $(PX_INPUTS)
+	$(PX_MAKE) $*
+
+$(PX_RESULTS)/6_final.def: $(PX_INPUTS)
+	$(PX_MAKE) final
+
+include px1024/bench.mk
+
+# Hand-off views and own checks of the derivative
+# Each runs the base's target in the derivative's recursive make.
+PX_VIEWS = $(PX_FLOW)/views/base
+
+$(eval $(call CONFIG_WRAPPERS,px1024,PX,nemours_rbn_1024,$(PX_RTL)))
+
+.PHONY: zone-report-px1024
+zone-report-px1024:
+	$(call zone_report,$(PX_DIR),$(PX_RESULTS),$(PX_SRAM_MACROS))
+
+# Hold the derivative to the base's place on the chip
+# The base's placed layout holds every pin place. The check reads the
+# derivative's placed layout, or its final one once it exists.
+PX_OUTLINE_DEF  = $(if $(wildcard $(PX_RESULTS)/6_final.def),$(PX_RESULTS)/6_final.def,$(PX_RESULTS)/3_place.def)
+PX_OUTLINE_TEST = $(PX_DIR)/outline_test
+
+.PHONY: check-px1024-outline test-check-px1024-outline
+check-px1024-outline: $(FLOW_RESULTS)/3_place.def
+	$(PX_MAKE) $(abspath $(PX_RESULTS))/3_place.def
+	$(PYTHON) flow/check_px1024_outline.py $(FLOW_RESULTS)/3_place.def $(PX_OUTLINE_DEF)
+
+# Show that the check fails on two event pins that trade places, on lane 0's
+# table left at the base's place, on lane 1's pins left at the base's places,
+# and on the routed layout on a wire in the keep-out and a signal wire on
+# TopMetal1
+test-check-px1024-outline: check-px1024-outline
+	rm -rf $(PX_OUTLINE_TEST)
+	mkdir -p $(PX_OUTLINE_TEST)
+	$(PYTHON) tests/cases/swap_pins.py $(PX_OUTLINE_DEF) $(PX_OUTLINE_TEST)/swapped.def evt0_valid evt1_valid
+	if $(PYTHON) flow/check_px1024_outline.py $(FLOW_RESULTS)/3_place.def $(PX_OUTLINE_TEST)/swapped.def \
+	  > $(PX_OUTLINE_TEST)/swapped.log; then \
+	  cat $(PX_OUTLINE_TEST)/swapped.log; echo "check passed two pins that traded places"; exit 1; fi
+	grep "^FAIL" $(PX_OUTLINE_TEST)/swapped.log
+	grep -q "^FAIL west: .* in the base's order" $(PX_OUTLINE_TEST)/swapped.log
+	$(PYTHON) tests/cases/move_component.py $(PX_OUTLINE_DEF) $(PX_OUTLINE_TEST)/table.def \
+	  u_lane0.u_table.u_macro 9.60 1580.04
+	if $(PYTHON) flow/check_px1024_outline.py $(FLOW_RESULTS)/3_place.def $(PX_OUTLINE_TEST)/table.def \
+	  > $(PX_OUTLINE_TEST)/table.log; then \
+	  cat $(PX_OUTLINE_TEST)/table.log; echo "check passed lane 0's table at the base's place"; exit 1; fi
+	grep "^FAIL" $(PX_OUTLINE_TEST)/table.log
+	grep -q "^FAIL lane 0's table" $(PX_OUTLINE_TEST)/table.log
+	$(PYTHON) tests/cases/restore_pins.py $(FLOW_RESULTS)/3_place.def $(PX_OUTLINE_DEF) \
+	  $(PX_OUTLINE_TEST)/lane1.def 'evt1_*'
+	if $(PYTHON) flow/check_px1024_outline.py $(FLOW_RESULTS)/3_place.def $(PX_OUTLINE_TEST)/lane1.def \
+	  > $(PX_OUTLINE_TEST)/lane1.log; then \
+	  cat $(PX_OUTLINE_TEST)/lane1.log; echo "check passed lane 1's pins at the base's places"; exit 1; fi
+	grep "^FAIL" $(PX_OUTLINE_TEST)/lane1.log
+	grep -q "^FAIL west: lane 1's" $(PX_OUTLINE_TEST)/lane1.log
+	if [ -f $(PX_RESULTS)/6_final.def ]; then \
+	  $(PYTHON) tests/cases/wire_in_keepout.py $(PX_RESULTS)/6_final.def $(PX_OUTLINE_TEST)/wired.def || exit 1; \
+	  if $(PYTHON) flow/check_px1024_outline.py $(FLOW_RESULTS)/3_place.def $(PX_OUTLINE_TEST)/wired.def \
+	    > $(PX_OUTLINE_TEST)/wired.log; then \
+	    cat $(PX_OUTLINE_TEST)/wired.log; echo "check passed a wire in the keep-out"; exit 1; fi; \
+	  grep "^FAIL" $(PX_OUTLINE_TEST)/wired.log; \
+	  grep -q "^FAIL keep-out .* holds none of the" $(PX_OUTLINE_TEST)/wired.log || exit 1; \
+	  $(PYTHON) tests/cases/wire_on_topmetal.py $(PX_RESULTS)/6_final.def $(PX_OUTLINE_TEST)/raised.def || exit 1; \
+	  if $(PYTHON) flow/check_px1024_outline.py $(FLOW_RESULTS)/3_place.def $(PX_OUTLINE_TEST)/raised.def \
+	    > $(PX_OUTLINE_TEST)/raised.log; then \
+	    cat $(PX_OUTLINE_TEST)/raised.log; echo "check passed a signal wire on TopMetal1"; exit 1; fi; \
+	  grep "^FAIL" $(PX_OUTLINE_TEST)/raised.log; \
+	  grep -q "^FAIL .* signal wires and vias on Metal1 to Metal5 only" $(PX_OUTLINE_TEST)/raised.log || exit 1; \
+	  echo "check failed on a wire in the keep-out and a signal wire on TopMetal1 of the routed layout, as it must"; fi
+	@echo "check failed on two pins that traded places, lane 0's table and lane 1's pins at the base's places, as it must"

@@ -602,3 +602,33 @@ Requests that meet on one resource
      - the run ends through its normal drain; counts stay consistent
    * - control reset during an AXI transaction
      - the transaction is dropped without a response
+
+1024-pixel derivative
+---------------------
+
+The 1024-pixel derivative (configuration ``nemours_rbn_1024``) serves
+detector banks of 1024 pixels. It has the lower-power revision's function,
+so everything above holds for it, with a 10-bit pixel number and a pixel
+table of 1024 entries in each lane. Only these ports and this register field
+change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or register
+     - Direction or access
+     - Width or field
+     - Description
+   * - ``evtN_pixel``
+     - in
+     - 10
+     - pixel number, 0 to 1023
+   * - ``TABLE_ADDR`` (0x040)
+     - RW
+     - [9:0]
+     - pixel number of the next table write; bits [31:10] read 0
+
+A table write at ``TABLE_ADDR`` p writes entry p of both tables, and an event
+of pixel p reads entry p. Pixels p and p + 512 have entries of their own. The
+timing of an event, the latency of 32 cycles, the conflict rule and every
+other register are those of the lower-power revision.

@@ -27,6 +27,7 @@ class Trace:
     def __init__(self, path):
         self.path = path
         self.width = 16
+        self.pixel_bits = rbn_model.PIXEL_BITS
         self.fields = None
         self.lines = []
         self.writes = {}
@@ -39,7 +40,9 @@ class Trace:
                     if parts[1:3] == ["fields", "C"]:
                         self.fields = parts[3:]
                     elif "KIN_WIDTH" in parts:
-                        self.width = int(parts[parts.index("KIN_WIDTH") + 1])
+                        self.width = int(parts[parts.index("KIN_WIDTH") + 1].rstrip(","))
+                        if "PIXEL_WIDTH" in parts:
+                            self.pixel_bits = int(parts[parts.index("PIXEL_WIDTH") + 1])
                     continue
                 if parts[0] == "C":
                     if self.fields is None or len(parts) - 1 != len(self.fields):
@@ -182,11 +185,13 @@ def check_readout_protocol(trace, report):
     return taken
 
 
-def compare(trace, rule, pipeline="released"):
+def compare(trace, rule, pipeline="released", pixel_bits=None):
     report = Report()
     transactions = axi_transactions(trace)
     edges = find_command_edges(trace, transactions, report)
-    model = rbn_model.Model(trace.width, rule, pipeline)
+    if pixel_bits is None:
+        pixel_bits = trace.pixel_bits
+    model = rbn_model.Model(trace.width, rule, pipeline, pixel_bits)
 
     writes_at = {}
     for transaction in transactions:
@@ -210,7 +215,7 @@ def compare(trace, rule, pipeline="released"):
                 continue
             address = write.address
             if address == ADDR_TABLE_ADDR:
-                table_registers["address"] = write.data & (WORDS - 1)
+                table_registers["address"] = write.data & (model.pixels - 1)
             elif address == ADDR_TABLE_DATA_LO:
                 table_registers["low"] = write.data
             elif address == ADDR_TABLE_DATA_HI:
@@ -393,6 +398,8 @@ def main():
     parser.add_argument("--rule", choices=("base", "eco"), default="base")
     parser.add_argument("--pipeline", choices=sorted(rbn_model.PIPELINES), default="released",
                         help="released pipeline, or the trial of the grade's RTL patch")
+    parser.add_argument("--pixel-bits", type=int, choices=(9, 10), default=rbn_model.PIXEL_BITS,
+                        help="bits of the pixel number, 10 for the 1024-pixel derivative")
     parser.add_argument("--limit", type=int, default=20, help="mismatches to print")
     arguments = parser.parse_args()
 
@@ -401,12 +408,20 @@ def main():
     except (OSError, ValueError) as error:
         print("FAIL: %s" % error)
         return 2
-    pipeline = "" if arguments.pipeline == "released" else ", pipeline " + arguments.pipeline
+    options = "" if arguments.pipeline == "released" else ", pipeline " + arguments.pipeline
+    if arguments.pixel_bits != rbn_model.PIXEL_BITS:
+        options += ", %d-bit pixel number" % arguments.pixel_bits
     print("comparing %s with the model, rule %s%s, %d cycles"
-          % (arguments.trace, arguments.rule, pipeline, len(trace.lines)))
+          % (arguments.trace, arguments.rule, options, len(trace.lines)))
+
+    # A harness of another pixel width drove other pixel numbers than the model would read
+    if trace.pixel_bits != arguments.pixel_bits:
+        print("FAIL: %s comes from a harness with a %d-bit pixel number, the model has %d bits"
+              % (arguments.trace, trace.pixel_bits, arguments.pixel_bits))
+        return 2
 
     try:
-        report, model, lines, words = compare(trace, arguments.rule, arguments.pipeline)
+        report, model, lines, words = compare(trace, arguments.rule, arguments.pipeline, arguments.pixel_bits)
     except ValueError as error:
         print("FAIL: %s" % error)
         return 2

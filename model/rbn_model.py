@@ -14,6 +14,10 @@ BANKS = 8
 WORDS = 512
 COUNT_MAX = (1 << 32) - 1
 
+# Bits of the pixel number in the released configurations, whose tables hold
+# 512 entries. The 1024-pixel derivative has 10.
+PIXEL_BITS = 9
+
 # Lane registers from the input register (h+1) to the binning output (h+27)
 LANE_STAGES = 27
 
@@ -219,14 +223,17 @@ class Cycle:
 
 
 class Model:
-    def __init__(self, width=16, rule="base", pipeline="released"):
+    def __init__(self, width=16, rule="base", pipeline="released", pixel_bits=PIXEL_BITS):
         if not 14 <= width <= 18:
             raise ValueError("KIN_WIDTH must be 14 to 18")
         if pipeline not in PIPELINES:
             raise ValueError("unknown pipeline " + pipeline)
+        if pixel_bits not in (9, 10):
+            raise ValueError("the pixel number has 9 or 10 bits")
         self.width = width
         self.priority = Priority(rule)
-        self.table = [None] * WORDS
+        self.pixels = 1 << pixel_bits
+        self.table = [None] * self.pixels
         self.registers = {}
         self.constants = RunConstants({}, width)
         stages = PIPELINES[pipeline]["lane_stages"]
@@ -256,7 +263,7 @@ class Model:
             self.registers[name] = data & register_mask(name, self.width)
 
     def write_table(self, pixel, entry):
-        self.table[pixel & (WORDS - 1)] = entry & ((1 << 64) - 1)
+        self.table[pixel & (self.pixels - 1)] = entry & ((1 << 64) - 1)
 
     def busy(self):
         return int(len(self.in_flight) > 0)
@@ -355,7 +362,7 @@ class Model:
         accept_enable = self.state == RUN
         for index, lane in enumerate(self.lanes):
             if line.accepted[index]:
-                entry = self.table[pixel[index] & (WORDS - 1)]
+                entry = self.table[pixel[index] & (self.pixels - 1)]
                 if entry is None:
                     raise ValueError("cycle %d: lane %d reads table entry %d that was never written"
                                      % (edge, index, pixel[index]))
@@ -570,8 +577,16 @@ class ReadySource:
 
 # Stand-alone runs
 
-def prepare(stimulus, rule, pipeline="released"):
-    model = Model(stimulus.width, rule, pipeline)
+def prepare(stimulus, rule, pipeline="released", pixel_bits=PIXEL_BITS):
+    model = Model(stimulus.width, rule, pipeline, pixel_bits)
+
+    # Stop on a pixel that the table's width would fold onto another
+    pixels = [pixel for pixel in stimulus.table]
+    pixels += [pixel for lane in stimulus.events for _, pixel, _ in lane]
+    if pixels and max(pixels) >= model.pixels:
+        raise ValueError("pixel %d is beyond the %d pixels of a %d-bit pixel number"
+                         % (max(pixels), model.pixels, pixel_bits))
+
     for address, data in stimulus.registers:
         model.write_register(address, data)
     for pixel, entry in stimulus.table.items():
@@ -596,9 +611,9 @@ def step_sources(model, sources, ready, command):
     return line
 
 
-def run_timeline(stimulus, rule, commands, tail=64, pipeline="released"):
+def run_timeline(stimulus, rule, commands, tail=64, pipeline="released", pixel_bits=PIXEL_BITS):
     """Run with each command carried out at the edge ending the given cycle."""
-    model, sources, ready = prepare(stimulus, rule, pipeline)
+    model, sources, ready = prepare(stimulus, rule, pipeline, pixel_bits)
     lines = []
     last = max(commands) if commands else 0
     while True:
@@ -614,9 +629,9 @@ def run_timeline(stimulus, rule, commands, tail=64, pipeline="released"):
     return model, lines
 
 
-def run_stimulus(stimulus, rule, settle=8, pipeline="released"):
+def run_stimulus(stimulus, rule, settle=8, pipeline="released", pixel_bits=PIXEL_BITS):
     """Run with CLEAR, START, STOP after the run time, and READOUT, each as soon as the core is idle."""
-    model, sources, ready = prepare(stimulus, rule, pipeline)
+    model, sources, ready = prepare(stimulus, rule, pipeline, pixel_bits)
     lines = []
     phase = "clear"
     wait = settle
@@ -683,23 +698,32 @@ def main():
     parser.add_argument("--rule", choices=("base", "eco"), default="base")
     parser.add_argument("--pipeline", choices=sorted(PIPELINES), default="released",
                         help="released pipeline, or the trial of the grade's RTL patch")
+    parser.add_argument("--pixel-bits", type=int, choices=(9, 10), default=PIXEL_BITS,
+                        help="bits of the pixel number, 10 for the 1024-pixel derivative")
     parser.add_argument("--command", action="append", default=[], metavar="NAME@CYCLE",
                         help="carry out start, stop, readout or clear at the edge ending CYCLE; "
                              "without any, the commands follow each other as soon as the core is idle")
     parser.add_argument("--output", help="write the model trace here")
     arguments = parser.parse_args()
 
-    stimulus = read_stimulus(arguments.stimulus)
-    if arguments.command:
-        commands = {}
-        for text in arguments.command:
-            name, _, cycle = text.partition("@")
-            if name not in ("start", "stop", "readout", "clear") or not cycle.isdigit():
-                parser.error("bad command " + text)
-            commands[int(cycle)] = name
-        model, lines = run_timeline(stimulus, arguments.rule, commands, pipeline=arguments.pipeline)
-    else:
-        model, lines = run_stimulus(stimulus, arguments.rule, pipeline=arguments.pipeline)
+    commands = {}
+    for text in arguments.command:
+        name, _, cycle = text.partition("@")
+        if name not in ("start", "stop", "readout", "clear") or not cycle.isdigit():
+            parser.error("bad command " + text)
+        commands[int(cycle)] = name
+
+    try:
+        stimulus = read_stimulus(arguments.stimulus)
+        if commands:
+            model, lines = run_timeline(stimulus, arguments.rule, commands, pipeline=arguments.pipeline,
+                                        pixel_bits=arguments.pixel_bits)
+        else:
+            model, lines = run_stimulus(stimulus, arguments.rule, pipeline=arguments.pipeline,
+                                        pixel_bits=arguments.pixel_bits)
+    except (OSError, ValueError) as error:
+        print("FAIL: %s" % error)
+        return 2
     summarize(model, lines)
     if arguments.output:
         with open(arguments.output, "w") as handle:

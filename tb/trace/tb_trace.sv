@@ -6,12 +6,20 @@
 `define BANK_SRAM(k) dut.u_bank``k.u_sram
 `define TABLE_SRAM(n) dut.u_lane``n.u_table
 
+// Pixel number width, 10 for the 1024-pixel derivative
+`ifndef TRACE_PIXEL_WIDTH
+`define TRACE_PIXEL_WIDTH 9
+`endif
+
 module tb_trace;
 
     parameter KIN_WIDTH = 14;
     parameter MAX_EVENTS = 65536;
     parameter MAX_READY = 65536;
     parameter AXI_TIMEOUT = 4000;
+    parameter PIXEL_WIDTH = `TRACE_PIXEL_WIDTH;
+
+    localparam PIXELS = 1 << PIXEL_WIDTH;
 
     localparam HALF_PERIOD = 4348;
     localparam SAMPLE_DELAY = 100;
@@ -38,11 +46,11 @@ module tb_trace;
     wire        ctrl_phase;
     reg         evt0_valid;
     wire        evt0_ready;
-    reg  [8:0]  evt0_pixel;
+    reg  [PIXEL_WIDTH-1:0] evt0_pixel;
     reg  [23:0] evt0_tof;
     reg         evt1_valid;
     wire        evt1_ready;
-    reg  [8:0]  evt1_pixel;
+    reg  [PIXEL_WIDTH-1:0] evt1_pixel;
     reg  [23:0] evt1_tof;
     wire        rdo_valid;
     reg         rdo_ready;
@@ -121,17 +129,27 @@ module tb_trace;
     integer     run_length [0:3];
     reg  [31:0] run_command [0:3];
     integer     run_first [0:1][0:4];
-    reg         table_loaded [0:511];
-    reg  [63:0] table_entry [0:511];
+    reg         table_loaded [0:PIXELS-1];
+    reg  [63:0] table_entry [0:PIXELS-1];
     integer     register_count;
     reg  [11:0] register_address [0:63];
     reg  [31:0] register_data [0:63];
     integer     event_count [0:1];
     integer     event_gap [0:1][0:MAX_EVENTS-1];
-    reg  [8:0]  event_pixel [0:1][0:MAX_EVENTS-1];
+    reg  [PIXEL_WIDTH-1:0] event_pixel [0:1][0:MAX_EVENTS-1];
     reg  [23:0] event_tof [0:1][0:MAX_EVENTS-1];
     integer     ready_count;
     reg         ready_pattern [0:MAX_READY-1];
+
+    // Stop on a pixel that the harness's width would fold onto another
+    task automatic check_pixel(input [31:0] pixel, input [8*256-1:0] path);
+        begin
+            if (pixel >= PIXELS) begin
+                $display("ERROR: pixel %0d in %0s is beyond the %0d pixels of the harness", pixel, path, PIXELS);
+                $fatal(1);
+            end
+        end
+    endtask
 
     // Read the stimulus file
     task automatic read_stimulus(input [8*256-1:0] path);
@@ -147,7 +165,7 @@ module tb_trace;
         reg [11:0] address;
         reg [31:0] data;
         reg [63:0] entry;
-        reg [8:0] pixel;
+        reg [31:0] pixel;
         reg [23:0] tof;
         begin
             handle = $fopen(path, "r");
@@ -165,7 +183,7 @@ module tb_trace;
             event_count[0] = 0;
             event_count[1] = 0;
             ready_count = 0;
-            for (integer i = 0; i < 512; i = i + 1) begin
+            for (integer i = 0; i < PIXELS; i = i + 1) begin
                 table_loaded[i] = 1'b0;
             end
             while (!$feof(handle)) begin
@@ -179,8 +197,9 @@ module tb_trace;
                     code = $fscanf(handle, "%d", width);
                 end else if (keyword == "table") begin
                     code = $fscanf(handle, "%h %h", pixel, entry);
-                    table_entry[pixel] = entry;
-                    table_loaded[pixel] = 1'b1;
+                    check_pixel(pixel, path);
+                    table_entry[pixel[PIXEL_WIDTH-1:0]] = entry;
+                    table_loaded[pixel[PIXEL_WIDTH-1:0]] = 1'b1;
                 end else if (keyword == "reg") begin
                     code = $fscanf(handle, "%h %h", address, data);
                     register_address[register_count] = address;
@@ -207,8 +226,9 @@ module tb_trace;
                         $display("ERROR: more than %0d events for lane %0d in %0s", MAX_EVENTS, lane, path);
                         $fatal(1);
                     end
+                    check_pixel(pixel, path);
                     event_gap[lane][event_count[lane]] = gap;
-                    event_pixel[lane][event_count[lane]] = pixel;
+                    event_pixel[lane][event_count[lane]] = pixel[PIXEL_WIDTH-1:0];
                     event_tof[lane][event_count[lane]] = tof;
                     event_count[lane] = event_count[lane] + 1;
                 end else if (keyword == "ready") begin
@@ -261,7 +281,7 @@ module tb_trace;
     reg         seen_word_taken;
     reg         seen_last_taken;
 
-    task automatic write_sram_line(input [8*8-1:0] name, input enable, input [8:0] address, input [63:0] data,
+    task automatic write_sram_line(input [8*8-1:0] name, input enable, input [11:0] address, input [63:0] data,
                                    input integer digits);
         begin
             if (enable) begin
@@ -326,7 +346,7 @@ module tb_trace;
 
     task automatic drive_lane(input integer lane);
         reg valid;
-        reg [8:0] pixel;
+        reg [PIXEL_WIDTH-1:0] pixel;
         reg [23:0] tof;
         begin
             if (lanes_enabled) begin
@@ -340,7 +360,7 @@ module tb_trace;
                 end
             end
             valid = lanes_enabled && event_position[lane] < event_limit[lane] && gap_left[lane] == 0;
-            pixel = valid ? event_pixel[lane][event_position[lane]] : 9'd0;
+            pixel = valid ? event_pixel[lane][event_position[lane]] : {PIXEL_WIDTH{1'b0}};
             tof = valid ? event_tof[lane][event_position[lane]] : 24'd0;
             if (lane == 0) begin
                 evt0_valid = valid;
@@ -558,7 +578,12 @@ module tb_trace;
             $display("ERROR: cannot write trace %0s", trace_path);
             $fatal(1);
         end
-        $fwrite(trace_file, "# trace of nemours_rbn, KIN_WIDTH %0d\n", KIN_WIDTH);
+        // Name the pixel width only when it is not 9 bits, so that the released traces keep their first line
+        if (PIXEL_WIDTH == 9) begin
+            $fwrite(trace_file, "# trace of nemours_rbn, KIN_WIDTH %0d\n", KIN_WIDTH);
+        end else begin
+            $fwrite(trace_file, "# trace of nemours_rbn, KIN_WIDTH %0d, PIXEL_WIDTH %0d\n", KIN_WIDTH, PIXEL_WIDTH);
+        end
         $fwrite(trace_file, "# fields C cycle rst_n ctrl_rst_n ctrl_phase evt0_valid evt0_ready evt0_pixel evt0_tof ");
         $fwrite(trace_file, "evt1_valid evt1_ready evt1_pixel evt1_tof rdo_valid rdo_ready rdo_data rdo_last ");
         $fwrite(trace_file, "s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_wvalid s_axi_wready s_axi_wdata s_axi_wstrb ");
@@ -581,7 +606,7 @@ module tb_trace;
         wait_idle("CLEAR");
 
         // Load the tables and the registers
-        for (integer pixel = 0; pixel < 512; pixel = pixel + 1) begin
+        for (integer pixel = 0; pixel < PIXELS; pixel = pixel + 1) begin
             if (table_loaded[pixel]) begin
                 write_okay(ADDR_TABLE_ADDR, pixel);
                 write_okay(ADDR_TABLE_DATA_LO, table_entry[pixel][31:0]);

@@ -4,14 +4,15 @@
 set -euo pipefail
 
 usage() {
-    echo "usage: $0 [--rtl DIR] [--build DIR] [COMMIT] [STIMULUS]"
-    echo "       $0 [--rtl DIR] [--build DIR] --ref-rtl DIR [STIMULUS]"
-    echo "       $0 [--rtl DIR] [--build DIR] --trace-only [STIMULUS...]"
+    echo "usage: $0 [--rtl DIR] [--build DIR] [--pixel-width N] [COMMIT] [STIMULUS]"
+    echo "       $0 [--rtl DIR] [--build DIR] [--pixel-width N] --ref-rtl DIR [STIMULUS]"
+    echo "       $0 [--rtl DIR] [--build DIR] [--pixel-width N] --trace-only [STIMULUS...]"
     echo "Compares the traces of the working tree's rtl/ and of COMMIT's rtl/ (default HEAD)."
     echo "  --rtl DIR      trace DIR instead of rtl/"
     echo "  --ref-rtl DIR  compare with the RTL in DIR instead of a commit"
     echo "  --trace-only   write NAME.trace for each stimulus NAME.stim and compare nothing"
     echo "  --build DIR    write into DIR instead of build/trace"
+    echo "  --pixel-width N  build the harness for an N-bit pixel number (9, or 10 for the 1024-pixel derivative)"
 }
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -21,6 +22,7 @@ trace_only=0
 build=$root/build/trace
 simulate=${SIMULATE:-$root/tools/simulate.sh}
 sram=/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+pixel_width=9
 
 fail() {
     echo "FAIL: $*"
@@ -35,6 +37,7 @@ while [ $# -gt 0 ]; do
         --ref-rtl) [ $# -ge 2 ] || fail "--ref-rtl needs a folder"; ref_rtl=$(cd "$2" && pwd) || fail "no folder $2"; shift 2 ;;
         --trace-only) trace_only=1; shift ;;
         --build) [ $# -ge 2 ] || fail "--build needs a folder"; mkdir -p "$2"; build=$(cd "$2" && pwd); shift 2 ;;
+        --pixel-width) [ $# -ge 2 ] || fail "--pixel-width needs a number"; pixel_width=$2; shift 2 ;;
         -*) usage; fail "unknown option $1" ;;
         *) break ;;
     esac
@@ -55,9 +58,16 @@ else
     stimulus=${2:-$root/tests/cases/sustained.stim}
 fi
 
+# Pick the pixel table's macro model: 512 or 1024 words of 64 bits
+case $pixel_width in
+    9) table_model=$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v ;;
+    10) table_model=$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v ;;
+    *) fail "no pixel table macro for a $pixel_width-bit pixel number" ;;
+esac
+
 # Check the inputs
 for file in "$root/tb/trace/tb_trace.sv" "$root/tb/cells/sg13g2_slgcp_1.v" "$stimulus" ${stimuli[@]+"${stimuli[@]}"} \
-        "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+        "$table_model" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
         "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"; do
     [ -f "$file" ] || fail "missing $file"
 done
@@ -81,10 +91,10 @@ build_harness() {
     local name=$1
     local rtl=$2
     local sources=("$rtl"/*.v)
-    echo "building $name from $rtl in $simulator"
-    "$simulate" build --define FUNCTIONAL tb_trace "$build/obj_$name" \
+    echo "building $name from $rtl in $simulator, $pixel_width-bit pixel number"
+    "$simulate" build --define FUNCTIONAL --define TRACE_PIXEL_WIDTH="$pixel_width" tb_trace "$build/obj_$name" \
         "$root/tb/trace/tb_trace.sv" "${sources[@]}" "$root/tb/cells/sg13g2_slgcp_1.v" \
-        "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+        "$table_model" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
         "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
         > "$build/$name.build.log" 2>&1 || fail "build of $name failed, see $build/$name.build.log"
 }
