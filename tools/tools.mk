@@ -125,14 +125,14 @@ $(KEY_DIR)/floorplan.key: $(KEY_DIR)/netlist.key FORCE
 	  BANK_CHANNEL CORE_DIMENSIONS MACRO_PLACE_HALO)
 
 $(KEY_DIR)/place.key: $(KEY_DIR)/floorplan.key FORCE
-	+$(call content_key,$< $(PLACE_INPUTS),$(LAYOUT_SETTINGS) PORT_BUFFER PIN_SHIFT PIN_INSERT LANE_REGION)
+	+$(call content_key,$< $(PLACE_INPUTS),$(LAYOUT_SETTINGS) PORT_BUFFER PIN_SHIFT PIN_INSERT LANE_REGION CAP_MARGIN)
 
 $(KEY_DIR)/cts.key: $(KEY_DIR)/place.key FORCE
 	+$(call content_key,$< $(CTS_INPUTS),$(LAYOUT_SETTINGS) SRAM_CLOCK_LEAD CTS_ROOT_BUFFER CTS_LOAD_RATIO CTS_MAX_SINK_SLEW \
-	  CTS_GATE_REACH TABLE_CLOCK_LEAD)
+	  CTS_GATE_REACH CTS_GATE_SPAN TABLE_CLOCK_LEAD)
 
 $(KEY_DIR)/grt.key: $(KEY_DIR)/cts.key FORCE
-	+$(call content_key,$< $(GRT_INPUTS),$(LAYOUT_SETTINGS))
+	+$(call content_key,$< $(GRT_INPUTS),$(LAYOUT_SETTINGS) CAP_MARGIN)
 
 $(KEY_DIR)/route.key: $(KEY_DIR)/grt.key FORCE
 	+$(call content_key,$< $(ROUTE_INPUTS),$(LAYOUT_SETTINGS))
@@ -435,7 +435,7 @@ CLOCK_RUN = $(FLOW_MAKE) run RUN_SCRIPT=$(ROOT_DIR)/flow/clock_report.tcl CLOCK_
 
 .PHONY: clock-report test-clock-report
 clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb $(CLOCK_SPEF_slow) $(CLOCK_SPEF_typ) $(CLOCK_SPEF_fast)
-	status=0; $(foreach corner,slow typ fast,$(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$(corner) \
+	status=0; $(foreach corner,slow typ fast,$(CLOCK_RUN) RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$(corner)$(CLOCK_LOG_TAG) \
 	  CLOCK_CORNER=$(corner) CLOCK_SPEF=$(CLOCK_SPEF_$(corner)) || status=1;) exit $$status
 
 # Show that the report fails on an SRAM slew limit below the measured slew
