@@ -168,3 +168,7 @@ export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.1
+# A derivative whose routed wires came out longer than placement estimated
+# keeps a load margin in the repair of placement and global routing
+# (CAP_MARGIN, percent of each pin's limit).
+export CAP_MARGIN ?=

@@ -51,9 +51,13 @@ if {$unit_buffers} {
 # a buffer 860 um away, and the routed wire left 0.214 ns of slew at its
 # clock pin at the slow corner. Where CTS_GATE_REACH is set, a gate whose
 # clock driver lies further than that (in x plus y) gets a buffer of drive 8
-# half way along.
+# half way along. Where CTS_GATE_SPAN is set too, so does a gate on a clock
+# net whose pins span more than that (half perimeter): the 1024-pixel
+# derivative's tree hung bank 1's unit gate 58 um from a trunk buffer whose
+# net spans 1,470 um, and its clock pin saw 0.226 ns.
 if {[info exists ::env(CTS_GATE_REACH)] && $::env(CTS_GATE_REACH) ne ""} {
     set reach [expr {$::env(CTS_GATE_REACH) * $dbu}]
+    set span_limit [expr {[info exists ::env(CTS_GATE_SPAN)] && $::env(CTS_GATE_SPAN) ne "" ? $::env(CTS_GATE_SPAN) * $dbu : 1e12}]
     set reach_buffers 0
     foreach inst [$block getInsts] {
         if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
@@ -74,12 +78,24 @@ if {[info exists ::env(CTS_GATE_REACH)] && $::env(CTS_GATE_REACH) ne ""} {
         set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0}]
         set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0}]
         set distance [expr {abs($gate_x - $driver_x) + abs($gate_y - $driver_y)}]
-        if {$distance <= $reach} continue
+        set span 0
+        if {$span_limit < 1e12} {
+            set xs {}
+            set ys {}
+            foreach iterm [$net getITerms] {
+                set box [[$iterm getInst] getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            }
+            set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        }
+        if {$distance <= $reach && $span <= $span_limit} continue
         insert_buffer -load_pins [list [$inst getName]/CLK] -buffer_cell sg13g2_buf_8 \
             -location [list [expr {($gate_x + $driver_x) / 2.0 / $dbu}] [expr {($gate_y + $driver_y) / 2.0 / $dbu}]] \
             -buffer_name gate_clock_buffer_$reach_buffers -net_name gate_clock_$reach_buffers
-        puts [format "Gate clock: %s fed from %s over %.0f um, buffered half way" [$inst getName] [$driver getName] \
-            [expr {$distance / $dbu}]]
+        puts [format "Gate clock: %s fed from %s over %.0f um on a net spanning %.0f um, buffered half way" \
+            [$inst getName] [$driver getName] [expr {$distance / $dbu}] [expr {$span / $dbu}]]
         incr reach_buffers
     }
     if {$reach_buffers} {

@@ -42,9 +42,33 @@ foreach mark $marks {
     if {[llength $nets] == 1} {
         set net [find_net $block [lindex $nets 0]]
     }
-    if {$net ne "NULL" && [$net getWire] ne "NULL" && $rule eq "Metal Spacing"} {
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && $rule eq "Metal Spacing" && $::env(ROUTE_ROUND) < 3} {
         patch_net $net $layer $x_low $y_low $x_high $y_high
         incr patches
+        continue
+    }
+
+    # Route the neighbourhood of a mark that its own net's rerouting kept
+    # On the 1024-pixel derivative a Metal4 jog between a Via3 and a Via4 kept
+    # its spacing mark through two fills and a rerouting of its net, which
+    # the router drew again in the same place. From the fourth round every
+    # net whose route guide crosses a 5 um window round such a mark is taken
+    # up and routed again.
+    if {$rule eq "Metal Spacing" && $::env(ROUTE_ROUND) >= 4} {
+        set window [list [expr {round(($x_low - 2.5) * $dbu)}] [expr {round(($y_low - 2.5) * $dbu)}] \
+            [expr {round(($x_high + 2.5) * $dbu)}] [expr {round(($y_high + 2.5) * $dbu)}]]
+        foreach other [$block getNets] {
+            if {[$other getSigType] in {POWER GROUND CLOCK} || [$other getWire] eq "NULL" || $other in $ripped} continue
+            foreach guide [$other getGuides] {
+                set box [$guide getBox]
+                if {[$box xMax] >= [lindex $window 0] && [$box xMin] <= [lindex $window 2]
+                        && [$box yMax] >= [lindex $window 1] && [$box yMin] <= [lindex $window 3]} {
+                    odb::dbWire_destroy [$other getWire]
+                    lappend ripped $other
+                    break
+                }
+            }
+        }
         continue
     }
 
