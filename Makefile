@@ -148,21 +148,23 @@ feed-points-check: $(FLOW_RESULTS)/6_final.def
 GRADE_SIGNOFF_LOG   = $(SIGNOFF_OUT)/signoff-grade.log
 LP_SIGNOFF_LOG      = $(SIGNOFF_OUT)/signoff-lp.log
 COMPACT_SIGNOFF_LOG = $(SIGNOFF_OUT)/signoff-compact.log
+PX_SIGNOFF_LOG      = $(SIGNOFF_OUT)/signoff-px1024.log
 
 # The compact derivative shares the lower-power revision's RTL copy, its
 # traces and its design file, which are made before the parallel runs start.
 signoff:
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/3_place.def $(ECO_DIR)/design.json $(ECO_TRACE)/eco/.traced \
-	  $(LP_DIR)/design.json $(LP_TRACE)/.traced
+	  $(LP_DIR)/design.json $(LP_TRACE)/.traced $(PX_DIR)/design.json
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	{ $(MAKE) --no-print-directory signoff-grade > $(GRADE_SIGNOFF_LOG) 2>&1; echo $$? > $(GRADE_SIGNOFF_LOG).status; } & \
 	{ $(MAKE) --no-print-directory signoff-lp > $(LP_SIGNOFF_LOG) 2>&1; echo $$? > $(LP_SIGNOFF_LOG).status; } & \
 	{ $(MAKE) --no-print-directory signoff-compact > $(COMPACT_SIGNOFF_LOG) 2>&1; echo $$? > $(COMPACT_SIGNOFF_LOG).status; } & \
+	{ $(MAKE) --no-print-directory signoff-px1024 > $(PX_SIGNOFF_LOG) 2>&1; echo $$? > $(PX_SIGNOFF_LOG).status; } & \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	wait; \
-	for log in $(GRADE_SIGNOFF_LOG) $(LP_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG); do \
+	for log in $(GRADE_SIGNOFF_LOG) $(LP_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG) $(PX_SIGNOFF_LOG); do \
 	  echo "=== $$log"; \
 	  grep -E "^(PASS|FAIL|SIGNOFF|figures)" $$log; \
 	  [ "$$(cat $$log.status)" = 0 ] || { tail -20 $$log; status=1; }; \
@@ -996,7 +998,8 @@ PX_MACROS      = SRAM_MACROS="$(PX_SRAM_MACROS)"
 PX_SETTINGS   ?= $(PX_MACROS) SYNTH_KEEP_FORM=u_clock_reset CORE_DIMENSIONS="2287.68 1761.48" PLANNED_UTILIZATION=57.4 \
 	PIN_PLACES=$(FLOW_RESULTS)/3_2_place_iop.tcl PIN_SHIFT="evt1_* 145.32" \
 	PIN_INSERT="evt0_pixel[9] evt0_pixel[8] evt1_pixel[9] evt1_pixel[8]" \
-	LANE_REGION=1 CTS_ROOT_BUFFER=sg13g2_buf_8 CTS_LOAD_RATIO=1.0 CTS_MAX_SINK_SLEW=0.12 TABLE_CLOCK_LEAD=1.0
+	CAP_MARGIN=20 CTS_ROOT_BUFFER=sg13g2_buf_8 CTS_LOAD_RATIO=1.0 CTS_MAX_SINK_SLEW=0.12 CTS_GATE_REACH=400 \
+	CTS_GATE_SPAN=1000 TABLE_CLOCK_LEAD=1.0 CLOCK_TABLE_LEAD_SLOW="0.67 3.45" CLOCK_TABLE_LEAD_FAST="0.33 2.47"
 PX_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_BUILD=$(CURDIR)/$(PX_FLOW) \
 	RTL_FILES="$(abspath $(PX_RTL_FILES))" $(PX_SETTINGS)
 PX_INPUTS = $(PX_RTL)/.patched $(FLOW_RESULTS)/3_place.odb
@@ -1073,3 +1076,30 @@ test-check-px1024-outline: check-px1024-outline
 	  grep -q "^FAIL .* signal wires and vias on Metal1 to Metal5 only" $(PX_OUTLINE_TEST)/raised.log || exit 1; \
 	  echo "check failed on a wire in the keep-out and a signal wire on TopMetal1 of the routed layout, as it must"; fi
 	@echo "check failed on two pins that traded places, lane 0's table and lane 1's pins at the base's places, as it must"
+
+.PHONY: feed-points-check-px1024
+# The derivative keeps the base's grid, so its feed points are the base's
+feed-points-check-px1024: $(PX_RESULTS)/6_final.def
+	$(call check_feed_points,$<,build/signoff/feed_points_px1024.toml,signoff/nemours_rbn.power.toml)
+
+# Sign-off of the derivative, after its views and the project's own checks
+.PHONY: signoff-px1024
+signoff-px1024: handoff-px1024 views-check-px1024 feed-points-check-px1024 check-px1024-outline \
+	test-check-px1024-outline clock-report-px1024 test-clock-report-px1024 check-topmetal2-px1024 check-floorplan-px1024 \
+	xcheck-px1024 equiv-px1024 scan-shift-px1024 px1024-trace-compare test-px1024-trace-compare \
+	px1024-model-compare test-px1024-model-compare test-px1024-bench
+	$(SIGNOFF) run $(PX_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory timing-budget-px1024
+	$(MAKE) --no-print-directory power-report POWER_NAME=nemours_rbn_1024
+
+# Show that the derivative's clock report fails on a table lead range that
+# the built tables' lead lies below
+PX_LOGS = $(PX_FLOW)/logs/ihp-sg13g2/$(DESIGN_NAME)/base
+
+.PHONY: test-clock-report-px1024
+test-clock-report-px1024: $(PX_INPUTS)
+	if $(PX_MAKE) clock-report CLOCK_TABLE_LEAD_SLOW="1.30 3.45" CLOCK_LOG_TAG=_table_range > /dev/null 2>&1; then \
+	  echo "clock report passed a table lead range from 1.30 ns"; exit 1; fi
+	grep "FAIL lead\|^Table clock lead" $(PX_LOGS)/clock_6_final_slow_table_range.log
+	grep -q "^Table clock lead over the clk mean .* 1.30 to 3.45 *FAIL" $(PX_LOGS)/clock_6_final_slow_table_range.log
+	@echo "clock report failed on a table lead range from 1.30 ns, as it must"
