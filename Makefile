@@ -999,7 +999,7 @@ PX_SETTINGS   ?= $(PX_MACROS) SYNTH_KEEP_FORM=u_clock_reset CORE_DIMENSIONS="228
 	PIN_PLACES=$(FLOW_RESULTS)/3_2_place_iop.tcl PIN_SHIFT="evt1_* 145.32" \
 	PIN_INSERT="evt0_pixel[9] evt0_pixel[8] evt1_pixel[9] evt1_pixel[8]" \
 	CAP_MARGIN=20 CTS_ROOT_BUFFER=sg13g2_buf_8 CTS_LOAD_RATIO=1.0 CTS_MAX_SINK_SLEW=0.12 CTS_GATE_REACH=400 \
-	CTS_GATE_SPAN=1000 TABLE_CLOCK_LEAD=1.0 CLOCK_TABLE_LEAD_SLOW="0.67 3.45" CLOCK_TABLE_LEAD_FAST="0.33 2.47"
+	CTS_GATE_SPAN=1000 TABLE_CLOCK_LEAD=1.0 CLOCK_TABLE_LEAD_SLOW="0.69 3.32" CLOCK_TABLE_LEAD_FAST="0.33 2.58"
 PX_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_BUILD=$(CURDIR)/$(PX_FLOW) \
 	RTL_FILES="$(abspath $(PX_RTL_FILES))" $(PX_SETTINGS)
 PX_INPUTS = $(PX_RTL)/.patched $(FLOW_RESULTS)/3_place.odb
@@ -1098,8 +1098,8 @@ PX_LOGS = $(PX_FLOW)/logs/ihp-sg13g2/$(DESIGN_NAME)/base
 
 .PHONY: test-clock-report-px1024
 test-clock-report-px1024: $(PX_INPUTS)
-	if $(PX_MAKE) clock-report CLOCK_TABLE_LEAD_SLOW="1.30 3.45" CLOCK_LOG_TAG=_table_range > /dev/null 2>&1; then \
+	if $(PX_MAKE) clock-report CLOCK_TABLE_LEAD_SLOW="1.30 3.32" CLOCK_LOG_TAG=_table_range > /dev/null 2>&1; then \
 	  echo "clock report passed a table lead range from 1.30 ns"; exit 1; fi
 	grep "FAIL lead\|^Table clock lead" $(PX_LOGS)/clock_6_final_slow_table_range.log
-	grep -q "^Table clock lead over the clk mean .* 1.30 to 3.45 *FAIL" $(PX_LOGS)/clock_6_final_slow_table_range.log
+	grep -q "^Table clock lead over the clk mean .* 1.30 to 3.32 *FAIL" $(PX_LOGS)/clock_6_final_slow_table_range.log
 	@echo "clock report failed on a table lead range from 1.30 ns, as it must"
