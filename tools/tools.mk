@@ -135,7 +135,7 @@ $(KEY_DIR)/grt.key: $(KEY_DIR)/cts.key FORCE
 	+$(call content_key,$< $(GRT_INPUTS),$(LAYOUT_SETTINGS) CAP_MARGIN)
 
 $(KEY_DIR)/route.key: $(KEY_DIR)/grt.key FORCE
-	+$(call content_key,$< $(ROUTE_INPUTS),$(LAYOUT_SETTINGS))
+	+$(call content_key,$< $(ROUTE_INPUTS),$(LAYOUT_SETTINGS) CAP_MARGIN)
 
 # The routing check and the final stage follow the ECO's routed database as
 # well as the base's
