@@ -43,7 +43,9 @@ test-content-keys:
 # floorplan check come from the tool include
 ci: test-content-keys bench-mutants eco-bench-mutants test-eco-bench trace-compare model-compare eco-model-compare test-eco-model-compare \
 	grade-bench grade-model-compare test-grade-trace-compare place check-floorplan test-check-floorplan equiv early scan-shift test-scan-shift xcheck test-xcheck \
-	compact-place check-compact-outline test-check-compact-outline check-floorplan-compact test-check-floorplan-compact
+	compact-place check-compact-outline test-check-compact-outline check-floorplan-compact test-check-floorplan-compact \
+	px1024-bench-mutants test-px1024-bench px1024-trace-compare test-px1024-trace-compare px1024-model-compare \
+	test-px1024-model-compare px1024-place check-px1024-outline test-check-px1024-outline
 
 # Layout picture of the final design for the README
 LAYOUT_IMAGE = doc/images/layout.png
@@ -673,15 +675,21 @@ lp-trace-compare: $(LP_TRACE)/.traced $(ECO_TRACE)/eco/.traced
 	  echo "$$stimulus: the revision's trace equals the ECO's, $$(grep -c '^C ' $(LP_TRACE)/$$stimulus.trace) cycles"; \
 	done
 
-# Show that the comparison fails on a trace with one changed line
-# The copy drops evt0_ready for one cycle in which it was high.
-test-lp-trace-compare: $(LP_TRACE)/.traced $(ECO_TRACE)/eco/.traced
-	rm -rf $(LP_TRACE_TEST)
-	mkdir -p $(LP_TRACE_TEST)
+# Copy a sustained trace with one changed line into a test folder
+# The copy drops evt0_ready for one cycle in which it was high. $(1) is the
+# trace's folder and $(2) the test folder.
+define trace_one_line_changed
+	rm -rf $(2)
+	mkdir -p $(2)
 	awk '!done && $$1 == "C" && $$7 == "1" { $$7 = "0"; done = 1 } { print }' \
-	  $(LP_TRACE)/sustained.trace > $(LP_TRACE_TEST)/sustained.trace
-	[ $$(diff $(LP_TRACE)/sustained.trace $(LP_TRACE_TEST)/sustained.trace | grep -c '^[<>]') -eq 2 ] \
+	  $(1)/sustained.trace > $(2)/sustained.trace
+	[ $$(diff $(1)/sustained.trace $(2)/sustained.trace | grep -c '^[<>]') -eq 2 ] \
 	  || { echo "the copy does not differ from the trace in exactly one line"; exit 1; }
+endef
+
+# Show that the comparison fails on a trace with one changed line
+test-lp-trace-compare: $(LP_TRACE)/.traced $(ECO_TRACE)/eco/.traced
+	$(call trace_one_line_changed,$(LP_TRACE),$(LP_TRACE_TEST))
 	if cmp $(ECO_TRACE)/eco/sustained.trace $(LP_TRACE_TEST)/sustained.trace; then \
 	  echo "the comparison passed a trace with one changed line"; exit 1; fi
 	@echo "the comparison with the ECO's trace failed on one changed line, as it must"
@@ -998,10 +1006,11 @@ PX_MACROS      = SRAM_MACROS="$(PX_SRAM_MACROS)"
 PX_SETTINGS   ?= $(PX_MACROS) SYNTH_KEEP_FORM=u_clock_reset CORE_DIMENSIONS="2287.68 1761.48" PLANNED_UTILIZATION=57.4 \
 	PIN_PLACES=$(FLOW_RESULTS)/3_2_place_iop.tcl PIN_SHIFT="evt1_* 145.32" \
 	PIN_INSERT="evt0_pixel[9] evt0_pixel[8] evt1_pixel[9] evt1_pixel[8]" \
-	CAP_MARGIN=20 CTS_ROOT_BUFFER=sg13g2_buf_8 CTS_LOAD_RATIO=1.0 CTS_MAX_SINK_SLEW=0.12 CTS_GATE_REACH=400 \
-	CTS_GATE_SPAN=1000 TABLE_CLOCK_LEAD=1.0 CLOCK_TABLE_LEAD_SLOW="0.69 3.32" CLOCK_TABLE_LEAD_FAST="0.33 2.58"
+	CAP_MARGIN=20 PLACE_DENSITY=0.70 CTS_ROOT_BUFFER=sg13g2_buf_8 CTS_LOAD_RATIO=1.0 CTS_MAX_SINK_SLEW=0.12 CTS_GATE_REACH=400 \
+	CTS_GATE_SPAN=1000 TABLE_CLOCK_LEAD=1.0 CLOCK_TABLE_LEAD_SLOW="0.67 2.82" CLOCK_TABLE_LEAD_FAST="0.34 2.57"
+PX_TRIAL ?=
 PX_MAKE = $(MAKE) --no-print-directory ECO_SUBMAKE=1 FLOW_BUILD=$(CURDIR)/$(PX_FLOW) \
-	RTL_FILES="$(abspath $(PX_RTL_FILES))" $(PX_SETTINGS)
+	RTL_FILES="$(abspath $(PX_RTL_FILES))" $(PX_SETTINGS) $(PX_TRIAL)
 PX_INPUTS = $(PX_RTL)/.patched $(FLOW_RESULTS)/3_place.odb
 
 .PHONY: px1024-synth px1024-floorplan px1024-place px1024-place-timing px1024-cts px1024-grt px1024-route px1024-final
@@ -1098,8 +1107,8 @@ PX_LOGS = $(PX_FLOW)/logs/ihp-sg13g2/$(DESIGN_NAME)/base
 
 .PHONY: test-clock-report-px1024
 test-clock-report-px1024: $(PX_INPUTS)
-	if $(PX_MAKE) clock-report CLOCK_TABLE_LEAD_SLOW="1.30 3.32" CLOCK_LOG_TAG=_table_range > /dev/null 2>&1; then \
+	if $(PX_MAKE) clock-report CLOCK_TABLE_LEAD_SLOW="1.30 2.82" CLOCK_LOG_TAG=_table_range > /dev/null 2>&1; then \
 	  echo "clock report passed a table lead range from 1.30 ns"; exit 1; fi
 	grep "FAIL lead\|^Table clock lead" $(PX_LOGS)/clock_6_final_slow_table_range.log
-	grep -q "^Table clock lead over the clk mean .* 1.30 to 3.32 *FAIL" $(PX_LOGS)/clock_6_final_slow_table_range.log
+	grep -q "^Table clock lead over the clk mean .* 1.30 to 2.82 *FAIL" $(PX_LOGS)/clock_6_final_slow_table_range.log
 	@echo "clock report failed on a table lead range from 1.30 ns, as it must"

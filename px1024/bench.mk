@@ -143,15 +143,9 @@ px1024-trace-compare: $(PX_TRACE)/.traced $(ECO_TRACE)/eco/.traced
 	done
 
 # Show that the comparison fails on a trace with one changed line, and on the
-# ECO's own trace, whose first line names no pixel width. The changed copy
-# drops evt0_ready for one cycle in which it was high.
+# ECO's own trace, whose first line names no pixel width
 test-px1024-trace-compare: $(PX_TRACE)/.traced $(ECO_TRACE)/eco/.traced
-	rm -rf $(PX_TRACE_TEST)
-	mkdir -p $(PX_TRACE_TEST)
-	awk '!done && $$1 == "C" && $$7 == "1" { $$7 = "0"; done = 1 } { print }' \
-	  $(PX_TRACE)/sustained.trace > $(PX_TRACE_TEST)/sustained.trace
-	[ $$(diff $(PX_TRACE)/sustained.trace $(PX_TRACE_TEST)/sustained.trace | grep -c '^[<>]') -eq 2 ] \
-	  || { echo "the copy does not differ from the trace in exactly one line"; exit 1; }
+	$(call trace_one_line_changed,$(PX_TRACE),$(PX_TRACE_TEST))
 	if $(call px_same_trace,$(ECO_TRACE)/eco/sustained.trace,$(PX_TRACE_TEST)/sustained.trace); then \
 	  echo "the comparison passed a trace with one changed line"; exit 1; fi
 	@echo "the comparison with the ECO's trace failed on one changed line, as it must"

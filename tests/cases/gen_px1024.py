@@ -2,7 +2,6 @@
 # Stimulus over all 1024 pixels
 
 import argparse
-import math
 import os
 import random
 import sys
@@ -15,6 +14,7 @@ sys.path.insert(0, os.path.join(here, "..", "..", "model"))
 
 from gen_sustained import (IRQ_ENABLE, Q_OFFSET, REGISTERS, TINC, WIDTH, candidates_by_bin,  # noqa: E402
                            make_constants, ready_runs, time_of_flight)
+from gen_sustained import make_table as sustained_table  # noqa: E402
 from rbn_model import bin_event  # noqa: E402
 
 PIXELS = 1024
@@ -23,18 +23,10 @@ HALF = PIXELS // 2
 
 def make_table(rng):
     # Spread the scattering angle over all pixels, so that two pixels 512 apart
-    # differ by about 69 degrees and bin their events apart
-    table = []
-    for pixel in range(PIXELS):
-        flight_path = rng.randint(3800, 4200)
-        angle = math.radians(3.0 + 137.0 * pixel / (PIXELS - 1) + rng.uniform(-0.2, 0.2))
-        cosine = int(round(math.cos(angle) * 16384))
-        weight = rng.randint(1, 0xFFFF)
-        offset = rng.randint(0, 255)
-        table.append(flight_path | ((cosine & 0xFFFF) << 16) | (weight << 32) | (offset << 48))
-
-    # Cover both ends of the weight range in both halves
-    for pixel, weight in ((0, 0xFFFF), (1, 0), (HALF, 0xFFFF), (PIXELS - 1, 0)):
+    # differ by about 69 degrees and bin their events apart, and cover both
+    # ends of the weight range in both halves
+    table = sustained_table(rng, PIXELS)
+    for pixel, weight in ((HALF, 0xFFFF), (PIXELS - 1, 0)):
         table[pixel] = (table[pixel] & ~(0xFFFF << 32)) | (weight << 32)
     return table
 

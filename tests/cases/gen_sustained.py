@@ -34,11 +34,11 @@ REGISTERS = [(0x020, "ei"), (0x024, "ki"), (0x028, "tinc"), (0x030, "e_offset"),
              (0x034, "e_scale"), (0x038, "q_offset"), (0x03C, "q_scale")]
 
 
-def make_table(rng):
+def make_table(rng, pixels=PIXELS):
     table = []
-    for pixel in range(PIXELS):
+    for pixel in range(pixels):
         flight_path = rng.randint(3800, 4200)
-        angle = math.radians(3.0 + 137.0 * pixel / (PIXELS - 1) + rng.uniform(-0.2, 0.2))
+        angle = math.radians(3.0 + 137.0 * pixel / (pixels - 1) + rng.uniform(-0.2, 0.2))
         cosine = int(round(math.cos(angle) * 16384))
         weight = rng.randint(1, 0xFFFF)
         offset = rng.randint(0, 255)
