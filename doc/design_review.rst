@@ -595,3 +595,74 @@ that every Metal2 pin of a turned table leaves against Metal2's preferred
 direction; the first routed trial reached every one with no violation (run
 026). It estimated the smallest die of this arrangement at about
 3,650,000 um².
+
+1024-pixel derivative at 115 MHz
+--------------------------------
+
+The plan of the 1024-pixel derivative (Design specification, 1024-pixel
+derivative at 115 MHz) was reviewed against its budgets and limits before any
+layout, from the requirements, the plan, the released specification,
+interface, integration notes, floorplan and pin scripts, the table RTL, the
+power by unit and the limits, with the Liberty and LEF views of both table
+macros; nothing was run for the review but arithmetic and comparisons of the
+Liberty tables. Rows K1 to K3 are its findings. The status column says what a
+run has shown since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - K1
+     - The table read path was budgeted at the Liberty table's smallest slew
+       and load. At the specification's point the 1024x64 read takes 7.42 ns
+       at the slow corner against 6.55 ns for the 512x64, 0.91 ns more with
+       the derate, so the base's read margin of +1.006 ns at a lead of
+       0.43 ns falls to about +0.10 ns, and a tree at 0.30 ns passes the
+       released clock report (least 0.29 ns) while failing setup.
+     - serious
+     - The tables' clock branch built to lead by about 1.0 ns at the slow
+       corner; the derivative's clock report holds a table lead range
+       derived again for the new macro; the timing budget gives the table
+       read path rows of its own at every trial.
+     - the derivative's clock report with the table range and its failing
+       demonstration, the timing budget's table rows, sign-off setup
+     - done: the tables' branch built to 1.0 ns leads by 1.055 to 1.064 ns
+       at the slow corner and 0.452 to 0.456 ns at the fast one; table read
+       data +0.782 ns of setup; range derived again as 0.67 to 2.82 ns slow
+       and 0.34 to 2.57 ns fast, held by the clock report and shown failing;
+       sign-off setup +0.468 ns (run 028)
+   * - K2
+     - At 52% the flow would size a die of about 4,544,000 um², over the
+       locked 4,116,000 um², and the floorplan check would fail 57.4%
+       against 52% plus or minus 1.
+     - minor
+     - The core set at the base's 2,287.68 x 1,761.48 um; the derivative's
+       utilization by the rule, about 57.4%, its own figure in the floorplan
+       check and the specification.
+     - sign-off's die goal; the floorplan check with the derivative's figure
+     - done: core set at 2,287.68 x 1,761.48 um, die 4,115,843 um² within
+       the goal; 57.5% by the rule, held by the floorplan check against
+       57.4% (run 028)
+   * - K3
+     - The slot holds on the north and east edges only. Neither pin method
+       of the flow gives the planned west edge: spreading by order puts lane
+       0's 36 pins at about 12.8 um pitch against 0.84 um, and the base's
+       places leave lane 1's pins in front of table 1. Table 0 snaps down to
+       y 1,432.62 um.
+     - minor
+     - The west pins set at exact places: the base's, lane 1's group moved
+       north past the taller table, each ``evtN_pixel[9]`` beside
+       ``evtN_pixel[8]``; held by the outline check; the integration notes
+       give lane 1's new span.
+     - the derivative's outline check against the base and its failing
+       demonstrations; the integration notes' pin table
+     - done: lane 1's pins 145.32 um north (y 376.74 to 663.18), each tenth
+       pixel pin 0.84 um above the ninth, 26 of lane 0's pins one pitch on;
+       the outline check passes and fails on its four bad inputs; lane 0's
+       table at y 1,432.62 um (run 028)

@@ -58,6 +58,13 @@ decides a conflict between the two event lanes for one bank, and in a
        10% smaller, with the tables turned on the west edge; the base's pin
        edges and order, keep-out corner and grid pitch
      - see the README for its sign-off and release
+   * - 1024-pixel derivative
+     - as the lower-power revision, with 10-bit pixel numbers and 1024
+       table entries
+     - its own layout at 115 MHz in the base's outline, keep-out, grid and
+       north and east pins; lane 1's pins moved north and a tenth pixel pin
+       in each lane
+     - see the README for its sign-off
 
 Choose the base unless your system needs lane 0 to be favoured in conflicts.
 Choose the lower-power revision in place of the ECO revision at 115 MHz if
@@ -77,6 +84,13 @@ the TopMetal2 feed rows. Its pins sit at other places along each edge, its
 feed points are fewer, and its GDS, netlist, SPEF, Liberty and LEF views are
 its own (Compact derivative, below). It does not drop into the base's place
 in the floorplan.
+Choose the 1024-pixel derivative if your detector banks have more than 512
+pixels: it behaves as the lower-power revision for pixels 0 to 511 and
+gives pixels 512 to 1023 table entries of their own, and it drops into the
+base's place with the same outline, grid, feed points and north and east
+pins. Lane 1's pins sit 145.32 um further north, each lane has a tenth pixel
+pin, and its power on the workload (23.895 mW) meets the 23.9 mW budget
+with almost no margin (1024-pixel derivative, below).
 Choose the 133 MHz grade if your chip runs the core clock above 115 MHz; it
 behaves as the ECO revision cycle for cycle, so it takes the same software
 and the same clock ratio for AXI4-Lite, and it drops into the same place in
@@ -799,6 +813,123 @@ Hand-off views
 ``make handoff-compact`` builds the derivative's views into
 ``build/compact/flow/views/base/``, with the same files as the base's, and
 its LEF and Liberty files are committed in ``views/compact/`` and held by the
+sign-off ``rebuilt`` check.
+
+
+1024-pixel derivative
+---------------------
+
+The 1024-pixel derivative is the lower-power revision's function with a
+10-bit pixel number and 1024x64 pixel tables (Design specification,
+1024-pixel derivative at 115 MHz; Interface specification, 1024-pixel
+derivative). Wherever this section gives no figure, the base's text holds for
+it. Its figures are from its layout of run record 028 and its sign-off run
+``nemours_rbn_1024``.
+
+What changes in the slot
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline (2,306.88 x 1,784.16 um), the keep-out, the TopMetal1 straps and
+their TopMetal2 feed points (402 VDD and 364 VSS, ``signoff/nemours_rbn.power.toml``),
+every pin on the north and east edges, and the clock, reset and test pins
+are the base's. On the west edge, from the LEF abstract, on Metal3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Base
+     - Derivative
+   * - Lane 1, ``evt1_*``
+     - 35 pins, y 231.4 to 517.9
+     - 36 pins, y 376.7 to 663.2: each of the base's pins 145.32 um north,
+       ``evt1_pixel[9]`` at 426.3
+   * - Lane 0, ``evt0_*``
+     - 35 pins, y 952.1 to 980.7
+     - 36 pins, y 952.1 to 981.5: ``evt0_pixel[9]`` at 959.7, and
+       ``evt0_ready``, ``evt0_tof[*]`` and ``evt0_valid`` 0.84 um north of
+       the base's places
+
+Route lane 1's bus to its new span and both tenth pixel bits to their pins.
+The ingest block must send pixel numbers of 10 bits, and software writes 10
+bits to ``TABLE_ADDR``.
+
+Power
+~~~~~
+
+Sign-off measured 23.895 mW on the derivative's workload, within the slot's
+23.9 mW budget by 5 uW, against the lower-power revision's 22.83 mW; the
+tables' larger reads add 0.57 mW (Design specification, 1024-pixel
+derivative, Power). The static drop was 0.564 mV (0.047%) on the worse rail.
+
+Clocks
+~~~~~~
+
+The derivative's tree is about as long as the lower-power revision's: its clock
+report (``make clock-report-px1024``) measured the insertion delay to the
+``clk`` registers at 2.233 to 2.817 ns (mean 2.464), 1.414 to 1.800 ns
+(1.556) and 0.941 to 1.212 ns (1.031) at the slow, typical and fast corners,
+and its ``ctrl_clk`` registers within 0.109 ns of that mean. The tables are
+clocked 1.06 ns ahead of that mean at the slow corner, inside the block; the
+views include it. Give the ``clk`` pin this latency as its insertion delay
+when you build your tree.
+
+Port timing
+~~~~~~~~~~~
+
+The derivative keeps the 115 MHz budgets. Its views state these worst arcs,
+made as for the base from its own models (``make views-check-px1024``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface, 1024-pixel derivative
+     - Setup
+     - Hold
+     - Latest output
+     - Earliest output
+   * - ``evt0_*``
+     - 1.527
+     - 0.801
+     - 3.425
+     - 1.252
+   * - ``evt1_*``
+     - 1.084
+     - 0.840
+     - 3.471
+     - 1.247
+   * - ``rdo_*``
+     - 0.761
+     - 0.679
+     - 3.808
+     - 1.198
+   * - ``s_axi_*``, ``irq``
+     - 2.689
+     - 0.739
+     - 4.559
+     - 1.181
+   * - ``ctrl_phase``
+     -
+     -
+     - 3.947
+     - 1.368
+   * - ``rst_n``, ``ctrl_rst_n``
+     - -0.853
+     -
+     -
+     -
+   * - ``scan_*``
+     - -0.795
+     - 0.689
+     - 4.469
+     - 1.241
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff-px1024`` builds the derivative's views into
+``build/px1024/flow/views/base/``, with the same files as the base's, and its
+LEF and Liberty files are committed in ``views/px1024/`` and held by the
 sign-off ``rebuilt`` check.
 
 

@@ -2080,6 +2080,349 @@ The stall loop's far corner is further than the plan's 1,420 um, since the
 lanes' cells also use the strip above the bank rows, and keeps 2.58 ns of
 slack (``make timing-budget-compact``).
 
+1024-pixel derivative at 115 MHz
+--------------------------------
+
+The 1024-pixel derivative (``nemours_rbn_1024``) serves detector banks of
+1024 pixels. It is the lower-power revision's function at 115 MHz with a
+10-bit pixel number (``evt0_pixel[9:0]``, ``evt1_pixel[9:0]``,
+``TABLE_ADDR[9:0]``) and a ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` as each
+lane's table (784.48 x 336.46 um) in place of the 512x64 (784.48 x
+191.34 um). Its RTL is the lower-power revision's copy with
+``px1024/rtl.patch``, which changes only the pixel number's width, the
+entry registers that carry it and the table macro; kinematics, binning,
+banks, readout, the other registers, the clocks, both one-cycle loops, the
+latency of 32 cycles and the throughput are unchanged. It takes the base's
+place on the chip and signs off against the released 115 MHz limits, die
+goal included, with a goal of at most 23.9 mW on the testbench's
+``workload`` run, whole.
+
+Outline and slot
+~~~~~~~~~~~~~~~~
+
+The derivative keeps the base's outline (2,306.88 x 1,784.16 um,
+4,115,843 um²), with the core set at the base's 2,287.68 x 1,761.48 um
+(``CORE_DIMENSIONS``), since the 52% rule would size a die of about
+4,544,000 um², over the goal. The keep-out, the power grid and its
+TopMetal1 straps, the TopMetal2 feed points and every pin on the north and
+east edges are the base's. The west edge changes as stated under Pins.
+
+By the specification's rule the derivative's synthesized cells
+(563,451 um², its own synthesis) and the ten macros (1,733,093 um², against
+1,505,406 um² in the base) fill 57.5% of the core less the keep-out
+(3,993,774 um²), against 51.9% in the base. The floorplan check holds this
+figure (``PLANNED_UTILIZATION`` 57.4, within one point).
+
+Macro places
+~~~~~~~~~~~~
+
+The banks and lane 1's table stand at the base's places. Lane 0's table
+stands at the base's x, with its top at the core's top less its height,
+snapped down to the rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place (x, y)
+     - Orientation
+     - Pins face
+   * - Lane 1 table
+     - 9.60, 11.34 (top at 347.80)
+     - MX (DEF FS)
+     - north
+   * - Lane 0 table
+     - 9.60, 1,432.62 (1,772.82 less 336.46, snapped down)
+     - R0 (DEF N)
+     - south
+   * - Banks
+     - the base's
+     - the base's
+     - the base's
+
+The lanes take the height between the tables' halos, y 367.80 to
+1,412.62 um (1,044.8 um, against about 1,340 um in the base), and the width
+from the core's west edge to column A's halo. The taller lane 1 table walls
+the 40.16 um gap beside column A from y 11 to 368 um, and lane 0's table from
+y 1,412 um up.
+
+Density by zone
+~~~~~~~~~~~~~~~
+
+``make zone-report-px1024`` on the signed-off layout (run 028, trial 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Cells (um²)
+     - Free rows (um²)
+     - Density
+     - Of which lanes (um²)
+   * - Lane zone, between the tables
+     - 324,110
+     - 815,467
+     - 39.7%
+     - 149,093
+   * - Bank channels, each
+     - 52,971 to 54,717
+     - 90,690 to 93,340
+     - 57.0 to 59.7%
+     - 0 to 308
+   * - Middle band
+     - 171,196
+     - 392,651
+     - 43.6%
+     - 64,273
+   * - Strip above the bank rows
+     - 26,060
+     - 244,309
+     - 10.7%
+     - 21,294
+   * - Column gap, south and north
+     - 216 and 613
+     - 32,787 and 33,958
+     - 0.7 and 1.8%
+     - 0 and 62
+
+The lanes' cells take 239,795 um², 149,093 um² of them between the tables;
+part of the lanes' arithmetic sits in the middle band, beside the arbiter,
+and some of lane 0's east of table 0. The placement's target density is 0.70
+(``PLACE_DENSITY``, 0.60 in the other configurations): at 0.60 the placer
+spread the lanes further (38.5% between the tables, 29,099 um² east of table
+0), and the longer wires and deeper tree cost 0.63 mW (run 028). Global
+routing ended with 51 gcell edges over their adjusted capacity by 71 tracks,
+each with free tracks, and the router finished with no violation.
+
+Table timing and the clock lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1024x64 read is slower than the 512x64's; its input setup and hold are
+the same. Loaded as in the signed-off layout (clock slew at the pin and
+``A_DOUT`` load from the views' parasitics, worst bit), ``A_CLK`` to
+``A_DOUT`` takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock slew (ns)
+     - Read (ns)
+   * - slow
+     - 0.098
+     - 7.703
+   * - typical
+     - 0.062
+     - 4.596
+   * - fast
+     - 0.042
+     - 2.832
+
+The read data go straight into the lane's entry register, so the tables'
+clock leads the registers by more than the banks': they have a branch of
+their own (``table_clock``), built to lead by 1.0 ns at the slow corner
+(``TABLE_CLOCK_LEAD``), while the banks' branch keeps 0.5 ns. Seven delay
+buffers brought it to 1.055 to 1.064 ns at the slow corner and 0.452 to
+0.456 ns at the fast one. The stall still drives the
+table's read enable in the cycle it is decided.
+
+The lead's range is derived again for the new macro, as for the SRAM lead
+above (least L0 - S / 1.05 from read data setup and input hold, most
+L0 + S / 0.95 from input setup and read data hold), from the table groups of
+``make timing-budget`` on the routed layout, rounded inwards to 10 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Measured lead (ns)
+     - Least lead (ns), set by
+     - Most lead (ns), set by
+   * - slow
+     - 1.055 to 1.064
+     - 0.67, input hold +0.423 ns at ``A_DIN`` of table T1
+     - 2.82, input setup +1.680 ns at the enable of table T1
+   * - fast
+     - 0.452 to 0.456
+     - 0.34, input hold +0.124 ns at ``A_DIN`` of table T1
+     - 2.57, read data hold +2.013 ns of table T0
+
+The read data setup (+0.782 ns at the slow corner) alone would allow a lead
+of 0.32 ns, and would keep about 0.12 ns at the base's lead of 0.43 ns, as
+the review estimated. The least lead is set by the tables' input hold, whose hold
+buffers were placed for the built lead. The derivative's clock report (``make
+clock-report-px1024``) holds the tables to this range of their own and the
+banks to the released one, and is shown failing on a table range from
+1.30 ns (``make test-clock-report-px1024``). The first seven trials built
+the branch to 1.18 ns and passed with +0.678 ns of read data setup (run
+028).
+
+Pins
+~~~~
+
+The west pins are set at exact places derived from the base's
+(``PIN_PLACES`` with ``PIN_SHIFT`` and ``PIN_INSERT``), in the base's order
+and at its pitch of 0.84 um, on Metal3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Base (y, um)
+     - Derivative (y, um)
+   * - Lane 1, ``evt1_*`` (36 with ``evt1_pixel[9]``)
+     - 231.42 to 517.86
+     - 376.74 to 663.18, every pin 145.32 um (346 tracks) north, past the
+       table's halo at 367.80; ``evt1_pixel[9]`` at 426.30, beside
+       ``evt1_pixel[8]``
+   * - Clock, reset and test (20)
+     - 832.02 to 951.30
+     - unchanged
+   * - Lane 0, ``evt0_*`` (36 with ``evt0_pixel[9]``)
+     - 952.14 to 980.70
+     - 952.14 to 981.54: ``evt0_pixel[9]`` at 959.70, beside
+       ``evt0_pixel[8]``, and the 26 pins above it one pitch north
+
+The derivative's outline check (``make check-px1024-outline``) holds the
+outline, keep-out, feed points, north and east pins, the west pins with
+exactly these moves, the macro places and orientations, and on the routed
+layout a keep-out free of wires and signals on Metal1 to Metal5 only. It is
+shown failing on two event pins that trade places, on lane 0's table at the
+base's place, on lane 1's pins at the base's places, on a wire in the
+keep-out and on a signal wire on TopMetal1.
+
+Clock tree and other settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps the lower-power revision's settings and limits, re-judged on
+the routed layout: roots of drive 8, a load ratio of 1.0, sinks bounded at
+0.12 ns, fanout 8, a skew bound of 0.2 ns, 0.2 ns at every SRAM, register
+and gate clock pin at the slow and fast corners, and the ``ctrl_clk`` window.
+Two trials failed the clock pins of two bank unit gates, so the derivative
+buffers a gate fed over more than 400 um (``CTS_GATE_REACH``) or hung on a
+clock net that spans more than 1,000 um (``CTS_GATE_SPAN``); in the
+signed-off layout the two lanes' unit gates took one. It also keeps the clock and reset unit's form of logic in synthesis
+(``SYNTH_KEEP_FORM``), so that the reset bypass stays a multiplexer that
+``test_mode`` blocks, and a 20% load margin in repair, before and after
+routing (``CAP_MARGIN``). Run 028 gives the reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+     - Limit
+   * - ``clk`` register insertion delay, min, mean, max
+     - 2.233, 2.464, 2.817 ns
+     - 0.941, 1.031, 1.212 ns
+     - none
+   * - ``ctrl_clk`` registers from the ``clk`` mean
+     - -0.109 ns
+     - -0.032 ns
+     - -0.59 to +0.33 ns slow, -0.19 to +0.10 ns fast
+   * - Bank clock lead over the ``clk`` mean
+     - 0.489 to 0.517 ns
+     - 0.220 to 0.233 ns
+     - 0.29 to 3.71 ns slow, 0.14 to 2.28 ns fast
+   * - Table clock lead over the ``clk`` mean
+     - 1.055 to 1.064 ns
+     - 0.452 to 0.456 ns
+     - 0.67 to 2.82 ns slow, 0.34 to 2.57 ns fast
+   * - SRAM clock-pin slew, largest
+     - 0.098 ns
+     - 0.042 ns
+     - 0.2 ns
+   * - Register and gate clock-pin slew, largest
+     - 0.198 ns (``u_run_control``'s drain gate)
+     - 0.076 ns
+     - 0.2 ns
+
+Power
+~~~~~
+
+The plan put the derivative near 23.4 mW: a 1024x64 read costs about 1.33
+times the 512x64's in the Liberty tables, on the lower-power revision's
+22.83 mW. Sign-off measured 23.895 mW on the derivative's ``workload`` run,
+whole, within the 23.9 mW goal by 5 uW. By group (``make power-report
+POWER_NAME=nemours_rbn_1024``, typical corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Derivative
+     - Lower-power revision
+     - Difference
+   * - Registers
+     - 11.16
+     - 11.06
+     - +0.10
+   * - Clock network
+     - 5.32
+     - 5.07
+     - +0.25
+   * - SRAMs
+     - 3.95
+     - 3.38
+     - +0.57
+   * - Logic
+     - 3.46
+     - 3.31
+     - +0.15
+   * - Total
+     - 23.90
+     - 22.83
+     - +1.07
+
+The tables add 0.57 mW, as planned (2.25 mW for both, against 1.68 mW).
+The clock network adds 0.25 mW: 0.14 mW in the tree's buffers (1,743
+against 1,719), and 0.10 mW in the tables' branch, the longer bank branch
+and the two lanes' gate buffers. The layout that first passed every
+other check drew 24.52 mW, with the placement's target density at 0.60
+(run 028). The derivative's ``workload`` run is the lower-power revision's
+with the bench's table plan over both halves of the pixel range, so its
+events, and so part of the register and logic figures, differ (1.889
+against 1.871 events per cycle sustained).
+
+Results
+~~~~~~~
+
+The derivative's eighth layout (run 028, sign-off run ``nemours_rbn_1024``)
+signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative
+     - Base
+   * - Die
+     - 2,306.88 x 1,784.16 um, 4,115,843 um² (goal at most 4,116,000)
+     - the same
+   * - Utilization, synthesized cells and macros over the core less the
+       keep-out
+     - 57.5%
+     - 51.9%
+   * - Power on the workload
+     - 23.895 mW (goal at most 23.9)
+     - 28.2 mW (the lower-power revision 22.83)
+   * - Setup, slow corner with OCV; hold, fast corner
+     - +0.468 ns; +0.061 ns
+     - +0.634 ns; +0.070 ns
+   * - Table read data, setup at the slow corner
+     - +0.782 ns at a lead of 1.06 ns
+     - +1.006 ns at a lead of 0.43 ns
+   * - Static IR drop, worse rail
+     - 0.564 mV (0.047%)
+     - 0.43 mV (0.036%)
+   * - Stall loop, farthest held register from the priority register
+     - 1,294 um (lane 1), +1.596 ns of setup
+     - 1,383 um
+   * - DRC without the kit's extra rules, LVS
+     - 590 rules, 0 markers without the extra rules; LVS clean
+     - 0 markers; LVS clean
+
 Sizing parameter
 ----------------
 

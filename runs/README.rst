@@ -205,6 +205,18 @@ router's violations, and area is the cell area without fill and macros.
      -
      - 0 markers
      - 0.755, 0.755, 0.747, 0.743, 0.746
+   * - 028 Layout of the 1024-pixel derivative
+     - eight trials: a reset path through a consensus term, a load over its
+       limit, a lane region that failed global routing, two gate clock pins,
+       two loads in sign-off's extraction, the power goal (24.52 mW), then a
+       denser placement signed off at 23.895 mW
+     - +0.468 (sign-off ``nemours_rbn_1024``)
+     - 0
+     - +0.061 (sign-off ``nemours_rbn_1024``)
+     - 51 edges by 71 tracks over the adjusted capacity, all with free
+       tracks
+     - 0
+     - 0.747
 
 Record 012 covers the verification of the ECO revision's RTL (bench, mutants,
 coverage and traces) and made no layout. Record 016 changes how make decides

@@ -1,7 +1,8 @@
 # nemours_rbn
 
 nemours_rbn is the event-rebinning engine of a neutron chopper-spectrometer
-detector back end, one chip per 512-pixel detector bank, on IHP SG13G2 at
+detector back end, one chip per 512-pixel detector bank (1024 pixels in one
+derivative), on IHP SG13G2 at
 115 MHz. Two event lanes look up each pixel, compute final velocity, energy
 transfer and momentum transfer, and bin the event into a 128 x 32
 energy-momentum map held in eight bank accumulators. A readout engine streams
@@ -14,14 +15,18 @@ The picture is the routed layout of flow run 010 (`make layout-image`). The
 [doc/images/layout_133.png](doc/images/layout_133.png) (`make layout-image-grade`),
 the lower-power revision's (record 024) in
 [doc/images/layout_lp.png](doc/images/layout_lp.png) (`make layout-image-lp`),
-and the compact derivative's (record 026) below.
+and the compact derivative's (record 026) and the 1024-pixel derivative's
+(record 028) below.
 
 ## Revisions
 
-The block is delivered in five configurations with the same ports. The
-first four share the pin places and order, outline, keep-out, SRAMs and
-power grid; the compact derivative keeps the pin edges and order, the
-keep-out corner and the grid's pitch in a smaller outline. The base and ECO
+The block is delivered in six configurations with the same ports but for the
+1024-pixel derivative's two tenth pixel bits. The first four share the pin
+places and order, outline, keep-out, SRAMs and power grid; the compact
+derivative keeps the pin edges and order, the keep-out corner and the grid's
+pitch in a smaller outline; the 1024-pixel derivative keeps the base's
+outline, keep-out, grid and north and east pins, with lane 1's pins moved
+north on the west edge. The base and ECO
 revisions run at 115 MHz and share one clock tree:
 
 - **Base.** Bank conflicts are won by the lanes in turn. Its RTL is `rtl/`,
@@ -52,10 +57,25 @@ revisions run at 115 MHz and share one clock tree:
   die of at most 3,700,000 um² and at most 23.9 mW on the workload
   (specification, Compact derivative at 115 MHz).
 
+- **1024-pixel derivative.** The lower-power revision's function at 115 MHz
+  with a 10-bit pixel number and a 1024x64 pixel table in each lane (its RTL
+  is the lower-power revision's with `px1024/rtl.patch`, its bench the
+  ECO's with `px1024/bench.patch`), in the base's outline with the base's
+  macro places but for the taller lane 0 table, and lane 1's pins 145.32 um
+  further north (`make px1024-final`). Its limits are the 115 MHz ones, with
+  a goal of at most 23.9 mW on the workload (specification, 1024-pixel
+  derivative at 115 MHz).
+
 ![Compact derivative, routed layout](doc/images/layout_compact.png)
 
 The picture is the compact derivative's routed layout of record 026 (`make
 layout-image-compact`).
+
+![1024-pixel derivative, routed layout](doc/images/layout_px1024.png)
+
+The picture is the 1024-pixel derivative's routed layout of record 028
+(`make layout-image-px1024`): the taller tables in the west corners, lane 1's
+pins above table 1.
 
 The integration notes tell you how to choose among them.
 
@@ -73,35 +93,51 @@ record 024 (sign-off run `nemours_rbn_lp`), which the release 1.2 and 1.3
 runs repeated. Figures of the compact derivative are from its sign-off run
 `nemours_rbn_compact` and its own checks on its layout of record 026, which
 the release 1.3 run (record 027, commit `8f85c13`) rebuilt byte for byte and
-signed off with the same figures. Another run or record is named where it
-applies. Runs are
+signed off with the same figures. Figures of the 1024-pixel derivative are
+from its sign-off run `nemours_rbn_1024` and its own checks on its layout of
+record 028 (commit `96bfabb`), which ended in SIGNOFF PASS; it has not
+been through a release run. Another run or record
+is named where it applies. Runs are
 recorded in [runs/](runs/README.rst).
 
-| Target (specification) | Base | ECO | 133 MHz grade | Lower-power | Compact | Source |
-|---|---|---|---|---|---|---|
-| Core clock: 115 MHz (8.695 ns) for base, ECO, the lower-power revision and the compact derivative, 133 MHz (7.5 ns) for the grade; setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | +0.634 ns | +0.634 ns | +0.075 ns (binning range test) | +0.736 ns (binning range test) | +0.847 ns (binning range test) | sign-off slack |
-| Hold at every corner, 0.05 ns uncertainty | +0.070 ns | +0.070 ns | +0.065 ns | +0.058 ns | +0.088 ns | sign-off slack |
-| Control clock at half the core clock, divided and synchronous | generated on the clock gate, timed with `clk` | same | same, 15.0 ns | same; register file gates beside the `ctrl_clk` gate | as the lower-power revision | sign-off sdc, clocks |
-| Scan shift 25 MHz | setup +22.7 ns in `shift` | +22.7 ns | +23.2 ns | +24.1 ns | +25.4 ns | sign-off slack |
-| Full scan and clock gating | 6,627 scan flops in 8 chains of 828 or 829; 116 clock gates; shift simulation passes | same chains; shift passes | 6,628 scan flops in 8 chains of 828 or 829; shift passes | 6,628 scan flops in 8 chains of 828 or 829; 145 clock gates; shift passes | 6,628 scan flops in 8 chains of 828 or 829; 145 clock gates; shift passes | `make scan-shift`, `make eco-scan-shift`, `make scan-shift-grade`, `make scan-shift-lp`, `make scan-shift-compact` |
-| Port budgets: events 3.5 ns, readout 4.3 ns, AXI4-Lite 7.8 ns; grade's `ctrl_phase` 4.35 ns | met, port skew 0.10 ns; worst port path +0.634 ns (event inputs) | same | met; worst port path +0.446 ns (readout input) | met, port skew 0.13 ns; worst port path +1.161 ns (readout input) | met, port skew 0.13 ns; worst port path +1.183 ns (readout input) | sign-off sdc, clocks; records 011, 020 |
-| SRAM clock lead: 0.29 to 3.71 ns slow and 0.14 to 2.28 ns fast at 115 MHz, 0.63 to 2.45 and 0.14 to 2.03 ns for the grade; SRAM clock slew 0.2 ns (slow) | 0.419 to 0.467 ns, 0.193 to 0.211 ns; 0.080 ns | clock tree unchanged (frozen) | 0.771 to 0.810 ns, 0.369 to 0.378 ns; 0.081 ns | 0.543 to 0.582 ns, 0.223 to 0.234 ns; 0.079 ns; every register and gate clock pin at most 0.129 ns slow | 0.467 to 0.517 ns, 0.189 to 0.205 ns; 0.083 ns; every register and gate clock pin at most 0.128 ns slow | `make clock-report`, `make clock-report-grade`, `make clock-report-lp`, `make clock-report-compact` |
-| Outline: die at most 4,116,000 um2 (2,306.88 x 1,784.16 um); compact derivative at most 3,700,000 um2, width 1.28 to 1.32 times the height | 4,115,843 um2 | 4,115,843 um2 | 4,115,843 um2; outline, pins, order, keep-out and feed points equal the base's | 4,115,843 um2; outline, pins, order, keep-out, SRAMs and feed points equal the base's | 3,698,146 um2 (2,193.60 x 1,685.88 um), goal at most 3,700,000; width 1.301 times the height; pin edges and order, keep-out, SRAMs and feed points as specified | sign-off goals; `make check-grade-outline`, `make check-lp-outline`, `make check-compact-outline` |
-| Keep-out 200 x 200 um north-east; pin edges | empty; held | unchanged (frozen pins, pin order) | empty; held | empty; held | empty; held | `make check-floorplan`, sign-off frozen, `make check-floorplan-compact` |
-| Signals on Metal1 to Metal5, TopMetal2 left to the chip | no signal above Metal5; nothing on TopMetal2 | same | same | same | same | sign-off routing, `make check-topmetal2` |
-| Static IR drop 3% per rail (1% share, integration notes) | 0.43 mV (0.036%); 28.2 mW on the workload | 0.43 mV (0.036%); 28.1 mW | 0.41 mV (0.034%); 32.3 mW | 0.51 mV (0.042%); 22.8 mW | 0.37 mV (0.030%); 22.8 mW | sign-off ir, power |
-| DRC with no marker, LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 021); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 025); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 026); LVS clean | sign-off drc, lvs |
-| About 32,000 cells, KIN_WIDTH 14 to 18 | 31,717 cells at KIN_WIDTH 14 | 31,753 synthesized from its RTL; layout 0 cells added | 31,983 synthesized at 7.5 ns | 31,139 synthesized from its RTL | 31,139 synthesized from its RTL (the lower-power revision's) | synthesis |
-| ECO: at most 300 instances added or moved; SRAMs, pins, grid, clock tree unchanged | not applicable | 0 added, 0 moved, 0 removed, 0 resized; 21 nets rerouted; supply and macros unchanged | not applicable (a layout of its own) | not applicable (a layout of its own) | not applicable (a layout of its own) | sign-off frozen, goals; `make eco-supply-check` |
-| Equivalence with the RTL | sign-off equiv and rtl pass on the final netlist; placed netlist proved in CI | ECO final netlist proved equal to the ECO RTL | final netlist proved equal to the ECO RTL; sign-off equiv and rtl pass | final netlist proved equal to its RTL; sign-off equiv and rtl pass; its RTL proved equal to the ECO's with gates read as enables | final netlist proved equal to its RTL; sign-off equiv and rtl pass | `make equiv`, `make eco-equiv`, `make equiv-grade`, `make equiv-lp`, `make lp-rtl-equiv`, sign-off equiv, `make equiv-compact` |
-| Sustained throughput at least 1.6 events per cycle | 1.871 | 1.871 | 1.871 (1.8705) | 1.871 (1.8705) | 1.871 (1.8705) | testbench `workload` |
-| Acceptance to map write at most 40 cycles | 32 | 32 | 32 | 32 | 32 | testbench `latency` |
-| ECO rule: lane 1 wins after exactly two consecutive losses | not applicable (lanes take turns) | one win in three on a persistent conflict | as the ECO | as the ECO | as the ECO | testbench `eco_arbitration` |
-| Coverage 90% lines, 90% branches; mutant bars | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | 98.9%, 97.2%; 30 of 30, 18 of 20 | 98.9%, 97.2%; 30 of 30, 18 of 20 | sign-off coverage, mutants |
-| Identical per-cycle traces against the trial-netlist RTL | 27,346 cycles, 0 mismatches | differs from the second conflict on, as the rule says (record 012) | the ECO's traces, byte for byte | the ECO's traces, byte for byte | the ECO's traces, byte for byte (its RTL is the lower-power revision's) | `make trace-compare`, `make eco-trace-diff`, `make grade-trace-diff`, `make lp-trace-compare`, `make compact-trace-compare` |
-| Power on the workload: at most 23.9 mW for the lower-power revision and the compact derivative | 28.2 mW | 28.1 mW | 32.3 mW | 22.8 mW (22.829) | 22.8 mW (22.804) | sign-off power, goals |
+| Target (specification) | Base | ECO | 133 MHz grade | Lower-power | Compact | 1024-pixel | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock: 115 MHz (8.695 ns) for base, ECO, the lower-power revision and the compact derivative, 133 MHz (7.5 ns) for the grade; setup at slow 1.08 V 125 C with 5% OCV and 0.26 ns uncertainty | +0.634 ns | +0.634 ns | +0.075 ns (binning range test) | +0.736 ns (binning range test) | +0.847 ns (binning range test) | +0.468 ns | sign-off slack |
+| Hold at every corner, 0.05 ns uncertainty | +0.070 ns | +0.070 ns | +0.065 ns | +0.058 ns | +0.088 ns | +0.061 ns | sign-off slack |
+| Control clock at half the core clock, divided and synchronous | generated on the clock gate, timed with `clk` | same | same, 15.0 ns | same; register file gates beside the `ctrl_clk` gate | as the lower-power revision | as the lower-power revision | sign-off sdc, clocks |
+| Scan shift 25 MHz | setup +22.7 ns in `shift` | +22.7 ns | +23.2 ns | +24.1 ns | +25.4 ns | +24.1 ns | sign-off slack |
+| Full scan and clock gating | 6,627 scan flops in 8 chains of 828 or 829; 116 clock gates; shift simulation passes | same chains; shift passes | 6,628 scan flops in 8 chains of 828 or 829; shift passes | 6,628 scan flops in 8 chains of 828 or 829; 145 clock gates; shift passes | 6,628 scan flops in 8 chains of 828 or 829; 145 clock gates; shift passes | 6,636 scan flops in 8 chains of 829 or 830; shift passes (`make scan-shift-px1024`) | `make scan-shift`, `make eco-scan-shift`, `make scan-shift-grade`, `make scan-shift-lp`, `make scan-shift-compact` |
+| Port budgets: events 3.5 ns, readout 4.3 ns, AXI4-Lite 7.8 ns; grade's `ctrl_phase` 4.35 ns | met, port skew 0.10 ns; worst port path +0.634 ns (event inputs) | same | met; worst port path +0.446 ns (readout input) | met, port skew 0.13 ns; worst port path +1.161 ns (readout input) | met, port skew 0.13 ns; worst port path +1.183 ns (readout input) | met; worst port path +0.782 ns (readout input) | sign-off sdc, clocks; records 011, 020 |
+| SRAM clock lead: 0.29 to 3.71 ns slow and 0.14 to 2.28 ns fast at 115 MHz, 0.63 to 2.45 and 0.14 to 2.03 ns for the grade; SRAM clock slew 0.2 ns (slow) | 0.419 to 0.467 ns, 0.193 to 0.211 ns; 0.080 ns | clock tree unchanged (frozen) | 0.771 to 0.810 ns, 0.369 to 0.378 ns; 0.081 ns | 0.543 to 0.582 ns, 0.223 to 0.234 ns; 0.079 ns; every register and gate clock pin at most 0.129 ns slow | 0.467 to 0.517 ns, 0.189 to 0.205 ns; 0.083 ns; every register and gate clock pin at most 0.128 ns slow | banks 0.489 to 0.517 ns, 0.220 to 0.233 ns; tables 1.055 to 1.064 ns slow, 0.452 to 0.456 ns fast, against their own range of 0.67 to 2.82 and 0.34 to 2.57 ns; 0.098 ns; every register and gate clock pin at most 0.198 ns slow (`make clock-report-px1024`) | `make clock-report`, `make clock-report-grade`, `make clock-report-lp`, `make clock-report-compact` |
+| Outline: die at most 4,116,000 um2 (2,306.88 x 1,784.16 um); compact derivative at most 3,700,000 um2, width 1.28 to 1.32 times the height | 4,115,843 um2 | 4,115,843 um2 | 4,115,843 um2; outline, pins, order, keep-out and feed points equal the base's | 4,115,843 um2; outline, pins, order, keep-out, SRAMs and feed points equal the base's | 3,698,146 um2 (2,193.60 x 1,685.88 um), goal at most 3,700,000; width 1.301 times the height; pin edges and order, keep-out, SRAMs and feed points as specified | 4,115,843 um2; outline, keep-out, feed points, north and east pins equal the base's; west pins with the stated moves (`make check-px1024-outline`) | sign-off goals; `make check-grade-outline`, `make check-lp-outline`, `make check-compact-outline` |
+| Keep-out 200 x 200 um north-east; pin edges | empty; held | unchanged (frozen pins, pin order) | empty; held | empty; held | empty; held | empty; held | `make check-floorplan`, sign-off frozen, `make check-floorplan-compact` |
+| Signals on Metal1 to Metal5, TopMetal2 left to the chip | no signal above Metal5; nothing on TopMetal2 | same | same | same | same | same | sign-off routing, `make check-topmetal2` |
+| Static IR drop 3% per rail (1% share, integration notes) | 0.43 mV (0.036%); 28.2 mW on the workload | 0.43 mV (0.036%); 28.1 mW | 0.41 mV (0.034%); 32.3 mW | 0.51 mV (0.042%); 22.8 mW | 0.37 mV (0.030%); 22.8 mW | 0.56 mV (0.047%); 23.9 mW | sign-off ir, power |
+| DRC with no marker, LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 021); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 025); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 026); LVS clean | 0 markers without the extra rules; the extra rules not finished (record 028); LVS clean | sign-off drc, lvs |
+| About 32,000 cells, KIN_WIDTH 14 to 18 | 31,717 cells at KIN_WIDTH 14 | 31,753 synthesized from its RTL; layout 0 cells added | 31,983 synthesized at 7.5 ns | 31,139 synthesized from its RTL | 31,139 synthesized from its RTL (the lower-power revision's) | 31,289 synthesized from its RTL | synthesis |
+| ECO: at most 300 instances added or moved; SRAMs, pins, grid, clock tree unchanged | not applicable | 0 added, 0 moved, 0 removed, 0 resized; 21 nets rerouted; supply and macros unchanged | not applicable (a layout of its own) | not applicable (a layout of its own) | not applicable (a layout of its own) | not applicable (a layout of its own) | sign-off frozen, goals; `make eco-supply-check` |
+| Equivalence with the RTL | sign-off equiv and rtl pass on the final netlist; placed netlist proved in CI | ECO final netlist proved equal to the ECO RTL | final netlist proved equal to the ECO RTL; sign-off equiv and rtl pass | final netlist proved equal to its RTL; sign-off equiv and rtl pass; its RTL proved equal to the ECO's with gates read as enables | final netlist proved equal to its RTL; sign-off equiv and rtl pass | final netlist proved equal to its RTL; sign-off equiv and rtl pass (`make equiv-px1024`) | `make equiv`, `make eco-equiv`, `make equiv-grade`, `make equiv-lp`, `make lp-rtl-equiv`, sign-off equiv, `make equiv-compact` |
+| Sustained throughput at least 1.6 events per cycle | 1.871 | 1.871 | 1.871 (1.8705) | 1.871 (1.8705) | 1.871 (1.8705) | 1.889 (1.8887, its own workload) | testbench `workload` |
+| Acceptance to map write at most 40 cycles | 32 | 32 | 32 | 32 | 32 | 32 | testbench `latency` |
+| ECO rule: lane 1 wins after exactly two consecutive losses | not applicable (lanes take turns) | one win in three on a persistent conflict | as the ECO | as the ECO | as the ECO | as the ECO | testbench `eco_arbitration` |
+| Coverage 90% lines, 90% branches; mutant bars | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | 99.3%, 98.1%; 30 of 30, 18 of 20 | 98.9%, 97.2%; 30 of 30, 18 of 20 | 98.9%, 97.2%; 30 of 30, 18 of 20 | 98.9%, 97.2%; 30 of 30, 18 of 20 | sign-off coverage, mutants |
+| Identical per-cycle traces against the trial-netlist RTL | 27,346 cycles, 0 mismatches | differs from the second conflict on, as the rule says (record 012) | the ECO's traces, byte for byte | the ECO's traces, byte for byte | the ECO's traces, byte for byte (its RTL is the lower-power revision's) | the ECO's traces, byte for byte, on the released stimuli; all 1024 pixels against the model (`make px1024-trace-compare`, `make px1024-model-compare`) | `make trace-compare`, `make eco-trace-diff`, `make grade-trace-diff`, `make lp-trace-compare`, `make compact-trace-compare` |
+| Power on the workload: at most 23.9 mW for the lower-power revision and both derivatives | 28.2 mW | 28.1 mW | 32.3 mW | 22.8 mW (22.829) | 22.8 mW (22.804) | 23.9 mW (23.895) | sign-off power, goals |
 
 ## Closed and open
+
+**1024-pixel derivative: signed off, not released.** Its eighth layout
+(record 028) ended in **SIGNOFF PASS** for `nemours_rbn_1024` (run of commit
+`96bfabb`, with `--record`), die goal included, and 23.895 mW on the
+workload against the goal of at most 23.9 mW. Its own checks pass: outline
+against the base's with the stated west-edge moves, clock report with the
+tables' own lead range, floorplan with its planned 57.5%, TopMetal2, scan
+shift, unknown outputs after reset, equivalence of the final netlist with its
+RTL, traces equal to the ECO's on the released stimuli and to the model on
+all 1024 pixels, and its bench's own tests. DRC with the kit's extra rules
+on its final GDS: not finished in time for this record (see record 028). Its LEF and Liberty views are committed in
+`views/px1024/`. Release 1.4 was not made: the clean-checkout release run of
+all six configurations under the release bars remains to be done.
 
 **Closed.** Release 1.3 is the design of commit `8f85c13`, tagged
 `release-1.3`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
@@ -234,6 +270,32 @@ Power on the workload, typical corner, by group (mW, `make power-report`):
   smaller die was tried (the review put the smallest die of this
   arrangement at about 3,650,000 um2).
 
+- The 1024-pixel derivative meets its power goal by 5 uW (23.895 mW against
+  23.9); the record check holds the figure to 2%. One power attempt was
+  made, a higher placement density (record 028).
+- The 1024-pixel derivative's global route ends with 51 gcell edges over
+  their adjusted capacity by 71 tracks (all with free tracks); the router
+  finishes clean. Its placement's target density is 0.70, against 0.60 in
+  the other configurations.
+- The 1024-pixel derivative's `workload` run, on which its power is judged,
+  draws its events from a 64-pixel table plan over both halves, not from all
+  1024 pixels: loading 1024 entries would add about 35,000 mostly idle
+  cycles to the run whose whole-run power is the goal. All 1024 pixels are
+  loaded and used in the `reset_ctrl` run's sweep and in the
+  `px1024.stim` trace, and its `workload` events differ from the other
+  configurations' (1.889 against 1.871 events per cycle).
+- The 1024-pixel derivative's bench patch adds a test of Q2's lower clamp,
+  which caught a mutant that the locked bench catches only by chance; the
+  other configurations' benches do not have it.
+- The 1024-pixel derivative's largest register or gate clock-pin slew is
+  0.198 ns at the slow corner (`u_run_control`'s drain gate), against the
+  0.2 ns limit.
+- After the flow changes for the 1024-pixel derivative the base's, the
+  lower-power revision's and the compact derivative's final DEF and netlist
+  were rebuilt and found equal to release 1.3's, byte for byte. The 133 MHz grade's rebuild was started and had not finished when this was written.
+  The ECO's layout was not rebuilt; its stage starts from the base's routed
+  database, which is unchanged.
+
 signoff/pending lists every item that a check still fails, and is empty. The outline is derived in the specification (Floorplan) and held by the locked die goal.
 
 ## Using the repository
@@ -249,7 +311,7 @@ signoff/pending lists every item that a check still fails, and is empty. The out
 | `make final` | the base's routing to GDS |
 | `make eco-layout`, `make eco-equiv`, `make eco-supply-check` | the ECO stage on the base's routed database, its proof against the ECO's RTL, its supply nets and macros against the base's |
 | `make scan-shift`, `make eco-scan-shift`, `make xcheck` | scan shift through every chain; unknown control outputs after reset |
-| `make handoff`, `make views-check`, `make views-check-grade`, `make views-check-lp`, `make views-check-compact` | the hand-off views of the configurations under `build/flow/views/`, `build/grade/flow/views/`, `build/lp/flow/views/` and `build/compact/flow/views/`, and each model against its routed block |
+| `make handoff`, `make views-check`, `make views-check-grade`, `make views-check-lp`, `make views-check-compact`, `make views-check-px1024` | the hand-off views of the configurations under `build/flow/views/`, `build/grade/flow/views/`, `build/lp/flow/views/`, `build/compact/flow/views/` and `build/px1024/flow/views/`, and each model against its routed block |
 | `make clock-report`, `make timing-budget` | clock figures at each corner; slack by path group from a sign-off run |
 | `make grade-endpoints` | every endpoint of a signed-off 115 MHz layout that fails at 133 MHz |
 | `make grade-final`, `make handoff-grade`, `make signoff-grade` | the 133 MHz grade's layout, its views, and its own checks followed by `signoff run` |
@@ -261,15 +323,26 @@ signoff/pending lists every item that a check still fails, and is empty. The out
 | `make compact-place`, `make compact-final`, `make handoff-compact`, `make signoff-compact` | the compact derivative's placement and layout, its views, and its own checks followed by `signoff run` |
 | `make check-compact-outline`, `make test-check-compact-outline`, `make check-floorplan-compact`, `make test-check-floorplan-compact` | the derivative's die, ratio, keep-out, pin edges and order, SRAM places and feed points against its specification and the base's pins; its floorplan, supply vias and scan; each shown failing |
 | `make zone-report-compact`, `make compact-trace-compare` | the derivative's placed cells by zone (`ZONE_STAGE`), and its traces against the ECO's |
+| `make px1024-bench`, `make px1024-bench-mutants`, `make test-px1024-bench`, `make px1024-trace-compare`, `make px1024-model-compare` | the 1024-pixel derivative's testbench, coverage and mutant bars, its own tests failing on a table that folds pixel p + 512 onto p and on the 9-bit RTL, its traces against the ECO's on the released stimuli and against the model on all 1024 pixels; each `test-` target shows its check failing |
+| `make px1024-place`, `make px1024-final`, `make handoff-px1024`, `make signoff-px1024` | the 1024-pixel derivative's placement and layout, its views, and its own checks followed by `signoff run` |
+| `make check-px1024-outline`, `make test-check-px1024-outline`, `make clock-report-px1024`, `make test-clock-report-px1024`, `make zone-report-px1024` | the derivative's outline, feed points, pins with the stated moves and macro places against the base's, its clock report with the tables' own lead range, each shown failing, and its cells by zone |
 | `make power-report`, `make test-power-report` | power of a sign-off run by group, unit, cell and clock tree part (`POWER_NAME`), and the breakdown failing on a truncated table |
 | `make test-bank-forward` | two runs meeting on one bank word, passing on the RTL and failing on the forwarding mutant |
-| `make signoff` | all five configurations from a clean checkout to GDS and views, the project's own checks, then `signoff run` on each (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make layout-image`, `make layout-image-compact` | the pictures above |
+| `make signoff` | all six configurations from a clean checkout to GDS and views, the project's own checks, then `signoff run` on each (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make layout-image`, `make layout-image-compact`, `make layout-image-px1024` | the pictures above |
 | `make test-content-keys` | a scratch stage run again on a changed input or setting and not on a touched one, and make stopped by a missing input |
 | `.ci/run` | what CI runs on every landing |
 
 Every check of the project's own has a `test-` target that shows it failing on
 a bad input.
+
+CI runs the testbenches, traces and placements of the configurations but no
+routing or sign-off. For the 1024-pixel derivative it runs its bench with
+mutants and coverage, its own bench tests, its trace and model comparisons,
+its placement beside the compact derivative's, and its outline check with
+its failing cases; it leaves out the derivative's floorplan, supply and scan
+check (`make check-floorplan-px1024`), which the compact derivative's CI
+step has, to stay within about 25 minutes.
 
 A stage is redone when the content of its inputs changes, and only then.
 Each stage depends on a key file in `build/` that holds the digests of its
