@@ -2420,7 +2420,7 @@ signed off:
      - 1,294 um (lane 1), +1.596 ns of setup
      - 1,383 um
    * - DRC without the kit's extra rules, LVS
-     - 590 rules, 0 markers without the extra rules; LVS clean
+     - 862 rules with the kit's extra rules, 0 markers; LVS clean
      - 0 markers; LVS clean
 
 Sizing parameter

@@ -286,7 +286,9 @@ demonstration failing as it must) and ended in **SIGNOFF PASS** for
 
 The whole list is in ``028-signoff-px1024.txt``, and the power breakdown by
 group and unit in ``028-power-px1024.txt``. The static drop was 0.564 mV
-(0.047%) on VDD. DRC with the kit's extra rules (``make drc-full-deck``) was started on the trial folder's GDS, which has the same shapes, and had not finished when this record was written.
+(0.047%) on VDD. DRC with the kit's extra rules (``make drc-full-deck
+DRC_CONFIG=signoff/nemours_rbn_1024.toml``), run on the trial folder's GDS,
+which has the same shapes, ran 862 rules in 3,714 s and marked nothing.
 
 Not done
 --------

@@ -113,7 +113,7 @@ recorded in [runs/](runs/README.rst).
 | Keep-out 200 x 200 um north-east; pin edges | empty; held | unchanged (frozen pins, pin order) | empty; held | empty; held | empty; held | empty; held | `make check-floorplan`, sign-off frozen, `make check-floorplan-compact` |
 | Signals on Metal1 to Metal5, TopMetal2 left to the chip | no signal above Metal5; nothing on TopMetal2 | same | same | same | same | same | sign-off routing, `make check-topmetal2` |
 | Static IR drop 3% per rail (1% share, integration notes) | 0.43 mV (0.036%); 28.2 mW on the workload | 0.43 mV (0.036%); 28.1 mW | 0.41 mV (0.034%); 32.3 mW | 0.51 mV (0.042%); 22.8 mW | 0.37 mV (0.030%); 22.8 mW | 0.56 mV (0.047%); 23.9 mW | sign-off ir, power |
-| DRC with no marker, LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 021); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 025); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 026); LVS clean | 0 markers without the extra rules; the extra rules not finished (record 028); LVS clean | sign-off drc, lvs |
+| DRC with no marker, LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers, the kit's extra rules included (record 014); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 021); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 025); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 026); LVS clean | 0 markers without the extra rules; 0 markers with the extra rules (record 028); LVS clean | sign-off drc, lvs |
 | About 32,000 cells, KIN_WIDTH 14 to 18 | 31,717 cells at KIN_WIDTH 14 | 31,753 synthesized from its RTL; layout 0 cells added | 31,983 synthesized at 7.5 ns | 31,139 synthesized from its RTL | 31,139 synthesized from its RTL (the lower-power revision's) | 31,289 synthesized from its RTL | synthesis |
 | ECO: at most 300 instances added or moved; SRAMs, pins, grid, clock tree unchanged | not applicable | 0 added, 0 moved, 0 removed, 0 resized; 21 nets rerouted; supply and macros unchanged | not applicable (a layout of its own) | not applicable (a layout of its own) | not applicable (a layout of its own) | not applicable (a layout of its own) | sign-off frozen, goals; `make eco-supply-check` |
 | Equivalence with the RTL | sign-off equiv and rtl pass on the final netlist; placed netlist proved in CI | ECO final netlist proved equal to the ECO RTL | final netlist proved equal to the ECO RTL; sign-off equiv and rtl pass | final netlist proved equal to its RTL; sign-off equiv and rtl pass; its RTL proved equal to the ECO's with gates read as enables | final netlist proved equal to its RTL; sign-off equiv and rtl pass | final netlist proved equal to its RTL; sign-off equiv and rtl pass (`make equiv-px1024`) | `make equiv`, `make eco-equiv`, `make equiv-grade`, `make equiv-lp`, `make lp-rtl-equiv`, sign-off equiv, `make equiv-compact` |
@@ -135,7 +135,7 @@ tables' own lead range, floorplan with its planned 57.5%, TopMetal2, scan
 shift, unknown outputs after reset, equivalence of the final netlist with its
 RTL, traces equal to the ECO's on the released stimuli and to the model on
 all 1024 pixels, and its bench's own tests. DRC with the kit's extra rules
-on its final GDS: not finished in time for this record (see record 028). Its LEF and Liberty views are committed in
+on its final GDS: 862 rules, 0 markers (record 028). Its LEF and Liberty views are committed in
 `views/px1024/`. Release 1.4 was not made: the clean-checkout release run of
 all six configurations under the release bars remains to be done.
 
@@ -291,10 +291,10 @@ Power on the workload, typical corner, by group (mW, `make power-report`):
   0.198 ns at the slow corner (`u_run_control`'s drain gate), against the
   0.2 ns limit.
 - After the flow changes for the 1024-pixel derivative the base's, the
-  lower-power revision's and the compact derivative's final DEF and netlist
-  were rebuilt and found equal to release 1.3's, byte for byte. The 133 MHz grade's rebuild was started and had not finished when this was written.
-  The ECO's layout was not rebuilt; its stage starts from the base's routed
-  database, which is unchanged.
+  133 MHz grade's, the lower-power revision's and the compact derivative's
+  final DEF and netlist were rebuilt and found equal to release 1.3's, byte
+  for byte. The ECO's layout was not rebuilt; its stage starts from the
+  base's routed database, which is unchanged.
 
 signoff/pending lists every item that a check still fails, and is empty. The outline is derived in the specification (Floorplan) and held by the locked die goal.
 
