@@ -135,7 +135,8 @@ tables' own lead range, floorplan with its planned 57.5%, TopMetal2, scan
 shift, unknown outputs after reset, equivalence of the final netlist with its
 RTL, traces equal to the ECO's on the released stimuli and to the model on
 all 1024 pixels, and its bench's own tests. DRC with the kit's extra rules
-on its final GDS: 862 rules, 0 markers (record 028). Its LEF and Liberty views are committed in
+found 0 markers in 862 rules on the GDS of the same layout built in its trial
+folder, whose shapes are the signed-off GDS's (record 028). Its LEF and Liberty views are committed in
 `views/px1024/`. Release 1.4 was not made: the clean-checkout release run of
 all six configurations under the release bars remains to be done.
 
