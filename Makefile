@@ -44,7 +44,7 @@ test-content-keys:
 ci: test-content-keys bench-mutants eco-bench-mutants test-eco-bench trace-compare model-compare eco-model-compare test-eco-model-compare \
 	grade-bench grade-model-compare test-grade-trace-compare place check-floorplan test-check-floorplan equiv early scan-shift test-scan-shift xcheck test-xcheck \
 	compact-place check-compact-outline test-check-compact-outline check-floorplan-compact test-check-floorplan-compact \
-	px1024-bench-mutants test-px1024-bench px1024-trace-compare test-px1024-trace-compare px1024-model-compare \
+	px1024-bench test-px1024-bench px1024-trace-compare test-px1024-trace-compare px1024-model-compare \
 	test-px1024-model-compare px1024-place check-px1024-outline test-check-px1024-outline
 
 # Layout picture of the final design for the README

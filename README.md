@@ -338,12 +338,13 @@ Every check of the project's own has a `test-` target that shows it failing on
 a bad input.
 
 CI runs the testbenches, traces and placements of the configurations but no
-routing or sign-off. For the 1024-pixel derivative it runs its bench with
-mutants and coverage, its own bench tests, its trace and model comparisons,
-its placement beside the compact derivative's, and its outline check with
-its failing cases; it leaves out the derivative's floorplan, supply and scan
-check (`make check-floorplan-px1024`), which the compact derivative's CI
-step has, to stay within about 25 minutes.
+routing or sign-off. For the 1024-pixel derivative it runs its bench (the
+twelve runs, as for the grade and the lower-power revision), its own bench
+tests, its trace and model comparisons, its placement beside the compact
+derivative's, and its outline check with its failing cases; it leaves out
+the derivative's mutants and coverage (`make px1024-bench-mutants`, which
+sign-off runs) and its floorplan, supply and scan check (`make
+check-floorplan-px1024`), to stay within about 25 minutes.
 
 A stage is redone when the content of its inputs changes, and only then.
 Each stage depends on a key file in `build/` that holds the digests of its
