@@ -139,14 +139,18 @@ endef
 feed-points-check: $(FLOW_RESULTS)/6_final.def
 	$(call check_feed_points,$<,build/signoff/feed_points.toml,signoff/nemours_rbn.power.toml)
 
-# The four configurations are signed off, the base first, whose routed
-# database the ECO starts from and whose pin places the grade and the
-# lower-power revision take. Each run
-# goes on when one before it fails, so that one call gives every verdict.
+# The six configurations are signed off in two phases, and each run goes on
+# when one before it fails, so that one call gives every verdict. First the
+# layouts and views are built side by side: the base's and then the ECO's,
+# whose stage starts from the base's routed database, and beside them the
+# grade's, the lower-power revision's and both derivatives', each needing only
+# the base's placement and the ECO's or the lower-power revision's RTL and
+# traces. Then the own checks and sign-off runs go in three chains of two, the
+# base and the ECO, the grade and the compact derivative, the lower-power
+# revision and the 1024-pixel derivative: a sign-off run takes about 5 GB,
+# and six at once ran out of this machine's 47 GB. Each configuration's
+# output but the base's and the ECO's goes to a log of its own.
 .PHONY: signoff-base signoff-eco
-# The grade and the lower-power revision need only the base's placement and
-# the ECO's RTL and traces, so they run beside the base and the ECO once
-# those are made, each with its output in a log of its own.
 GRADE_SIGNOFF_LOG   = $(SIGNOFF_OUT)/signoff-grade.log
 LP_SIGNOFF_LOG      = $(SIGNOFF_OUT)/signoff-lp.log
 COMPACT_SIGNOFF_LOG = $(SIGNOFF_OUT)/signoff-compact.log
@@ -158,11 +162,17 @@ signoff:
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/3_place.def $(ECO_DIR)/design.json $(ECO_TRACE)/eco/.traced \
 	  $(LP_DIR)/design.json $(LP_TRACE)/.traced $(PX_DIR)/design.json
 	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory handoff-grade > $(GRADE_SIGNOFF_LOG) 2>&1 & \
+	$(MAKE) --no-print-directory handoff-lp > $(LP_SIGNOFF_LOG) 2>&1 & \
+	$(MAKE) --no-print-directory handoff-compact > $(COMPACT_SIGNOFF_LOG) 2>&1 & \
+	$(MAKE) --no-print-directory handoff-px1024 > $(PX_SIGNOFF_LOG) 2>&1 & \
+	$(MAKE) --no-print-directory handoff-base handoff-eco; \
+	wait
 	status=0; \
-	{ $(MAKE) --no-print-directory signoff-grade > $(GRADE_SIGNOFF_LOG) 2>&1; echo $$? > $(GRADE_SIGNOFF_LOG).status; } & \
-	{ $(MAKE) --no-print-directory signoff-lp > $(LP_SIGNOFF_LOG) 2>&1; echo $$? > $(LP_SIGNOFF_LOG).status; } & \
-	{ $(MAKE) --no-print-directory signoff-compact > $(COMPACT_SIGNOFF_LOG) 2>&1; echo $$? > $(COMPACT_SIGNOFF_LOG).status; } & \
-	{ $(MAKE) --no-print-directory signoff-px1024 > $(PX_SIGNOFF_LOG) 2>&1; echo $$? > $(PX_SIGNOFF_LOG).status; } & \
+	{ $(MAKE) --no-print-directory signoff-grade >> $(GRADE_SIGNOFF_LOG) 2>&1; echo $$? > $(GRADE_SIGNOFF_LOG).status; \
+	  $(MAKE) --no-print-directory signoff-compact >> $(COMPACT_SIGNOFF_LOG) 2>&1; echo $$? > $(COMPACT_SIGNOFF_LOG).status; } & \
+	{ $(MAKE) --no-print-directory signoff-lp >> $(LP_SIGNOFF_LOG) 2>&1; echo $$? > $(LP_SIGNOFF_LOG).status; \
+	  $(MAKE) --no-print-directory signoff-px1024 >> $(PX_SIGNOFF_LOG) 2>&1; echo $$? > $(PX_SIGNOFF_LOG).status; } & \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	wait; \
