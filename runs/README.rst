@@ -217,6 +217,15 @@ router's violations, and area is the cell area without fill and macros.
        tracks
      - 0
      - 0.747
+   * - 029 Clean-checkout sign-off and release 1.4
+     - all six layouts rebuilt, views, own checks and release bars (third
+       call; the first ran out of memory, the second found no lock)
+     - +0.634, +0.634, +0.075, +0.736, +0.847, +0.468 (sign-off)
+     - 0
+     - +0.070, +0.070, +0.065, +0.058, +0.088, +0.061 (sign-off)
+     -
+     - 0 markers
+     - 0.755, 0.755, 0.747, 0.743, 0.746, 0.747
 
 Record 012 covers the verification of the ECO revision's RTL (bench, mutants,
 coverage and traces) and made no layout. Record 016 changes how make decides

@@ -83,20 +83,18 @@ The integration notes tell you how to choose among them.
 
 Figures of the base and ECO revisions are from `make signoff` on a clean
 checkout of commit `d4ac875` (release 1.0, record 015), which rebuilt both
-layouts and signed both off, and the release 1.1, 1.2 and 1.3 runs (records
-022, 025 and 027) gave the same figures. Figures of the 133 MHz grade are from
-`make signoff-grade` on its layout of record 020 (sign-off run
-`nemours_rbn_133`), and the base, ECO and grade layouts rebuild byte for
-byte from the present commits (final DEF and netlist, record 025). Figures
-of the lower-power revision are from `make signoff-lp` on its layout of
-record 024 (sign-off run `nemours_rbn_lp`), which the release 1.2 and 1.3
-runs repeated. Figures of the compact derivative are from its sign-off run
-`nemours_rbn_compact` and its own checks on its layout of record 026, which
-the release 1.3 run (record 027, commit `8f85c13`) rebuilt byte for byte and
-signed off with the same figures. Figures of the 1024-pixel derivative are
-from its sign-off run `nemours_rbn_1024` and its own checks on its layout of
-record 028 (commit `96bfabb`), which ended in SIGNOFF PASS; it has not
-been through a release run. Another run or record
+layouts and signed both off, and the release 1.1 to 1.4 runs (records 022,
+025, 027 and 029) gave the same figures. Figures of the 133 MHz grade are
+from `make signoff-grade` on its layout of record 020 (sign-off run
+`nemours_rbn_133`), those of the lower-power revision from `make signoff-lp`
+on its layout of record 024 (sign-off run `nemours_rbn_lp`), and those of
+the compact derivative from its sign-off run `nemours_rbn_compact` and its
+own checks on its layout of record 026. Figures of the 1024-pixel derivative
+are from its sign-off run `nemours_rbn_1024` and its own checks on its
+layout of record 028 (commit `96bfabb`). The release 1.4 run (record 029,
+commit `2cb83f1`) rebuilt all six layouts from a clean checkout, byte for
+byte in their final DEF and netlist, and signed all six off under the
+release bars with these figures. Another run or record
 is named where it applies. Runs are
 recorded in [runs/](runs/README.rst).
 
@@ -126,29 +124,33 @@ recorded in [runs/](runs/README.rst).
 
 ## Closed and open
 
-**1024-pixel derivative: signed off, not released.** Its eighth layout
-(record 028) ended in **SIGNOFF PASS** for `nemours_rbn_1024` (run of commit
-`96bfabb`, with `--record`), die goal included, and 23.895 mW on the
-workload against the goal of at most 23.9 mW. Its own checks pass: outline
+**Closed.** Release 1.4 is the design of commit `2cb83f1`, tagged
+`release-1.4`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+built the six layouts and their views, ran the project's own checks and
+ended in **SIGNOFF PASS** under the release bars for the base (31 checks),
+the ECO revision (32), the 133 MHz grade (31), the lower-power revision (31),
+the compact derivative (31) and the 1024-pixel derivative (31), with `record`
+comparing every main figure with `runs/signoff.csv`, in one call that
+exited 0 (record 029). The first five configurations' layouts are those of
+release 1.3 and the 1024-pixel derivative's that of record 028, byte for
+byte in their final DEF and netlist.
+
+The 1024-pixel derivative is the lower-power revision's function with a
+10-bit pixel number and a 1024x64 table in each lane, in the base's outline
+(die 4,115,843 um2) at 57.5% utilization by the specification's rule, with
+23.895 mW on the workload against the goal of at most 23.9 mW, setup
++0.468 ns and hold +0.061 ns (record 028). Its own checks pass: outline
 against the base's with the stated west-edge moves, clock report with the
 tables' own lead range, floorplan with its planned 57.5%, TopMetal2, scan
 shift, unknown outputs after reset, equivalence of the final netlist with its
 RTL, traces equal to the ECO's on the released stimuli and to the model on
 all 1024 pixels, and its bench's own tests. DRC with the kit's extra rules
 found 0 markers in 862 rules on the GDS of the same layout built in its trial
-folder, whose shapes are the signed-off GDS's (record 028). Its LEF and Liberty views are committed in
-`views/px1024/`. Release 1.4 was not made: the clean-checkout release run of
-all six configurations under the release bars remains to be done.
+folder, whose shapes are the signed-off GDS's (record 028). Its LEF and
+Liberty views are committed in `views/px1024/` and held by the `rebuilt`
+check.
 
-**Closed.** Release 1.3 is the design of commit `8f85c13`, tagged
-`release-1.3`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-built the five layouts and their views, ran the project's own checks and
-ended in **SIGNOFF PASS** under the release bars for the base (31 checks),
-the ECO revision (32), the 133 MHz grade (31), the lower-power revision (31)
-and the compact derivative (31), with `record` comparing every main figure
-with `runs/signoff.csv`, in one call (record 027). The base, ECO, grade and
-lower-power layouts are those of release 1.2, byte for byte in their final
-DEF and netlist. The compact derivative is the lower-power revision's
+The compact derivative is the lower-power revision's
 function in a die of 3,698,146 um2 (goal at most 3,700,000 um2, 10.1% below
 the base's 4,115,843 um2), width 1.301 times the height, at 57.7%
 utilization by the specification's rule (base 51.9%), with 22.80 mW on the
@@ -157,15 +159,17 @@ the kit's extra rules (record 026). Its views (`make handoff-compact`) are
 built like the others', and its LEF and Liberty files are committed in
 `views/compact/` and held by the `rebuilt` check.
 
-| Outline (floorplan checks of the release 1.3 run) | Base | Compact derivative |
-|---|---|---|
-| Die (um) | 2,306.88 x 1,784.16 | 2,193.60 x 1,685.88 |
-| Die area (um2) | 4,115,843 | 3,698,146 |
-| Width to height | 1.293 | 1.301 |
-| Core (um) | 2,287.68 x 1,761.48 | 2,174.40 x 1,663.20 |
-| Utilization, synthesized cells and macros over the core less the keep-out | 51.9% (sized at 52%) | 57.7% (core set) |
-| Placed cells and macros, same rule | 55.5% | 61.8% |
+| Outline (floorplan checks of the release 1.4 run) | Base | Compact derivative | 1024-pixel derivative |
+|---|---|---|---|
+| Die (um) | 2,306.88 x 1,784.16 | 2,193.60 x 1,685.88 | 2,306.88 x 1,784.16 |
+| Die area (um2) | 4,115,843 | 3,698,146 | 4,115,843 |
+| Width to height | 1.293 | 1.301 | 1.293 |
+| Core (um) | 2,287.68 x 1,761.48 | 2,174.40 x 1,663.20 | 2,287.68 x 1,761.48 (core set) |
+| Utilization, synthesized cells and macros over the core less the keep-out | 51.9% (sized at 52%) | 57.7% (core set) | 57.5% (planned 57.4%) |
+| Placed cells and macros, same rule | 55.5% | 61.8% | 61.1% |
 
+Release 1.3 (commit `8f85c13`, record 027) holds the first five
+configurations, signed off in one clean-checkout call in the same way.
 Release 1.2 (commit `e3330a8`, record 025) holds the first four
 configurations; in it
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
@@ -291,11 +295,13 @@ Power on the workload, typical corner, by group (mW, `make power-report`):
 - The 1024-pixel derivative's largest register or gate clock-pin slew is
   0.198 ns at the slow corner (`u_run_control`'s drain gate), against the
   0.2 ns limit.
-- After the flow changes for the 1024-pixel derivative the base's, the
-  133 MHz grade's, the lower-power revision's and the compact derivative's
-  final DEF and netlist were rebuilt and found equal to release 1.3's, byte
-  for byte. The ECO's layout was not rebuilt; its stage starts from the
-  base's routed database, which is unchanged.
+- `make signoff` runs three sign-off runs at a time, each holding 4 to
+  5 GB; the release 1.4 call peaked at 34 GB in use (sampled every 30 s)
+  and took 113 minutes on this machine's 15 cores. Six runs at once ran out
+  of its 47 GB (record 029).
+- The 1024-pixel derivative's DRC with the kit's extra rules ran on its
+  trial folder's GDS of record 028, not on the release call's GDS, whose
+  DEF is the same byte for byte.
 
 signoff/pending lists every item that a check still fails, and is empty. The outline is derived in the specification (Floorplan) and held by the locked die goal.
 
@@ -329,7 +335,7 @@ signoff/pending lists every item that a check still fails, and is empty. The out
 | `make check-px1024-outline`, `make test-check-px1024-outline`, `make clock-report-px1024`, `make test-clock-report-px1024`, `make zone-report-px1024` | the derivative's outline, feed points, pins with the stated moves and macro places against the base's, its clock report with the tables' own lead range, each shown failing, and its cells by zone |
 | `make power-report`, `make test-power-report` | power of a sign-off run by group, unit, cell and clock tree part (`POWER_NAME`), and the breakdown failing on a truncated table |
 | `make test-bank-forward` | two runs meeting on one bank word, passing on the RTL and failing on the forwarding mutant |
-| `make signoff` | all six configurations from a clean checkout to GDS and views, the project's own checks, then `signoff run` on each (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | all six configurations from a clean checkout to GDS and views, the project's own checks, then `signoff run` on each, three at a time (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make layout-image`, `make layout-image-compact`, `make layout-image-px1024` | the pictures above |
 | `make test-content-keys` | a scratch stage run again on a changed input or setting and not on a touched one, and make stopped by a missing input |
 | `.ci/run` | what CI runs on every landing |
