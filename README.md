@@ -303,7 +303,7 @@ Power on the workload, typical corner, by group (mW, `make power-report`):
   trial folder's GDS of record 028, not on the release call's GDS, whose
   DEF is the same byte for byte.
 
-signoff/pending lists every item that a check still fails, and is empty. The outline is derived in the specification (Floorplan) and held by the locked die goal.
+signoff/pending lists every item that a check still fails, and no check fails. It holds one row of the project's own, for an item that no check measures: the 1024-pixel derivative's `workload` run draws its events from 64 pixels, not all 1024 (above), with its figure and reason. The outline is derived in the specification (Floorplan) and held by the locked die goal.
 
 ## Using the repository
 
