@@ -2,82 +2,33 @@
 
 nemours_rbn is the event-rebinning engine of a neutron chopper-spectrometer
 detector back end, one chip per 512-pixel detector bank (1024 pixels in one
-derivative), on IHP SG13G2 at
-115 MHz. Two event lanes look up each pixel, compute final velocity, energy
-transfer and momentum transfer, and bin the event into a 128 x 32
-energy-momentum map held in eight bank accumulators. A readout engine streams
-and clears the map, and software controls the block over AXI4-Lite.
+derivative), on IHP SG13G2 at 115 MHz. Two event lanes look up each pixel,
+compute final velocity, energy transfer and momentum transfer, and bin the
+event into a 128 x 32 energy-momentum map held in eight bank accumulators. A
+readout engine streams and clears the map, and software controls the block
+over AXI4-Lite.
 
-![Routed layout](doc/images/layout.png)
+<img src="doc/images/layout.png" alt="Routed layout of the base revision" width="320">
 
-The picture is the routed layout of flow run 010 (`make layout-image`). The
-133 MHz grade's layout (record 020) is in
-[doc/images/layout_133.png](doc/images/layout_133.png) (`make layout-image-grade`),
-the lower-power revision's (record 024) in
-[doc/images/layout_lp.png](doc/images/layout_lp.png) (`make layout-image-lp`),
-and the compact derivative's (record 026) and the 1024-pixel derivative's
-(record 028) below.
+The picture is the base revision's routed layout of flow run 010
+(`make layout-image`). The other configurations' layouts are shown in
+[Releases and results](doc/releases.rst), section Layout pictures.
 
-## Revisions
+## Configurations
 
-The block is delivered in six configurations with the same ports but for the
-1024-pixel derivative's two tenth pixel bits. The first four share the pin
-places and order, outline, keep-out, SRAMs and power grid; the compact
-derivative keeps the pin edges and order, the keep-out corner and the grid's
-pitch in a smaller outline; the 1024-pixel derivative keeps the base's
-outline, keep-out, grid and north and east pins, with lane 1's pins moved
-north on the west edge. The base and ECO
-revisions run at 115 MHz and share one clock tree:
+The six configurations have the same ports, except for the 1024-pixel
+derivative's tenth pixel bit in each lane. Their RTL, limits and layouts are
+described in Releases and results (Configurations), and the Integration notes
+(Revisions) tell you how to choose among them.
 
-- **Base.** Bank conflicts are won by the lanes in turn. Its RTL is `rtl/`,
-  frozen since commit `e94db5c`, and `make final` rebuilds its routed layout.
-- **ECO.** Lane 0 wins bank conflicts unless lane 1 has lost its last two, in
-  which case lane 1 wins (interface specification, Bank conflicts and merges).
-  Its RTL is `rtl/` with `eco/arbitration.patch`, and its layout is the base's
-  routed database changed by the scripted stage `flow/eco.tcl`, which wires the
-  new rule from seven spare cells beside the arbiter (`make eco-layout`).
-
-- **133 MHz grade.** The ECO revision's function and RTL with `clk` at
-  7.5 ns and `ctrl_clk` at 15.0 ns, in a layout of its own that takes the
-  base's pin places (`make grade-final`). Its constraints are the shared ones
-  read after `constraints/grade_133.sdc`, and its limits are
-  `signoff/nemours_rbn_133.limits.toml`. The RTL changes that its plan held
-  in reserve are `grade/timing.patch`, tried and not taken (record 019).
-- **Lower-power revision.** The ECO revision's function at 115 MHz, cycle for
-  cycle, with clock gates on the control registers and a unit gate ahead of
-  each lane's and bank's stage gates (`lp/power.patch` on the ECO's RTL), in
-  a layout of its own that takes the base's pin places and its own clock tree
-  settings (`make lp-final`). Its limits are the 115 MHz ones, with a goal of
-  at most 23.9 mW on the workload (specification, Power at 115 MHz).
-- **Compact derivative.** The lower-power revision's RTL and function at
-  115 MHz in a die of 2,193.60 x 1,685.88 um (3,698,146 um², 10% below the
-  base's), with the pixel tables turned and stood on the west edge, the
-  base's pin edges and order, and the lower-power revision's tree settings
-  (`make compact-final`). Its limits are the 115 MHz ones, with goals of a
-  die of at most 3,700,000 um² and at most 23.9 mW on the workload
-  (specification, Compact derivative at 115 MHz).
-
-- **1024-pixel derivative.** The lower-power revision's function at 115 MHz
-  with a 10-bit pixel number and a 1024x64 pixel table in each lane (its RTL
-  is the lower-power revision's with `px1024/rtl.patch`, its bench the
-  ECO's with `px1024/bench.patch`), in the base's outline with the base's
-  macro places but for the taller lane 0 table, and lane 1's pins 145.32 um
-  further north (`make px1024-final`). Its limits are the 115 MHz ones, with
-  a goal of at most 23.9 mW on the workload (specification, 1024-pixel
-  derivative at 115 MHz).
-
-![Compact derivative, routed layout](doc/images/layout_compact.png)
-
-The picture is the compact derivative's routed layout of record 026 (`make
-layout-image-compact`).
-
-![1024-pixel derivative, routed layout](doc/images/layout_px1024.png)
-
-The picture is the 1024-pixel derivative's routed layout of record 028
-(`make layout-image-px1024`): the taller tables in the west corners, lane 1's
-pins above table 1.
-
-The integration notes tell you how to choose among them.
+| Configuration | Function | Clock | Layout | Build |
+|---|---|---|---|---|
+| Base | the lanes take turns on bank conflicts | 115 MHz | its own (RTL frozen since `e94db5c`) | `make final` |
+| ECO | lane 0 wins unless lane 1 lost its last two conflicts | 115 MHz | the base's, with the new rule wired from seven spare cells | `make eco-layout` |
+| 133 MHz grade | the ECO's, from the same RTL | 133 MHz | its own, with the base's pin places | `make grade-final` |
+| Lower-power revision | the ECO's, cycle for cycle, with more clock gates | 115 MHz | its own, with the base's pin places | `make lp-final` |
+| Compact derivative | the lower-power revision's, from the same RTL | 115 MHz | die 10% smaller, tables turned on the west edge | `make compact-final` |
+| 1024-pixel derivative | the lower-power revision's with a 10-bit pixel number | 115 MHz | the base's outline, lane 1's pins 145.32 um further north | `make px1024-final` |
 
 ## Targets and results
 
@@ -94,9 +45,8 @@ are from its sign-off run `nemours_rbn_1024` and its own checks on its
 layout of record 028 (commit `96bfabb`). The release 1.4 run (record 029,
 commit `2cb83f1`) rebuilt all six layouts from a clean checkout, byte for
 byte in their final DEF and netlist, and signed all six off under the
-release bars with these figures. Another run or record
-is named where it applies. Runs are
-recorded in [runs/](runs/README.rst).
+release bars with these figures. Another run or record is named where it
+applies. Runs are recorded in [runs/](runs/README.rst).
 
 | Target (specification) | Base | ECO | 133 MHz grade | Lower-power | Compact | 1024-pixel | Source |
 |---|---|---|---|---|---|---|---|
@@ -127,240 +77,63 @@ recorded in [runs/](runs/README.rst).
 **Closed.** Release 1.4 is the design of commit `2cb83f1`, tagged
 `release-1.4`. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
 built the six layouts and their views, ran the project's own checks and
-ended in **SIGNOFF PASS** under the release bars for the base (31 checks),
-the ECO revision (32), the 133 MHz grade (31), the lower-power revision (31),
-the compact derivative (31) and the 1024-pixel derivative (31), with `record`
-comparing every main figure with `runs/signoff.csv`, in one call that
-exited 0 (record 029). The first five configurations' layouts are those of
-release 1.3 and the 1024-pixel derivative's that of record 028, byte for
-byte in their final DEF and netlist.
+ended in **SIGNOFF PASS** for all six under the release bars, in one call
+that exited 0 (record 029). The earlier releases with their runs and
+commits, the results of each configuration, the outline and power tables
+and the other pictures are in [Releases and results](doc/releases.rst).
 
-The 1024-pixel derivative is the lower-power revision's function with a
-10-bit pixel number and a 1024x64 table in each lane, in the base's outline
-(die 4,115,843 um2) at 57.5% utilization by the specification's rule, with
-23.895 mW on the workload against the goal of at most 23.9 mW, setup
-+0.468 ns and hold +0.061 ns (record 028). Its own checks pass: outline
-against the base's with the stated west-edge moves, clock report with the
-tables' own lead range, floorplan with its planned 57.5%, TopMetal2, scan
-shift, unknown outputs after reset, equivalence of the final netlist with its
-RTL, traces equal to the ECO's on the released stimuli and to the model on
-all 1024 pixels, and its bench's own tests. DRC with the kit's extra rules
-found 0 markers in 862 rules on the GDS of the same layout built in its trial
-folder, whose shapes are the signed-off GDS's (record 028). Its LEF and
-Liberty views are committed in `views/px1024/` and held by the `rebuilt`
-check.
+**Open.** Each item is given in full, with its figures, in
+[Open items](doc/open_items.rst).
 
-The compact derivative is the lower-power revision's
-function in a die of 3,698,146 um2 (goal at most 3,700,000 um2, 10.1% below
-the base's 4,115,843 um2), width 1.301 times the height, at 57.7%
-utilization by the specification's rule (base 51.9%), with 22.80 mW on the
-workload, setup +0.847 ns and hold +0.088 ns; its final GDS passed DRC with
-the kit's extra rules (record 026). Its views (`make handoff-compact`) are
-built like the others', and its LEF and Liberty files are committed in
-`views/compact/` and held by the `rebuilt` check.
+- Two mutants survive in control logic in every configuration, since the locked testbench misses them.
+- In the lower-power revision and compact derivative one of the two is a bank forwarding mutant, caught by `make test-bank-forward`.
+- The bench cannot tell a core reset from a `START`, since both return the ECO's loss count to 0.
+- The views' corner SPEFs, like sign-off's, are one nominal extraction with capacitance scaled by 1.12 and 0.88.
+- The view check compares functional mode only, at zero input slew and one load, and allows a model up to 50 ps of pessimism.
+- The rtl check rests on random cycles for about 110 of 23,000 compare points in each revision.
+- Everyday sign-off leaves out the kit's extra DRC rules and density, and density is a chip-level step.
+- The 133 MHz grade signs off with +0.075 ns of setup slack, and `grade/timing.patch` is not taken (record 019).
+- The grade's RTL is the ECO's with no patch of its own, where the plan expected one.
+- Two layout attempts of the grade are recorded, not three, and the cause of the second's lower margin was not traced.
+- The released grade's register and gate clock pins reach 0.219 ns at the slow corner, reported without a verdict.
+- The lower-power revision's power was judged on routed layouts, not after the clock tree as planned.
+- The equivalence of the lower-power revision's RTL with the ECO's runs on Yosys and ABC.
+- The lower-power revision's register file groups capture in scan capture mode only when enabled, as do the compact derivative's.
+- Repair sizes most of the compact derivative's drive-4 port buffers down, and the router's diodes meet the antenna rule.
+- The compact derivative's pins are spread evenly over each edge, so some wires run far along it (`evt0_valid` about 420 um).
+- The compact derivative's AXI4-Lite pins spread over x 229.0 to 1,965.6 um of the north edge, against the base's 104 um.
+- The compact derivative's stall loop reaches 1,888 um, beyond the plan's 1,420 um, with +2.580 ns of setup slack.
+- The compact derivative's floorplan was judged on one placed trial and two routed ones, and no smaller die was tried.
+- The 1024-pixel derivative meets its power goal by 5 uW (23.895 mW against 23.9), after one power attempt.
+- The 1024-pixel derivative's global route ends with 51 gcell edges over capacity, and the router finishes clean.
+- The 1024-pixel derivative's `workload` run draws its events from 64 pixels, not all 1024.
+- Only the 1024-pixel derivative's bench tests Q2's lower clamp.
+- The 1024-pixel derivative's largest register or gate clock-pin slew is 0.198 ns at the slow corner, against 0.2 ns.
+- `make signoff` peaked at 34 GB and took 113 minutes for release 1.4, and six runs at once ran out of 47 GB (record 029).
+- The 1024-pixel derivative's DRC with the kit's extra rules ran on its trial folder's GDS, not the release call's.
+- Spare cells stand only beside the arbiter, several hundred um from most units, and the layouts hold 130 to 132 of the 145 placed (Open items, Spare cells).
 
-| Outline (floorplan checks of the release 1.4 run) | Base | Compact derivative | 1024-pixel derivative |
-|---|---|---|---|
-| Die (um) | 2,306.88 x 1,784.16 | 2,193.60 x 1,685.88 | 2,306.88 x 1,784.16 |
-| Die area (um2) | 4,115,843 | 3,698,146 | 4,115,843 |
-| Width to height | 1.293 | 1.301 | 1.293 |
-| Core (um) | 2,287.68 x 1,761.48 | 2,174.40 x 1,663.20 | 2,287.68 x 1,761.48 (core set) |
-| Utilization, synthesized cells and macros over the core less the keep-out | 51.9% (sized at 52%) | 57.7% (core set) | 57.5% (planned 57.4%) |
-| Placed cells and macros, same rule | 55.5% | 61.8% | 61.1% |
+signoff/pending lists every item that a check still fails, and no check fails.
+Its one row of the project's own, `px1024-workload-pixels`, holds the 64-pixel
+`workload` item above, which no check measures.
 
-Release 1.3 (commit `8f85c13`, record 027) holds the first five
-configurations, signed off in one clean-checkout call in the same way.
-Release 1.2 (commit `e3330a8`, record 025) holds the first four
-configurations; in it
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-built the four layouts and their views, ran the project's own checks and
-ended in **SIGNOFF PASS** under the release bars for the base (31 checks),
-the ECO revision (32 checks), the 133 MHz grade (31 checks) and
-the lower-power revision (31 checks), with `record` comparing every main
-figure with `runs/signoff.csv` (record 025, which says how the grade's part
-was called a second time and how the lower-power revision's recorded row
-reached the clone). The base, ECO and grade layouts
-are those of releases 1.0 and 1.1, byte for byte in their final DEF and
-netlist. The lower-power revision draws 22.83 mW on the workload against the
-ECO revision's 28.12 mW, below its goal of 23.9 mW, and behaves as the ECO
-revision in every port value in every cycle. The RTL, the testbench, the
-reference model and the layouts are complete at full size, and all
-testbench runs pass on the RTL and on both netlists of each configuration.
-The hand-off views of the four (GDS, LEF, Liberty at three corners, netlist,
-SPEF per corner, SDC per mode, RTL) are built by `make handoff` and
-`make handoff-lp`; the LEF and Liberty files are committed under `views/`
-and held by the sign-off `rebuilt` check, and each model is checked against
-its routed block. The final GDS of every configuration passed DRC with the
-kit's extra rules (records 014, 021 and 025). Release 1.1 (commit `1c6fe58`,
-record 022) holds the first three configurations, and release 1.0 (commit
-`d4ac875`, record 015) the two 115 MHz revisions alone.
+## Testing
 
-Power on the workload, typical corner, by group (mW, `make power-report`):
+CI runs the testbenches, traces and placements of the configurations, without
+routing or sign-off, within about 25 minutes. `make signoff` builds all six
+configurations from a clean checkout to GDS and views, runs the project's own
+checks and then `signoff run` on each, three at a time.
 
-| Group | ECO revision (release 1.1) | Lower-power revision (record 024) | Compact derivative (record 026) |
-|---|---|---|---|
-| Registers | 13.85 | 11.06 | 11.07 |
-| Clock network | 7.42 | 5.07 | 4.95 |
-| SRAMs | 3.38 | 3.38 | 3.38 |
-| Logic | 3.45 | 3.31 | 3.39 |
-| Leakage | 0.01 | 0.01 | 0.01 |
-| Total | 28.12 | 22.83 | 22.80 |
+```sh
+.ci/run                              # what CI runs on every landing
+make signoff                         # everyday sign-off of all six
+make signoff SIGNOFF_FLAGS=--release # the release bars
+```
 
-**Open and known limits.**
+The other targets, what CI leaves out and how the content keys decide which
+stages are redone are given in [Make targets](doc/make_targets.rst).
 
-- Two mutants survive in control logic in every configuration, since the
-  locked testbench misses them; tb/README.rst argues that the base's and
-  ECO's two cannot be seen at the ports. The lower-power revision's draw
-  leaves one of those and a bank forwarding mutant that can be seen after a
-  second run: `make test-bank-forward` (in CI) catches it outside the locked
-  testbench, which runs one run after each reset.
-- At the ports, a core reset and a `START` both return the ECO's loss count
-  to 0, so the bench cannot tell the two apart; a copy of the ECO's
-  `rbn_priority` without its register resets passed the bench.
-- The corner SPEFs of the views, like sign-off's, are one nominal extraction
-  with its capacitance scaled by 1.12 and 0.88; resistance keeps its nominal
-  value (integration notes).
-- The view check compares functional mode only, at zero input slew and one
-  load, and allows a model to be up to 50 ps pessimistic.
-- The rtl check rests on random cycles for about 110 of 23,000 compare points
-  in each revision.
-- Everyday sign-off leaves out the kit's extra DRC rules and density, as a
-  release over 10,000 cells does. Density is a chip-level step.
-- The 133 MHz grade signs off with +0.075 ns of setup slack, on the binning's
-  range test, which is logic depth. The RTL changes of its plan that would
-  add margin there (`grade/timing.patch`) fail the locked testbench's exact
-  latency and accepted-count checks and change results on a source with
-  gaps, so they are not taken (record 019).
-- The grade's RTL is the ECO's with no patch of its own, where the plan
-  expected one.
-- Two layout attempts of the grade are recorded, not three. The first met
-  timing with more margin but moved the pins, and the cause inside the
-  placement of the second attempt's lower margin was not traced.
-- The lower-power revision's clock report holds every register and gate
-  clock pin to 0.2 ns at the slow and fast corners. The released grade,
-  whose plan set no such limit, reaches 0.219 ns at the slow corner and is
-  reported without a verdict; the base and ECO reach 0.152 ns. Sign-off's
-  own limit of 150 ps at the typical corner passes in all four.
-- The lower-power revision's power was judged on routed layouts with
-  sign-off's power check, not after the clock tree as planned, because that
-  check needs routed wires and the flow routes in minutes. Item 3 of its
-  budget, downsizing logic after routing, was not needed and not tried.
-- The equivalence of the lower-power revision's RTL with the ECO's runs on
-  Yosys and ABC, because the team's equivalence tool left it undecided
-  (tools/README.rst); it covers functional mode only, with macro outputs
-  and the register file's neighbours left free.
-- The lower-power revision's register file groups capture in scan capture
-  mode only when their functional enable is on, where the ECO's capture on
-  every `ctrl_clk` edge; scan shift is unchanged. The compact derivative
-  shares its RTL, and so this and the bank forwarding mutant above.
-- The compact derivative places drive-4 buffers on its ports for the long
-  event inputs over the turned tables, but repair sizes most of them down
-  again; the antenna rule is met by the router's diodes (66 of the 68 event
-  inputs), which sign-off's antenna check passed.
-- The compact derivative's pins are spread evenly over each edge's region in
-  the base's order, not placed by the pin placer, so some wires run far
-  along the edge (`evt0_valid` runs about 420 um down the west margin on
-  Metal4 before it crosses its table).
-- The compact derivative's AXI4-Lite pins are spread the same way over
-  x 229.0 to 1,965.6 um of the north edge, where the base's span 104 um
-  (x 814.6 to 918.2 um) above the register file. The far pins cost wire from the edge to the
-  register file inside the block, and the chip's AXI wiring to the block
-  spreads over about 1,740 um of its north edge. The released layout stays
-  as it is; the integration notes give the spans.
-- The compact derivative's stall loop reaches 1,888 um from the priority
-  register to lane 0's farthest held register, beyond the plan's 1,420 um,
-  with +2.580 ns of setup slack.
-- The compact derivative's floorplan was judged on one placed trial and two
-  routed ones; it met the die goal at once, so no other floorplan or a
-  smaller die was tried (the review put the smallest die of this
-  arrangement at about 3,650,000 um2).
-
-- The 1024-pixel derivative meets its power goal by 5 uW (23.895 mW against
-  23.9); the record check holds the figure to 2%. One power attempt was
-  made, a higher placement density (record 028).
-- The 1024-pixel derivative's global route ends with 51 gcell edges over
-  their adjusted capacity by 71 tracks (all with free tracks); the router
-  finishes clean. Its placement's target density is 0.70, against 0.60 in
-  the other configurations.
-- The 1024-pixel derivative's `workload` run, on which its power is judged,
-  draws its events from a 64-pixel table plan over both halves, not from all
-  1024 pixels: loading 1024 entries would add about 35,000 mostly idle
-  cycles to the run whose whole-run power is the goal. All 1024 pixels are
-  loaded and used in the `reset_ctrl` run's sweep and in the
-  `px1024.stim` trace, and its `workload` events differ from the other
-  configurations' (1.889 against 1.871 events per cycle).
-- The 1024-pixel derivative's bench patch adds a test of Q2's lower clamp,
-  which caught a mutant that the locked bench catches only by chance; the
-  other configurations' benches do not have it.
-- The 1024-pixel derivative's largest register or gate clock-pin slew is
-  0.198 ns at the slow corner (`u_run_control`'s drain gate), against the
-  0.2 ns limit.
-- `make signoff` runs three sign-off runs at a time, each holding 4 to
-  5 GB; the release 1.4 call peaked at 34 GB in use (sampled every 30 s)
-  and took 113 minutes on this machine's 15 cores. Six runs at once ran out
-  of its 47 GB (record 029).
-- The 1024-pixel derivative's DRC with the kit's extra rules ran on its
-  trial folder's GDS of record 028, not on the release call's GDS, whose
-  DEF is the same byte for byte.
-
-signoff/pending lists every item that a check still fails, and no check fails. It holds one row of the project's own, for an item that no check measures: the 1024-pixel derivative's `workload` run draws its events from 64 pixels, not all 1024 (above), with its figure and reason. The outline is derived in the specification (Floorplan) and held by the locked die goal.
-
-## Using the repository
-
-| Target | What it does |
-|---|---|
-| `make bench`, `make bench-mutants` | the sign-off testbench, coverage and mutant bars on the base RTL |
-| `make eco-bench`, `make eco-bench-mutants`, `make test-eco-bench` | the same on the ECO's RTL, and the arbitration test failing on the base's |
-| `make trace-compare`, `make model-compare` | per-cycle traces against the trial-netlist RTL and the cycle-level model |
-| `make eco-model-compare`, `make eco-trace-diff` | the ECO's trace against the model's ECO rule; where the revisions' traces part |
-| `make synth`, `make place` | synthesis, then floorplan, grid, scan and placement |
-| `make check-floorplan`, `make equiv`, `make early` | the placed design against the floorplan targets, proved equal to the RTL, and `signoff run --early` |
-| `make final` | the base's routing to GDS |
-| `make eco-layout`, `make eco-equiv`, `make eco-supply-check` | the ECO stage on the base's routed database, its proof against the ECO's RTL, its supply nets and macros against the base's |
-| `make scan-shift`, `make eco-scan-shift`, `make xcheck` | scan shift through every chain; unknown control outputs after reset |
-| `make handoff`, `make views-check`, `make views-check-grade`, `make views-check-lp`, `make views-check-compact`, `make views-check-px1024` | the hand-off views of the configurations under `build/flow/views/`, `build/grade/flow/views/`, `build/lp/flow/views/`, `build/compact/flow/views/` and `build/px1024/flow/views/`, and each model against its routed block |
-| `make clock-report`, `make timing-budget` | clock figures at each corner; slack by path group from a sign-off run |
-| `make grade-endpoints` | every endpoint of a signed-off 115 MHz layout that fails at 133 MHz |
-| `make grade-final`, `make handoff-grade`, `make signoff-grade` | the 133 MHz grade's layout, its views, and its own checks followed by `signoff run` |
-| `make check-grade-outline`, `make test-check-outline` | the grade's outline, pins, keep-out and feed points against the base's, and the check failing on two swapped pins |
-| `make grade-bench`, `make grade-model-compare`, `make grade-trace-diff` | the grade's testbench, its traces against the model and against the ECO's (`GRADE_PATCH=grade/timing.patch` for the RTL trial) |
-| `make drc-full-deck` | DRC with the kit's extra rules (about an hour; `DRC_CONFIG` and `DRC_RESULTS` for another layout) |
-| `make lp-bench`, `make lp-trace-compare`, `make lp-model-compare`, `make lp-rtl-equiv`, `make lp-ctrl-gates-proof` | the lower-power revision's testbench, its traces against the ECO's and the model, its RTL against the ECO's with gates read as enables, and the register file gates' proof; each `test-` target shows its check failing |
-| `make lp-final`, `make handoff-lp`, `make signoff-lp`, `make check-lp-outline` | the lower-power revision's layout, its views, its own checks followed by `signoff run`, and its outline, pins, SRAMs and feed points against the base's |
-| `make compact-place`, `make compact-final`, `make handoff-compact`, `make signoff-compact` | the compact derivative's placement and layout, its views, and its own checks followed by `signoff run` |
-| `make check-compact-outline`, `make test-check-compact-outline`, `make check-floorplan-compact`, `make test-check-floorplan-compact` | the derivative's die, ratio, keep-out, pin edges and order, SRAM places and feed points against its specification and the base's pins; its floorplan, supply vias and scan; each shown failing |
-| `make zone-report-compact`, `make compact-trace-compare` | the derivative's placed cells by zone (`ZONE_STAGE`), and its traces against the ECO's |
-| `make px1024-bench`, `make px1024-bench-mutants`, `make test-px1024-bench`, `make px1024-trace-compare`, `make px1024-model-compare` | the 1024-pixel derivative's testbench, coverage and mutant bars, its own tests failing on a table that folds pixel p + 512 onto p and on the 9-bit RTL, its traces against the ECO's on the released stimuli and against the model on all 1024 pixels; each `test-` target shows its check failing |
-| `make px1024-place`, `make px1024-final`, `make handoff-px1024`, `make signoff-px1024` | the 1024-pixel derivative's placement and layout, its views, and its own checks followed by `signoff run` |
-| `make check-px1024-outline`, `make test-check-px1024-outline`, `make clock-report-px1024`, `make test-clock-report-px1024`, `make zone-report-px1024` | the derivative's outline, feed points, pins with the stated moves and macro places against the base's, its clock report with the tables' own lead range, each shown failing, and its cells by zone |
-| `make power-report`, `make test-power-report` | power of a sign-off run by group, unit, cell and clock tree part (`POWER_NAME`), and the breakdown failing on a truncated table |
-| `make test-bank-forward` | two runs meeting on one bank word, passing on the RTL and failing on the forwarding mutant |
-| `make signoff` | all six configurations from a clean checkout to GDS and views, the project's own checks, then `signoff run` on each, three at a time (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make layout-image`, `make layout-image-compact`, `make layout-image-px1024` | the pictures above |
-| `make test-content-keys` | a scratch stage run again on a changed input or setting and not on a touched one, and make stopped by a missing input |
-| `.ci/run` | what CI runs on every landing |
-
-Every check of the project's own has a `test-` target that shows it failing on
-a bad input.
-
-CI runs the testbenches, traces and placements of the configurations but no
-routing or sign-off. For the 1024-pixel derivative it runs its bench (the
-twelve runs, as for the grade and the lower-power revision), its own bench
-tests, its trace and model comparisons, its placement beside the compact
-derivative's, and its outline check with its failing cases; it leaves out
-the derivative's mutants and coverage (`make px1024-bench-mutants`, which
-sign-off runs) and its floorplan, supply and scan check (`make
-check-floorplan-px1024`), to stay within about 25 minutes.
-
-A stage is redone when the content of its inputs changes, and only then.
-Each stage depends on a key file in `build/` that holds the digests of its
-scripts, constraints and sources, the make settings that change its result
-(such as `KIN_WIDTH` and `NUM_CORES`) and the key of the stage before it
-(Tools, Content keys). If you check out the same commit over an existing
-`build/`, no stage starts again. If you change a file, its own stage and
-every later one are redone. To redo a stage without a change, remove its
-key file. A build made before the keys were added has none, so the first
-make in it runs every stage once.
+## Tools
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off: only SIGNOFF PASS counts as signed off. The synthesis,
@@ -372,12 +145,11 @@ Verilator, in which the sign-off command runs the testbench.
 
 ## Documents
 
-- [Specification](doc/specification.rst): the plan, with the floorplan,
-  clocking, power grid, clock tree, scan and timing budget.
-- [Interface specification](doc/interface.rst): ports, registers, commands,
-  resets and the outcome wherever two requests meet.
-- [Design review](doc/design_review.rst): the review findings and the test
-  that covers each.
+- [Specification](doc/specification.rst): the plan, with the floorplan, clocking, power grid, clock tree, scan and timing budget.
+- [Interface specification](doc/interface.rst): ports, registers, commands, resets and the outcome wherever two requests meet.
+- [Design review](doc/design_review.rst): the review findings and the test that covers each.
 - [Integration notes](doc/integration.rst): what the chip-level owner needs.
-- [Runs](runs/README.rst): the table of layout runs and a record of each run
-  that decided something.
+- [Releases and results](doc/releases.rst): the configurations, each release with its run and commit, the results, outline and power tables, and the layout pictures.
+- [Open items](doc/open_items.rst): the known limits and open items, with their figures.
+- [Make targets](doc/make_targets.rst): the make targets, what CI runs and the content keys.
+- [Runs](runs/README.rst): the table of layout runs and a record of each run that decided something.
