@@ -1042,6 +1042,28 @@ $(eval $(call CONFIG_WRAPPERS,px1024,PX,nemours_rbn_1024,$(PX_RTL)))
 zone-report-px1024:
 	$(call zone_report,$(PX_DIR),$(PX_RESULTS),$(PX_SRAM_MACROS))
 
+# Spare cells and their distance to each unit, one report a configuration
+SPARE_DIR     = build/spares
+SPARE_LAYOUTS = base:$(FLOW_RESULTS) eco:$(ECO_RESULTS) grade:$(GRADE_RESULTS) lp:$(LP_RESULTS) \
+	compact:$(COMPACT_RESULTS) px1024:$(PX_RESULTS)
+SPARE_REPORT  = $(PYTHON) flow/spare_report.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+.PHONY: spare-report test-spare-report
+spare-report:
+	mkdir -p $(SPARE_DIR)
+	for layout in $(SPARE_LAYOUTS); do \
+	  $(SPARE_REPORT) $${layout#*:}/6_final.def $(SPARE_DIR)/$${layout%%:*}.txt || exit 1; done
+
+# Show that the report fails on the base's layout without its spare cells
+test-spare-report:
+	mkdir -p $(SPARE_DIR)/test
+	sed '/^END COMPONENTS/q' $(FLOW_RESULTS)/6_final.def | grep -v '^ *- spare_' > $(SPARE_DIR)/test/no_spares.def
+	if $(SPARE_REPORT) $(SPARE_DIR)/test/no_spares.def $(SPARE_DIR)/test/no_spares.txt > $(SPARE_DIR)/test/no_spares.log 2>&1; then \
+	  cat $(SPARE_DIR)/test/no_spares.log; echo "report passed a layout without spare cells"; exit 1; fi
+	grep "^FAIL" $(SPARE_DIR)/test/no_spares.log
+	grep -q "^FAIL .*: no spare cell" $(SPARE_DIR)/test/no_spares.log
+	@echo "report failed on a layout without spare cells, as it must"
+
 # Hold the derivative to the base's place on the chip
 # The base's placed layout holds every pin place. The check reads the
 # derivative's placed layout, or its final one once it exists.

@@ -933,6 +933,363 @@ LEF and Liberty files are committed in ``views/px1024/`` and held by the
 sign-off ``rebuilt`` check.
 
 
+Spare cells
+-----------
+
+Every configuration carries the same set of spare cells for metal-only
+changes. The placement step adds them after global placement, beside the
+centre of the arbiter's placed cells, and the rest of the flow keeps them with
+``dont_touch`` on every gate and its tie cell. Each spare gate has its inputs
+tied low by a tie cell of its own. The gates are named
+``spare_<kind>_<i>`` after their master (``spare_nand2_1_0``), and their tie
+cells ``spare_<kind>_<i>_tie``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Spares
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 8 each
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_buf_2``
+     - 4 each
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 2 each
+   * - ``sg13g2_tielo``, one for each gate
+     - 60
+   * - ``sg13g2_sdfrbp_1`` or ``sg13g2_sdfrbp_2``, scan flops
+       ``spare_flop_0`` to ``spare_flop_7``
+     - 8
+   * - ``sg13g2_buf_2`` or ``sg13g2_buf_1``, scan enable of the spare flops
+       (``spare_scan_enable``)
+     - 1
+   * - ``sg13g2_tielo`` and ``sg13g2_tiehi`` of the spare flops
+     - 1 to 3
+
+Spare flop ``spare_flop_<i>`` heads scan chain i, between ``scan_in[i]`` and
+the chain's first register, and counts among the chain's 828 or 829 flops. The
+spare flops are leaves of the ``clk`` tree and take their scan enable from
+``scan_en`` through ``spare_scan_enable``, so a change can use them without
+touching the clock tree or the chains. Their data inputs are tied low and
+their resets high. The placement step gives each flop a tie cell for each of
+the two, but in the final layouts most of these inputs hang on tie cells that
+also hold working registers (lane 1's in the base), and only one to three of
+the sixteen flop tie cells remain. Cut a spare flop's data and reset inputs
+from the shared tie nets when you use it. The placement step adds 145 cells,
+and the layouts hold 130 to 132 of them.
+
+The spare flops and their scan enable buffer carry no ``dont_touch``, so that
+the clock tree takes the flops as leaves, and the flow has resized some of
+them. The base and the ECO revision keep the placed masters. One to three
+spare flops are ``sg13g2_sdfrbp_2`` in the 133 MHz grade, the lower-power
+revision and both derivatives, and the grade's scan enable buffer is a
+``sg13g2_buf_1``. The reports of ``make spare-report`` list each
+configuration's masters.
+
+The ECO revision uses seven spares for its new rule (run record 013):
+``spare_flop_3``, ``spare_xnor2_1_1``, ``spare_mux2_1_0``,
+``spare_mux2_1_1``, ``spare_inv_1_5``, ``spare_or2_1_0`` and
+``spare_nor2_1_2``. The tie cells of those six gates drive nothing. The
+other configurations build that rule from their own RTL, and every one of
+their spares is free.
+
+Place and distance to the units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from ``make spare-report`` on the release 1.4
+layouts, which are the current released layouts. The report only reads each
+configuration's final DEF and writes one text file a configuration into
+``build/spares/``, and the released layouts are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Spare cells
+     - Box of the spares (um)
+     - Centre (um)
+   * - base and ECO revision
+     - 131
+     - (1,530.24, 763.56) to (1,668.00, 808.92)
+     - (1,599.12, 786.24)
+   * - 133 MHz grade
+     - 131
+     - (1,505.76, 767.34) to (1,654.56, 808.92)
+     - (1,580.16, 788.13)
+   * - lower-power revision
+     - 132
+     - (1,415.04, 767.34) to (1,560.48, 808.92)
+     - (1,487.76, 788.13)
+   * - compact derivative
+     - 130
+     - (1,350.72, 714.42) to (1,495.20, 759.78)
+     - (1,422.96, 737.10)
+   * - 1024-pixel derivative
+     - 131
+     - (1,487.52, 767.34) to (1,631.04, 816.48)
+     - (1,559.28, 791.91)
+
+The spares fill a box of about 145 x 45 um in the middle band, and every spare
+lies within about 100 um of its centre. The table below gives the Manhattan
+distance from that centre to each unit's centroid, to its nearest cell and to
+its farthest cell, in um. A unit's cells are found by their instance names.
+Synthesis renamed most gates, so about 30,000 standard cells of each layout
+(gates, buffers and the clock tree) belong to no unit in this count, and a
+unit's figures rest on its registers, their tie cells and the gates that
+kept their names. The arbiter's named cells are its dispatch registers beside
+the banks to the north and south, so its centroid lies next to the spares
+while its nearest cell is over 440 um away. In the base its priority
+register stands about 450 um from the spares' centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, centroid / nearest / farthest (um)
+     - Base and ECO revision
+     - 133 MHz grade
+     - Lower-power revision
+     - Compact derivative
+     - 1024-pixel derivative
+   * - ``u_lane0``
+     - 1,573 / 322 / 2,354
+     - 1,344 / 28 / 2,334
+     - 1,513 / 304 / 2,238
+     - 1,418 / 154 / 2,132
+     - 1,189 / 43 / 2,160
+   * - ``u_lane1``
+     - 1,046 / 5 / 2,147
+     - 1,294 / 444 / 2,129
+     - 1,043 / 12 / 2,037
+     - 955 / 13 / 1,921
+     - 1,045 / 10 / 1,965
+   * - ``u_bank0``
+     - 880 / 506 / 1,292
+     - 863 / 488 / 1,277
+     - 818 / 474 / 1,185
+     - 815 / 458 / 1,181
+     - 932 / 542 / 1,258
+   * - ``u_bank1``
+     - 899 / 485 / 1,261
+     - 879 / 465 / 1,233
+     - 725 / 405 / 1,106
+     - 744 / 391 / 1,099
+     - 773 / 449 / 1,133
+   * - ``u_bank2``
+     - 800 / 477 / 1,161
+     - 866 / 456 / 1,218
+     - 727 / 399 / 1,141
+     - 748 / 391 / 1,125
+     - 839 / 435 / 1,214
+   * - ``u_bank3``
+     - 966 / 560 / 1,294
+     - 867 / 492 / 1,272
+     - 802 / 477 / 1,180
+     - 811 / 443 / 1,184
+     - 852 / 464 / 1,248
+   * - ``u_bank4``
+     - 841 / 491 / 1,226
+     - 954 / 481 / 1,247
+     - 970 / 621 / 1,340
+     - 915 / 558 / 1,240
+     - 912 / 530 / 1,272
+   * - ``u_bank5``
+     - 868 / 419 / 1,208
+     - 794 / 433 / 1,150
+     - 962 / 531 / 1,271
+     - 824 / 447 / 1,173
+     - 897 / 464 / 1,203
+   * - ``u_bank6``
+     - 850 / 414 / 1,168
+     - 867 / 426 / 1,171
+     - 938 / 524 / 1,264
+     - 830 / 452 / 1,182
+     - 883 / 448 / 1,182
+   * - ``u_bank7``
+     - 864 / 503 / 1,225
+     - 888 / 529 / 1,244
+     - 982 / 602 / 1,337
+     - 908 / 560 / 1,240
+     - 910 / 575 / 1,260
+   * - ``u_readout``
+     - 213 / 29 / 1,150
+     - 211 / 27 / 971
+     - 423 / 131 / 976
+     - 397 / 120 / 677
+     - 342 / 189 / 1,174
+   * - ``u_regfile``
+     - 1,053 / 821 / 1,299
+     - 1,292 / 1,038 / 1,614
+     - 992 / 776 / 1,217
+     - 1,196 / 961 / 1,424
+     - 1,039 / 774 / 1,292
+   * - ``u_arbiter``
+     - 62 / 443 / 1,272
+     - 64 / 471 / 1,253
+     - 75 / 541 / 1,154
+     - 57 / 467 / 1,164
+     - 63 / 473 / 1,226
+   * - ``u_run_control``
+     - 1,049 / 572 / 1,405
+     - 1,212 / 474 / 1,606
+     - 940 / 439 / 1,336
+     - 1,108 / 351 / 1,475
+     - 989 / 367 / 1,389
+   * - ``u_counters``
+     - 1,170 / 562 / 1,363
+     - 1,279 / 1,070 / 1,453
+     - 1,102 / 275 / 1,268
+     - 1,091 / 397 / 1,288
+     - 1,175 / 1,002 / 1,322
+   * - ``u_clock_reset``
+     - 904 / 881 / 1,051
+     - 1,361 / 1,312 / 1,404
+     - 1,033 / 951 / 1,084
+     - 1,322 / 1,134 / 1,380
+     - 1,161 / 961 / 1,237
+
+Reach of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that uses a spare routes a signal from the unit to the spare and the
+spare's output back, so it adds two wires, each at least as long as the
+distance in the table and longer where the router detours. The flow estimates
+a signal wire at 0.173 fF and 2.07 ohm per um (the platform's
+``set_wire_rc -signal``). At the slow corner (1.08 V, 125 °C) the kit's
+Liberty models allow each drive-1 output, the spare gates' and the spare
+flops' included, at most 0.3 pF and a transition of at most 2.5 ns. The
+spare ``sg13g2_buf_2`` may drive 0.6 pF, and each input pin adds 2 to 5 fF.
+
+From these limits, with a 0.15 ns transition at the driver's input, an output
+can drive at most this much wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Limit
+     - Wire (um)
+   * - ``sg13g2_nor3_1``
+     - transition
+     - 740
+   * - ``sg13g2_o21ai_1``, ``sg13g2_nand3_1``
+     - transition
+     - 980, 1,080
+   * - ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``,
+       ``sg13g2_a21oi_1``
+     - transition
+     - 1,140
+   * - ``sg13g2_nand2_1``
+     - transition
+     - 1,600
+   * - ``sg13g2_inv_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``,
+       ``sg13g2_mux2_1``, ``sg13g2_sdfrbp_1``
+     - 0.3 pF
+     - 1,700
+   * - ``sg13g2_buf_2``, ``sg13g2_sdfrbp_2``
+     - 0.6 pF
+     - 3,400
+
+The same limits hold for the unit's own cell that drives the wire to the
+spares. A drive-1 cell more than about 1,700 um from the spares cannot reach
+them at all, because no spare buffer stands near it. The lanes' farthest
+cells lie 1,920 to 2,350 um away.
+
+Within these limits the wire costs time. The delays below are arithmetic on
+the slow corner's Liberty tables, with the wire's capacitance at the driver
+and half its RC product added. They include the driving cells' own delays,
+and they are estimates, not a timing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Distance (um)
+     - One wire, ``sg13g2_nand2_1``
+     - One wire, ``sg13g2_buf_2``
+     - Out and back, ``sg13g2_nand2_1`` both ways
+     - Out by ``sg13g2_nand2_1``, back by a spare gate and ``sg13g2_buf_2``
+   * - 250
+     - 0.43 ns
+     - 0.27 ns
+     - 1.02 ns
+     - 0.87 ns
+   * - 500
+     - 0.76 ns
+     - 0.40 ns
+     - 1.87 ns
+     - 1.40 ns
+   * - 750
+     - 1.11 ns
+     - 0.55 ns
+     - 2.78 ns
+     - 1.95 ns
+   * - 1,000
+     - 1.48 ns
+     - 0.72 ns
+     - 3.72 ns
+     - 2.54 ns
+
+The ECO revision bears this out. Its change, wired to spares about 400 um
+from the priority register through up to three spare gates, took 2.1 ns of
+setup slack from the paths into the priority registers (+4.202 to +2.100 ns,
+run record 013).
+
+A change can therefore take a spare only on a path whose setup slack is larger
+than the out-and-back delay at the distance of the cells it changes. The worst
+setup slack at sign-off is +0.075 ns in the 133 MHz grade and +0.468 to
++0.847 ns in the 115 MHz configurations, all below the out-and-back delay at
+250 um. A change on a path near the worst slack cannot use the spares in the
+grade, and in the other configurations only from cells much closer than
+250 um. In the base, the measured slack of each path group (Design
+specification, Timing budget) sets these reaches, with a spare buffer on the
+way back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group, base
+     - Slack (ns)
+     - Reach (um)
+     - Cells it reaches
+   * - Products and binning in the lanes
+     - +0.732, +0.786
+     - 180, 210
+     - lane 1's cells next to the spares, none of lane 0's (nearest 322 um)
+   * - Event inputs into the counters
+     - +0.634
+     - 130
+     - none (nearest 562 um)
+   * - Accumulate loops of the banks
+     - +0.641 (B4), +1.176 to +1.846
+     - 140 (B4), 380 to 700
+     - a bank's nearest cells (414 to 560 um), and only where its loop keeps
+       more than about 1.2 ns
+   * - Readout input
+     - +1.138
+     - 370
+     - the readout's nearest cells (29 um) and its centroid (213 um)
+   * - Stall loop
+     - +2.962 (lane 0), +3.301 (lane 1)
+     - 1,160, 1,300
+     - lane 1's cells past its centroid (1,046 um), lane 0's short of its
+       centroid (1,573 um)
+   * - AXI inputs of the register file
+     - +4.712
+     - 1,800
+     - the whole register file (821 to 1,299 um), within the drive-1 limits
+       above
+
+A change in a lane, a bank, the readout or the register file must reach the
+spares over the distances given above for its configuration. A reach longer
+than its path's slack allows needs one of the spare buffers on the way back,
+and on a tight path it cannot meet timing at all.
+
+The spare set holds four ``sg13g2_buf_2``, so at most four changed wires can
+be buffered. Take the slack of the other configurations from their own
+timing reports before you plan a change there.
+
+
 After power-up
 --------------
 
