@@ -950,6 +950,10 @@ endef
 zone-report-compact:
 	$(call zone_report,$(COMPACT_DIR),$(COMPACT_RESULTS),$(SRAM_MACROS))
 
+.PHONY: zone-report-lp
+zone-report-lp:
+	$(call zone_report,$(LP_DIR),$(LP_RESULTS),$(SRAM_MACROS))
+
 # Hand-off views and own checks of the derivative
 # Each runs the base's target in the derivative's recursive make. The
 # derivative's RTL is the lower-power revision's copy itself, so that

@@ -111,6 +111,7 @@ proc free_area {x0 y0 x1 y1} {
 # Cell area by zone
 set cells {}
 set lanes {}
+set lane_units {}
 set lane_total 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -130,6 +131,8 @@ foreach inst [$block getInsts] {
     if {[string match {u_lane[01].*} [string map {\\ {}} [$inst getName]]]} {
         set lane_total [expr {$lane_total + $area}]
         dict set lanes $zone [expr {[dict exists $lanes $zone] ? [dict get $lanes $zone] + $area : $area}]
+        set unit [join [lrange [split [lindex [split [string map {\\ {}} [$inst getName]] \$] 0] .] 0 1] .]
+        dict set lane_units $zone $unit [expr {[dict exists $lane_units $zone $unit] ? [dict get $lane_units $zone $unit] + $area : $area}]
     }
 }
 
@@ -145,3 +148,14 @@ set used [expr {[dict exists $cells elsewhere] ? [dict get $cells elsewhere] : 0
 set lane [expr {[dict exists $lanes elsewhere] ? [dict get $lanes elsewhere] : 0.0}]
 puts [format "%-20s %20s %10.0f %10s %8s %11.0f" elsewhere "" $used "" "" $lane]
 puts [format "lanes' cells: %.0f um2 in all" $lane_total]
+
+# Lanes' cells by unit in each zone
+puts ""
+puts [format "%-20s %-24s %10s" zone "lane unit" "cells um2"]
+set zone_names [concat [lmap {name x0 y0 x1 y1} $zones {set name}] elsewhere]
+foreach zone $zone_names {
+    if {![dict exists $lane_units $zone]} continue
+    foreach {unit area} [lsort -stride 2 -index 1 -real -decreasing [dict get $lane_units $zone]] {
+        puts [format "%-20s %-24s %10.0f" $zone $unit $area]
+    }
+}
