@@ -178,3 +178,49 @@ if {[info exists ::env(LANE_REGION)] && $::env(LANE_REGION) ne ""} {
     }
     puts [format "Region lanes: %.1f %.1f %.1f %.1f, %d cells" {*}$box $members]
 }
+
+# Hold the listed lane units in a box of their own
+# A unit with few nets to the rest of its lane can be moved far at little
+# cost in wire: the 1024-pixel derivative's placer put lane 0's square root
+# (708 registers) into the middle band, 800 um from its divider, which
+# stretched lane 0's clock and data nets. With UNIT_REGION set to unit names
+# (u_lane0.u_sqrt) and UNIT_REGION_BOX to a box in um, a region holds those
+# units' registers and the logic cells that drive nothing else. The placer
+# keeps every other cell out of a region, so the box must be sized for the
+# units alone: a region over the whole lane zone pushed the rest of both
+# lanes east.
+if {[info exists ::env(UNIT_REGION)] && $::env(UNIT_REGION) ne ""} {
+    if {![info exists ::env(UNIT_REGION_BOX)] || [llength $::env(UNIT_REGION_BOX)] != 4} {
+        utl::error FLW 932 "UNIT_REGION needs UNIT_REGION_BOX, four numbers in um."
+    }
+    set owner {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match {sg13g2_s*df*} [$master getName]] && ![string match {*gcp*} [$master getName]]
+                && [$master getType] ne "BLOCK"} continue
+        dict set owner $inst none
+        if {[$master getType] eq "BLOCK"} continue
+        set name [string map {\\ {}} [$inst getName]]
+        foreach unit $::env(UNIT_REGION) {
+            if {[string match $unit.* $name]} {
+                dict set owner $inst unit
+            }
+        }
+    }
+    set box $::env(UNIT_REGION_BOX)
+    set region [odb::dbRegion_create $block units]
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region units]
+    set members 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[owner_of $inst] ne "unit"} continue
+        $group addInst $inst
+        incr members
+        set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+    }
+    lassign $box x0 y0 x1 y1
+    puts [format "Region units (%s): %.1f %.1f %.1f %.1f, %d cells, %.0f um2, %.1f%% of the box" \
+        $::env(UNIT_REGION) {*}$box $members $area [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+}
