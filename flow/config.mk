@@ -113,11 +113,6 @@ export PRE_RESIZE_TCL                = $(FLOW_DIR)/regions.tcl
 # A derivative whose taller tables leave the lanes less height holds the
 # lanes' registers between the tables (LANE_REGION).
 export LANE_REGION ?=
-# A unit that the placer moves far from its lane is held in a box of its own
-# with the logic that drives it alone (UNIT_REGION, unit names, and
-# UNIT_REGION_BOX in um).
-export UNIT_REGION ?=
-export UNIT_REGION_BOX ?=
 # Port buffers
 # PORT_BUFFER names the cell that placement puts on every port, where the
 # smallest buffer's gate would leave a long input wire over the antenna
