@@ -1122,6 +1122,19 @@ test-check-px1024-outline: check-px1024-outline
 	  echo "check failed on a wire in the keep-out and a signal wire on TopMetal1 of the routed layout, as it must"; fi
 	@echo "check failed on two pins that traded places, lane 0's table and lane 1's pins at the base's places, as it must"
 
+# Split the derivative's power between its workload and its layout
+# Sign-off's power check runs alone on the final layout with the ECO's
+# testbench, whose events keep every pixel below 512 (its 9-bit pixel
+# signals leave evtN_pixel[9] at 0).
+PX_SPLIT = $(PX_DIR)/split
+
+.PHONY: power-split-px1024
+power-split-px1024: $(PX_RESULTS)/6_final.def $(PX_DIR)/design.json $(ECO_DIR)/design.json
+	mkdir -p $(PX_SPLIT)
+	$(PYTHON) px1024/split_design_json.py $(PX_DIR)/design.json $(ECO_DIR)/design.json $(PX_SPLIT)/design.json
+	$(SIGNOFF) run $(PX_CONFIG) -D px=$(PX_SPLIT) -D results=$(PX_RESULTS) --only power --out $(SIGNOFF_OUT)/px1024_split
+	$(MAKE) --no-print-directory power-report POWER_NAME=px1024_split
+
 .PHONY: feed-points-check-px1024
 # The derivative keeps the base's grid, so its feed points are the base's
 feed-points-check-px1024: $(PX_RESULTS)/6_final.def
