@@ -226,6 +226,17 @@ router's violations, and area is the cell area without fill and macros.
      -
      - 0 markers
      - 0.755, 0.755, 0.747, 0.743, 0.746, 0.747
+   * - 030 Power recovery of the 1024-pixel derivative
+     - the release 1.4 layout on the lower-power revision's events (23.818
+       mW), a region for lane 0's square root (23.881 mW, not taken), then
+       a placement density of 0.80 with one SRAM clock branch, signed off at
+       23.371 mW
+     - +0.672 (sign-off ``nemours_rbn_1024``)
+     - 0
+     - +0.068 (sign-off ``nemours_rbn_1024``)
+     - 7 edges by 7 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - 0.736
 
 Record 012 covers the verification of the ECO revision's RTL (bench, mutants,
 coverage and traces) and made no layout. Record 016 changes how make decides

@@ -18,20 +18,20 @@ nemours_rbn,wire_length_um,2.64497e+06
 nemours_rbn_1024,bench_conflict_free_latency_cycles,32
 nemours_rbn_1024,bench_cycles,12092
 nemours_rbn_1024,bench_sustained_events_per_cycle,1.8887
-nemours_rbn_1024,cell_area_um2,746751
+nemours_rbn_1024,cell_area_um2,736305
 nemours_rbn_1024,core_area_um2,4.0297e+06
 nemours_rbn_1024,die_area_um2,4.11584e+06
 nemours_rbn_1024,excepted_endpoints,14
 nemours_rbn_1024,exceptions,8
-nemours_rbn_1024,hold_slack_ns,0.060637
+nemours_rbn_1024,hold_slack_ns,0.06772
 nemours_rbn_1024,max_delays_ns,4.3475
 nemours_rbn_1024,multicycles,3
 nemours_rbn_1024,period_ns,8.695
-nemours_rbn_1024,power_mw,23.8952
-nemours_rbn_1024,setup_slack_ns,0.467548
+nemours_rbn_1024,power_mw,23.3706
+nemours_rbn_1024,setup_slack_ns,0.671724
 nemours_rbn_1024,synth_cells,31289
 nemours_rbn_1024,timed_endpoints,29578
-nemours_rbn_1024,wire_length_um,2.70329e+06
+nemours_rbn_1024,wire_length_um,2.50581e+06
 nemours_rbn_133,bench_conflict_free_latency_cycles,32
 nemours_rbn_133,bench_cycles,12092
 nemours_rbn_133,bench_sustained_events_per_cycle,1.8705
