@@ -666,3 +666,98 @@ run has shown since.
        pixel pin 0.84 um above the ninth, 26 of lane 0's pins one pitch on;
        the outline check passes and fails on its four bad inputs; lane 0's
        table at y 1,432.62 um (run 028)
+
+Power recovery of the 1024-pixel derivative
+-------------------------------------------
+
+The plan to lay the 1024-pixel derivative out again to at most 23.5 mW
+(Design specification, 1024-pixel derivative at 115 MHz, Power recovery) was
+reviewed against its budgets before any attempt, from the requirements, the
+plan, the derivative's and the lower-power revision's layout records, power
+by group and unit, zone reports and specification sections; nothing was run
+for the review but arithmetic. The first draft set 23.4 mW, budgeted lane 0's
+clock and the tree apart and named a move of table 0. Rows W1 to W5 are its
+findings. The status column says what a run has shown since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 27 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W1
+     - Lane 0 (at least 0.25 mW) and the tree (at least 0.15 mW) were
+       budgeted apart, but the whole clock network rose 0.246 mW, and lane
+       0's flops and logic 0.125 mW, which leaves the tree 0.121 mW short of
+       its own budget even with a perfect layout. The banks' clock +0.15 and
+       the shared buffers' -0.15 are one change of attribution.
+     - serious
+     - The budget is kept in pools by group: clock network +0.25, lane 0's
+       flops and logic +0.13, the other units' +0.13 mW over the lower-power
+       revision; per-unit clock rows are attribution only.
+     - the power breakdown by group and unit of each attempt against run 028
+     - done: both attempts recorded by group and unit (run 030); the
+       released layout's clock network is 4.972 mW against the lower-power
+       revision's 5.070, its logic 3.323 against 3.313 and its registers
+       11.116 against 11.055 mW
+   * - W2
+     - The tree's causes cannot give 0.15 mW: 87% of its rise is clock
+       switching on the same sinks, which is wire and follows placement; the
+       tables' branch, longer bank branch and gate buffers come to about
+       0.10 mW. The lower-power revision's tree led by 0.54 to 0.58 ns, below
+       the tables' least lead, and the lanes' gate buffers hold the 0.2 ns
+       clock-pin bar.
+     - serious
+     - The tree item is at most 0.10 mW; clock wire is counted with the
+       placement items; one SRAM branch for banks and tables at about 0.8 to
+       1.0 ns is an option; gate buffers stay while a pin would pass 0.2 ns.
+     - the clock report of each attempt with the table and bank leads and
+       the clock-pin slew; the power breakdown's clock part
+     - done: one SRAM branch built to 0.9 ns needs no delay buffer and leads
+       by 0.78 to 0.81 ns at the slow corner (13 delay buffers and a root
+       gone); two gate buffers remain, on two arbiter dispatch gates; largest
+       register or gate clock-pin slew 0.149 ns slow; table range derived
+       again as 0.54 to 3.32 ns slow and 0.26 to 2.60 ns fast (run 030)
+   * - W3
+     - At 23.4 mW 8 uW were left: the lower-power revision plus the tables is
+       23.392 mW, and the derivative's own ``workload`` run (1.889 against
+       1.871 events per cycle) raises activity by an amount no layout
+       recovers.
+     - serious
+     - The target is 23.5 mW, and the derivative's routed netlist is first
+       measured on the lower-power revision's ``workload`` events to split
+       activity from layout.
+     - the split run, recorded before the first attempt
+     - done: the released layout drew 23.818 mW on the lower-power
+       revision's events, so its own workload costs 0.077 mW and the layout
+       0.426 mW over 23.392 mW (``make power-split-px1024``, run 030)
+   * - W4
+     - The lane item aimed at the strip east of table 0, but the lower-power
+       revision had more lane cells there; the real shift is +27,760 um² into
+       the middle band. Table 0 cannot move.
+     - serious
+     - The lane item traces the middle band's lane cells by unit and the nets
+       that pull them; the macro places are fixed.
+     - the zone report by unit at placement and on the routed layout of each
+       attempt
+     - done: the zone report gives the lanes' cells by unit; the rise was
+       lane 0's square root (22,990 um² against none). A region for that
+       unit brought it back but pushed lane 1 east and saved 14 uW (attempt
+       1, taken out); the released layout keeps both square roots in the
+       middle band as the lower-power revision keeps lane 1's, and lane 0's
+       clock is 1.537 against 1.671 mW there (run 030)
+   * - W5
+     - The difference table's rest row read -0.01 mW (it is +0.00), and
+       "registers 2.48 ns behind the clock pin" was listed as a loss though
+       the lower-power revision's mean is 2.49 ns.
+     - minor
+     - Row corrected; attempts are judged by clock switching power and clock
+       wire length, not tree depth.
+     - the records of the attempts
+     - done: attempts judged by global route wire, zone report and clock
+       switching power (2.842, 2.752 and 2.562 mW in run 028, attempt 1 and
+       attempt 2, run 030)

@@ -823,7 +823,7 @@ The 1024-pixel derivative is the lower-power revision's function with a
 10-bit pixel number and 1024x64 pixel tables (Design specification,
 1024-pixel derivative at 115 MHz; Interface specification, 1024-pixel
 derivative). Wherever this section gives no figure, the base's text holds for
-it. Its figures are from its layout of run record 028 and its sign-off run
+it. Its figures are from its layout of run record 030 and its sign-off run
 ``nemours_rbn_1024``.
 
 What changes in the slot
@@ -857,28 +857,35 @@ bits to ``TABLE_ADDR``.
 Power
 ~~~~~
 
-Sign-off measured 23.895 mW on the derivative's workload, within the slot's
-23.9 mW budget by 5 uW, against the lower-power revision's 22.83 mW; the
-tables' larger reads add 0.57 mW (Design specification, 1024-pixel
-derivative, Power). The static drop was 0.564 mV (0.047%) on the worse rail.
+Sign-off measured 23.371 mW on the derivative's workload, within the slot's
+23.9 mW budget by 0.529 mW and under the power recovery's target of 23.5 mW,
+against 23.895 mW for release 1.4's layout and the lower-power revision's
+22.83 mW. The tables' larger reads add 0.57 mW (Design specification,
+1024-pixel derivative at 115 MHz, Power and Power recovery). The static drop
+was 0.305 mV (0.025%) on the worse rail.
 
 Clocks
 ~~~~~~
 
-The derivative's tree is about as long as the lower-power revision's: its clock
-report (``make clock-report-px1024``) measured the insertion delay to the
-``clk`` registers at 2.233 to 2.817 ns (mean 2.464), 1.414 to 1.800 ns
-(1.556) and 0.941 to 1.212 ns (1.031) at the slow, typical and fast corners,
-and its ``ctrl_clk`` registers within 0.109 ns of that mean. The tables are
-clocked 1.06 ns ahead of that mean at the slow corner, inside the block; the
-views include it. Give the ``clk`` pin this latency as its insertion delay
-when you build your tree.
+The derivative's tree is shorter than the lower-power revision's since the
+power recovery of run record 030: its clock report (``make
+clock-report-px1024``) measured the insertion delay to the ``clk`` registers
+at 1.856 to 2.207 ns (mean 2.090), 1.158 to 1.367 ns (1.301) and 0.753 to
+0.900 ns (0.851) at the slow, typical and fast corners, 0.374 ns less at the
+slow corner than release 1.4's (mean 2.464 ns), and its ``ctrl_clk``
+registers within 0.025 ns of that mean. The banks and tables share one
+branch, clocked 0.78 to 0.81 ns ahead of that mean at the slow corner,
+inside the block; the views include it. Give the ``clk`` pin this latency as
+its insertion delay when you build your tree.
 
 Port timing
 ~~~~~~~~~~~
 
 The derivative keeps the 115 MHz budgets. Its views state these worst arcs,
-made as for the base from its own models (``make views-check-px1024``):
+made as for the base from its own models (``make views-check-px1024``). With
+the shorter tree, inputs must arrive up to 0.52 ns earlier than in release
+1.4 (``rdo_*``) and outputs leave up to 0.57 ns earlier (``s_axi_*``).
+Sign-off times the ports against the budgets above and passes:
 
 .. list-table::
    :header-rows: 1
@@ -889,40 +896,40 @@ made as for the base from its own models (``make views-check-px1024``):
      - Latest output
      - Earliest output
    * - ``evt0_*``
-     - 1.527
-     - 0.801
-     - 3.425
-     - 1.252
+     - 1.659
+     - 0.618
+     - 3.191
+     - 1.087
    * - ``evt1_*``
-     - 1.084
-     - 0.840
-     - 3.471
-     - 1.247
+     - 1.384
+     - 0.640
+     - 2.902
+     - 1.036
    * - ``rdo_*``
-     - 0.761
-     - 0.679
-     - 3.808
-     - 1.198
+     - 1.277
+     - 0.490
+     - 3.163
+     - 1.006
    * - ``s_axi_*``, ``irq``
-     - 2.689
-     - 0.739
-     - 4.559
-     - 1.181
+     - 2.693
+     - 0.528
+     - 3.992
+     - 1.105
    * - ``ctrl_phase``
      -
      -
-     - 3.947
-     - 1.368
+     - 3.502
+     - 1.198
    * - ``rst_n``, ``ctrl_rst_n``
-     - -0.853
+     - -0.268
      -
      -
      -
    * - ``scan_*``
-     - -0.795
-     - 0.689
-     - 4.469
-     - 1.241
+     - -0.090
+     - 0.468
+     - 3.807
+     - 1.005
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -111,6 +111,16 @@ Targets
      - the derivative's outline, feed points, pins with the stated moves
        and macro places against the base's, its clock report with the
        tables' own lead range, each shown failing, and its cells by zone
+   * - ``make power-split-px1024``
+     - sign-off's power check alone on the 1024-pixel derivative's final
+       layout with the ECO's testbench (every pixel below 512), to split
+       its power between its own workload and its layout
+   * - ``make zone-report-lp``
+     - the lower-power revision's cells by zone, with the lanes' cells by
+       unit, as for the derivatives
+   * - ``make spare-report``, ``make test-spare-report``
+     - every configuration's spare cells and their distance to each unit,
+       and the report failing on a layout without spares
    * - ``make power-report``, ``make test-power-report``
      - power of a sign-off run by group, unit, cell and clock tree part
        (``POWER_NAME``), and the breakdown failing on a truncated table

@@ -2219,12 +2219,15 @@ the same. Loaded as in the signed-off layout (clock slew at the pin and
      - 2.832
 
 The read data go straight into the lane's entry register, so the tables'
-clock leads the registers by more than the banks': they have a branch of
-their own (``table_clock``), built to lead by 1.0 ns at the slow corner
-(``TABLE_CLOCK_LEAD``), while the banks' branch keeps 0.5 ns. Seven delay
-buffers brought it to 1.055 to 1.064 ns at the slow corner and 0.452 to
-0.456 ns at the fast one. The stall still drives the
-table's read enable in the cycle it is decided.
+clock must lead the registers by more than the base's 0.43 ns. Release 1.4
+gave the tables a branch of their own built to 1.0 ns (``TABLE_CLOCK_LEAD``),
+with seven delay buffers, beside the banks' branch at 0.5 ns with six. Since
+the power recovery below, banks and tables share one SRAM branch built to
+0.9 ns (``SRAM_CLOCK_LEAD``), inside the banks' range, and ``TABLE_CLOCK_LEAD``
+is left empty. In the signed-off layout the branch's own arrival already
+leads the registers by 0.78 to 0.81 ns at the slow corner, so it needs no
+delay buffer. The stall still drives the table's read enable in the cycle it
+is decided.
 
 The lead's range is derived again for the new macro, as for the SRAM lead
 above (least L0 - S / 1.05 from read data setup and input hold, most
@@ -2239,23 +2242,24 @@ L0 + S / 0.95 from input setup and read data hold), from the table groups of
      - Least lead (ns), set by
      - Most lead (ns), set by
    * - slow
-     - 1.055 to 1.064
-     - 0.67, input hold +0.423 ns at ``A_DIN`` of table T1
-     - 2.82, input setup +1.680 ns at the enable of table T1
+     - 0.796 to 0.797
+     - 0.54, input hold +0.276 ns at ``A_DIN`` of table T1
+     - 3.32, input setup +2.399 ns at the enable of table T1
    * - fast
-     - 0.452 to 0.456
-     - 0.34, input hold +0.124 ns at ``A_DIN`` of table T1
-     - 2.57, read data hold +2.013 ns of table T0
+     - 0.320
+     - 0.26, input hold +0.068 ns at ``A_DIN`` of table T1
+     - 2.60, read data hold +2.169 ns of table T0
 
-The read data setup (+0.782 ns at the slow corner) alone would allow a lead
-of 0.32 ns, and would keep about 0.12 ns at the base's lead of 0.43 ns, as
-the review estimated. The least lead is set by the tables' input hold, whose hold
-buffers were placed for the built lead. The derivative's clock report (``make
-clock-report-px1024``) holds the tables to this range of their own and the
-banks to the released one, and is shown failing on a table range from
-1.30 ns (``make test-clock-report-px1024``). The first seven trials built
-the branch to 1.18 ns and passed with +0.678 ns of read data setup (run
-028).
+The read data setup is +1.010 ns at the slow corner, against +0.782 ns at
+release 1.4's lead of 1.06 ns, since the denser placement shortened the
+wires from the tables to the entry registers. The least lead is set by the
+tables' input hold, whose hold buffers were placed for the built lead, so the
+range moves with each layout: release 1.4's layout held 0.67 to 2.82 ns slow
+and 0.34 to 2.57 ns fast (run 028), and the layout of run 030 leads by
+0.32 ns at the fast corner, below the earlier least. The derivative's clock
+report (``make clock-report-px1024``) holds the tables to this range of their
+own and the banks to the released one, and is shown failing on a table range
+from 1.30 ns (``make test-clock-report-px1024``).
 
 Pins
 ~~~~
@@ -2298,13 +2302,15 @@ The tree keeps the lower-power revision's settings and limits, re-judged on
 the routed layout: roots of drive 8, a load ratio of 1.0, sinks bounded at
 0.12 ns, fanout 8, a skew bound of 0.2 ns, 0.2 ns at every SRAM, register
 and gate clock pin at the slow and fast corners, and the ``ctrl_clk`` window.
-Two trials failed the clock pins of two bank unit gates, so the derivative
-buffers a gate fed over more than 400 um (``CTS_GATE_REACH``) or hung on a
-clock net that spans more than 1,000 um (``CTS_GATE_SPAN``); in the
-signed-off layout the two lanes' unit gates took one. It also keeps the clock and reset unit's form of logic in synthesis
-(``SYNTH_KEEP_FORM``), so that the reset bypass stays a multiplexer that
-``test_mode`` blocks, and a 20% load margin in repair, before and after
-routing (``CAP_MARGIN``). Run 028 gives the reasons.
+Two trials of run 028 failed the clock pins of two bank unit gates, so the
+derivative buffers a gate fed over more than 400 um (``CTS_GATE_REACH``) or
+hung on a clock net that spans more than 1,000 um (``CTS_GATE_SPAN``); in the
+signed-off layout two of the arbiter's dispatch gates took one. It also keeps
+the clock and reset unit's form of logic in synthesis (``SYNTH_KEEP_FORM``),
+so that the reset bypass stays a multiplexer that ``test_mode`` blocks, and a
+20% load margin in repair, before and after routing (``CAP_MARGIN``). The
+placement's target density is 0.80 (``PLACE_DENSITY``), against the flow's
+0.60, to keep the lanes between the tables (runs 028 and 030).
 
 .. list-table::
    :header-rows: 1
@@ -2314,28 +2320,28 @@ routing (``CAP_MARGIN``). Run 028 gives the reasons.
      - Fast corner
      - Limit
    * - ``clk`` register insertion delay, min, mean, max
-     - 2.233, 2.464, 2.817 ns
-     - 0.941, 1.031, 1.212 ns
+     - 1.856, 2.090, 2.207 ns
+     - 0.753, 0.851, 0.900 ns
      - none
    * - ``ctrl_clk`` registers from the ``clk`` mean
-     - -0.109 ns
-     - -0.032 ns
+     - +0.025 ns
+     - +0.004 ns
      - -0.59 to +0.33 ns slow, -0.19 to +0.10 ns fast
    * - Bank clock lead over the ``clk`` mean
-     - 0.489 to 0.517 ns
-     - 0.220 to 0.233 ns
+     - 0.777 to 0.803 ns
+     - 0.319 to 0.326 ns
      - 0.29 to 3.71 ns slow, 0.14 to 2.28 ns fast
    * - Table clock lead over the ``clk`` mean
-     - 1.055 to 1.064 ns
-     - 0.452 to 0.456 ns
-     - 0.67 to 2.82 ns slow, 0.34 to 2.57 ns fast
+     - 0.806 to 0.807 ns
+     - 0.323 ns
+     - 0.54 to 3.32 ns slow, 0.26 to 2.60 ns fast
    * - SRAM clock-pin slew, largest
-     - 0.098 ns
-     - 0.042 ns
+     - 0.079 ns
+     - 0.032 ns
      - 0.2 ns
    * - Register and gate clock-pin slew, largest
-     - 0.198 ns (``u_run_control``'s drain gate)
-     - 0.076 ns
+     - 0.149 ns (``u_arbiter``'s dispatch gate 4)
+     - 0.065 ns
      - 0.2 ns
 
 Power
@@ -2385,11 +2391,92 @@ with the bench's table plan over both halves of the pixel range, so its
 events, and so part of the register and logic figures, differ (1.889
 against 1.871 events per cycle sustained).
 
+Power recovery
+~~~~~~~~~~~~~~
+
+A margin of 5 uW to the goal leaves nothing for a later metal fix or a tree
+rebuilt for a late change, so the derivative was laid out again with a
+target of at most 23.5 mW on the same ``workload`` run. The target is this
+specification's and the README's, not a sign-off goal, which stays at
+23.9 mW. The function, RTL, testbench, slot, macro places and every other
+bar were held.
+
+The released layout of run 028 was first measured on the lower-power
+revision's ``workload`` events (every pixel below 512) with sign-off's power
+check (``make power-split-px1024``). It drew 23.818 mW, so the derivative's
+own workload costs 0.077 mW that no layout recovers, and the layout drew
+0.426 mW more than the lower-power revision's layout with the tables' read
+power added (22.829 + 0.563 = 23.392 mW). The target asked for 0.395 mW of
+that 0.426 mW.
+
+The zone report by unit showed that the lanes' cells in the middle band had
+grown by lane 0's square root, which the shorter lane zone had let the placer
+move 800 um east of its divider. Two attempts were made (run 030):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Power (mW)
+     - Taken
+   * - 1
+     - lane 0's square root and the logic that drives it alone held in a
+       box between its divider and energy stage (``UNIT_REGION``); one SRAM
+       branch
+     - 23.881
+     - no: lane 0's clock fell by 0.15 mW, but the counters and lane 1
+       were pushed east and lane 1's clock rose by 0.18 mW
+   * - 2
+     - placement target density 0.80 (``PLACE_DENSITY``, 0.70 before); one
+       SRAM branch
+     - 23.371
+     - yes
+
+At 0.80 the lanes' cells stay in the lane zone and leave the strip east of
+table 0, the global route's wire falls by 6%, and the tree's registers sit
+2.06 ns behind the clock pin at the slow corner against 2.48 ns. By group,
+against release 1.4's layout and the lower-power revision (``make
+power-report POWER_NAME=nemours_rbn_1024``, typical corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Run 030
+     - Run 028 (release 1.4)
+     - Lower-power revision
+   * - Registers
+     - 11.116
+     - 11.155
+     - 11.055
+   * - Clock network
+     - 4.972
+     - 5.316
+     - 5.070
+   * - SRAMs
+     - 3.946
+     - 3.948
+     - 3.378
+   * - Logic
+     - 3.323
+     - 3.462
+     - 3.313
+   * - Total
+     - 23.371
+     - 23.895
+     - 22.829
+
+On the lower-power revision's events the new layout draws 23.294 mW, 0.098 mW
+less than the lower-power revision's layout with the tables' read power
+added. The target of 23.5 mW is met by 0.129 mW, and the goal of 23.9 mW by
+0.529 mW.
+
 Results
 ~~~~~~~
 
-The derivative's eighth layout (run 028, sign-off run ``nemours_rbn_1024``)
-signed off:
+The derivative's layout of run 030, after the power recovery (sign-off run
+``nemours_rbn_1024``), signed off:
 
 .. list-table::
    :header-rows: 1
@@ -2405,22 +2492,23 @@ signed off:
      - 57.5%
      - 51.9%
    * - Power on the workload
-     - 23.895 mW (goal at most 23.9)
+     - 23.371 mW (goal at most 23.9, target at most 23.5); release 1.4's
+       layout 23.895 mW
      - 28.2 mW (the lower-power revision 22.83)
    * - Setup, slow corner with OCV; hold, fast corner
-     - +0.468 ns; +0.061 ns
+     - +0.672 ns; +0.068 ns
      - +0.634 ns; +0.070 ns
    * - Table read data, setup at the slow corner
-     - +0.782 ns at a lead of 1.06 ns
+     - +1.010 ns at a lead of 0.80 ns
      - +1.006 ns at a lead of 0.43 ns
    * - Static IR drop, worse rail
-     - 0.564 mV (0.047%)
+     - 0.305 mV (0.025%)
      - 0.43 mV (0.036%)
    * - Stall loop, farthest held register from the priority register
-     - 1,294 um (lane 1), +1.596 ns of setup
+     - 1,316 um (lane 0), +2.399 ns of setup
      - 1,383 um
    * - DRC without the kit's extra rules, LVS
-     - 862 rules with the kit's extra rules, 0 markers; LVS clean
+     - 0 markers; LVS clean
      - 0 markers; LVS clean
 
 Sizing parameter
