@@ -39,8 +39,10 @@ release over 10,000 cells does. Density is a chip-level step.
 
 ``make signoff`` runs three sign-off runs at a time, each holding 4 to 5 GB.
 The release 1.4 call peaked at 34 GB in use (sampled every 30 s) and took
-113 minutes on this machine's 15 cores. Six runs at once ran out of its
-47 GB (record 029).
+113 minutes on this machine's 15 cores. The release 1.5 call took 113
+minutes too and peaked at 39 GB, with a DRC run of the kit's extra rules
+beside it (record 031). Six runs at once ran out of the machine's 47 GB
+(record 029).
 
 133 MHz grade
 -------------
@@ -116,14 +118,19 @@ about 3,650,000 um².
 1024-pixel derivative
 ---------------------
 
-The 1024-pixel derivative meets its power goal by 5 uW (23.895 mW against
-23.9 mW), and the record check holds the figure to 2%. One power attempt was
-made, a higher placement density (record 028).
+The 1024-pixel derivative draws 23.371 mW, within its goal of 23.9 mW by
+0.529 mW and its power recovery's target of 23.5 mW by 0.129 mW (record
+030). Two attempts were made, and the second was taken. Both lanes' square
+roots still sit in the middle band, and the placement's target density is
+0.80, against 0.60 in the other configurations. Its global route ends with 7
+gcell edges over their adjusted capacity by 7 tracks, all with free tracks,
+and the router finishes clean.
 
-The 1024-pixel derivative's global route ends with 51 gcell edges over their
-adjusted capacity by 71 tracks, all with free tracks, and the router finishes
-clean. Its placement's target density is 0.70, against 0.60 in the other
-configurations.
+The 1024-pixel derivative's table lead range moves with its layout, since its
+least lead is set by the tables' input hold, whose buffers are placed for the
+built lead. It was derived again for record 030 (0.54 to 3.32 ns slow, 0.26
+to 2.60 ns fast), and the built lead of 0.323 ns at the fast corner lies
+0.063 ns above the least.
 
 The 1024-pixel derivative's ``workload`` run, on which its power is judged,
 draws its events from a 64-pixel table plan over both halves, not from all
@@ -136,14 +143,6 @@ its ``workload`` events differ from the other configurations' (1.889 against
 The 1024-pixel derivative's bench patch adds a test of Q2's lower clamp,
 which caught a mutant that the locked bench catches only by chance. The
 other configurations' benches do not have it.
-
-The 1024-pixel derivative's largest register or gate clock-pin slew is
-0.198 ns at the slow corner (``u_run_control``'s drain gate), against the
-0.2 ns limit.
-
-The 1024-pixel derivative's DRC with the kit's extra rules ran on its trial
-folder's GDS of record 028, not on the release call's GDS, whose DEF is the
-same byte for byte.
 
 Spare cells
 -----------

@@ -78,6 +78,10 @@ a clean checkout of its commit, under the release bars.
      - Commit
      - Record
      - Configurations
+   * - 1.5 (tag ``release-1.5``)
+     - ``ba792e7``
+     - 031
+     - all six, the 1024-pixel derivative at 23.371 mW
    * - 1.4 (tag ``release-1.4``)
      - ``2cb83f1``
      - 029
@@ -98,6 +102,22 @@ a clean checkout of its commit, under the release bars.
      - ``d4ac875``
      - 015
      - the base and ECO revisions
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is the design of commit ``ba792e7``, tagged ``release-1.5``.
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout beside the
+locked limits built the six layouts and their views, ran the project's own
+checks and ended in **SIGNOFF PASS** under the release bars for every
+configuration (31 checks each, 32 for the ECO revision), with ``lock``
+comparing the locked files and ``record`` every main figure with
+``runs/signoff.csv``, in one call that exited 0 in 113 minutes (record 031).
+The first five configurations' layouts are those of release 1.4, byte for
+byte in their final DEF and netlist. The 1024-pixel derivative's is that of
+record 030, its power recovery, at 23.371 mW against release 1.4's
+23.895 mW, and its final GDS passed DRC with the kit's extra rules (862
+rules, 0 markers) in the same call.
 
 Release 1.4
 ~~~~~~~~~~~
@@ -177,9 +197,12 @@ derivatives' results are summed up here.
 
 The 1024-pixel derivative is the lower-power revision's function with a
 10-bit pixel number and a 1024x64 table in each lane, in the base's outline
-(die 4,115,843 um²) at 57.5% utilization by the specification's rule. It
-draws 23.895 mW on the workload against the goal of at most 23.9 mW, with
-setup +0.468 ns and hold +0.061 ns (record 028, commit ``96bfabb``).
+(die 4,115,843 um²) at 57.5% utilization by the specification's rule. After
+its power recovery it draws 23.371 mW on the workload against the goal of at
+most 23.9 mW and the target of at most 23.5 mW, with setup +0.672 ns and
+hold +0.068 ns (record 030, commit ``b49a202``). Release 1.4's layout drew
+23.895 mW with setup +0.468 ns and hold +0.061 ns (record 028, commit
+``96bfabb``).
 
 Its own checks pass:
 
@@ -192,9 +215,9 @@ Its own checks pass:
   1024 pixels
 - its bench's own tests
 
-DRC with the kit's extra rules found 0 markers in 862 rules on the GDS of
-the same layout built in its trial folder, whose shapes are the signed-off
-GDS's (record 028). Its LEF and Liberty views are committed in
+DRC with the kit's extra rules found 0 markers in 862 rules on the final GDS
+of the release 1.5 call (record 031); release 1.4's layout had been checked
+on its trial folder's GDS (record 028). Its LEF and Liberty views are committed in
 ``views/px1024/`` and held by the ``rebuilt`` check.
 
 Compact derivative
@@ -319,6 +342,6 @@ target.
 .. figure:: images/layout_px1024.png
    :alt: 1024-pixel derivative, routed layout
 
-   The 1024-pixel derivative's routed layout of record 028
+   The 1024-pixel derivative's routed layout of record 030
    (``make layout-image-px1024``), with the taller tables in the west
    corners and lane 1's pins above table 1.

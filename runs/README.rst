@@ -237,6 +237,15 @@ router's violations, and area is the cell area without fill and macros.
      - 7 edges by 7 tracks over the adjusted capacity, all with free tracks
      - 0
      - 0.736
+   * - 031 Clean-checkout sign-off and release 1.5
+     - all six layouts rebuilt, views, own checks and release bars; the
+       1024-pixel derivative's GDS checked with the kit's extra rules
+     - +0.634, +0.634, +0.075, +0.736, +0.847, +0.672 (sign-off)
+     - 0
+     - +0.070, +0.070, +0.065, +0.058, +0.088, +0.068 (sign-off)
+     -
+     - 0 markers
+     - 0.755, 0.755, 0.747, 0.743, 0.746, 0.736
 
 Record 012 covers the verification of the ECO revision's RTL (bench, mutants,
 coverage and traces) and made no layout. Record 016 changes how make decides
