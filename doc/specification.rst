@@ -2349,9 +2349,10 @@ Power
 
 The plan put the derivative near 23.4 mW: a 1024x64 read costs about 1.33
 times the 512x64's in the Liberty tables, on the lower-power revision's
-22.83 mW. Sign-off measured 23.895 mW on the derivative's ``workload`` run,
-whole, within the 23.9 mW goal by 5 uW. By group (``make power-report
-POWER_NAME=nemours_rbn_1024``, typical corner):
+22.83 mW. Sign-off measured 23.895 mW on release 1.4's layout of the
+derivative (run 028), on its ``workload`` run, whole, within the 23.9 mW
+goal by 5 uW. By group (``make power-report POWER_NAME=nemours_rbn_1024``,
+typical corner):
 
 .. list-table::
    :header-rows: 1
