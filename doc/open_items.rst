@@ -167,7 +167,9 @@ Pending list
 ------------
 
 signoff/pending lists every item that a check still fails, and no check
-fails. It holds one row of the project's own, ``px1024-workload-pixels``, for
-an item that no check measures. The row states that the 1024-pixel
-derivative's ``workload`` run draws its events from 64 pixels, not all 1024
-(above), with its figure and reason.
+fails. It holds two rows of the project's own, for items that no check
+measures, each with its figure and reason. ``px1024-workload-pixels`` states
+that the 1024-pixel derivative's ``workload`` run draws its events from 64
+pixels, not all 1024, and ``spare-cells-held`` that the layouts hold 130 to
+132 of the 145 placed spare cells, with shared tie nets and the reach given
+above (Spare cells).

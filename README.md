@@ -114,8 +114,9 @@ outline and power tables and the other pictures are in
 - Spare cells stand only beside the arbiter, several hundred um from most units, and the layouts hold 130 to 132 of the 145 placed (Open items, Spare cells).
 
 signoff/pending lists every item that a check still fails, and no check fails.
-Its one row of the project's own, `px1024-workload-pixels`, holds the 64-pixel
-`workload` item above, which no check measures.
+Its two rows of the project's own hold items that no check measures: the
+64-pixel `workload` item above (`px1024-workload-pixels`) and the spare cells'
+count, shared tie nets and reach (`spare-cells-held`).
 
 ## Testing
 
