@@ -323,9 +323,15 @@ specification, Clocks and resets.
 
 While a domain is in reset its ports take no transfer. ``evt0_ready``,
 ``evt1_ready`` and ``rdo_valid`` are 0 during a core reset, and the AXI
-ready and valid outputs and ``irq`` are 0 during a control reset. While both
-resets are low ``ctrl_clk`` stops, and it restarts from a fixed phase. A reset
-of one domain alone never stops or shifts it.
+ready and valid outputs and ``irq`` are 0 during a control reset. The ports
+follow a reset pin through its synchronizer, within three ``clk`` edges of
+its fall; the table above gives when each domain leaves reset. From power-up
+the outputs are undefined until ``clk`` has run three edges with each reset
+pin low (``ctrl_phase`` four). Keep ``clk`` running while the chip holds the
+resets, and let the neighbouring blocks ignore the block's readies, valids,
+``irq`` and ``ctrl_phase`` until then. While both resets are low
+``ctrl_clk`` stops, and it restarts from a fixed phase. A reset of one domain
+alone never stops or shifts it.
 
 The wire from each reset pin to its synchronizer is held to half a ``clk``
 period. The views give both resets a setup arc and no hold arc. Route the
@@ -1303,10 +1309,16 @@ After power-up
 The SRAMs have no reset, so the map and both pixel tables are undefined after
 power-up. Bring the block up in this order:
 
-1. Release both resets after their minimum low time, in either order, and
-   wait until ``STATUS.core_reset`` reads 0.
-2. Write 4 (``CLEAR``) to ``CMD``. The clear takes 512 ``clk`` cycles and
-   then sets ``IRQ_STATUS.clear_done``.
+1. Hold both resets low with ``clk`` running. The ports follow a reset pin
+   through its synchronizer, within three ``clk`` edges; from power-up the
+   outputs are undefined until ``clk`` has run three edges with each reset
+   pin low (``ctrl_phase`` four), so let the neighbouring blocks ignore the
+   block's readies, valids, ``irq`` and ``ctrl_phase`` until then. Release
+   both resets after their minimum low time, in either order, and wait until
+   ``STATUS.core_reset`` reads 0.
+2. Write 4 (``CLEAR``) to ``CMD``. The clear lasts 515 ``clk`` cycles from
+   the edge that carries it out, 512 of them word writes, and then sets
+   ``IRQ_STATUS.clear_done``.
 3. Load the tables, which you can do while the clear runs. For each pixel
    write ``TABLE_ADDR``, ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``, then write
    ``TABLE_WRITE``. An OKAY response means the entry is in both tables.

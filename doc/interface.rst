@@ -39,20 +39,24 @@ change at any time.
    * - ``ctrl_rst_n``
      - 4 ``clk`` cycles
      - control domain: AXI interface, registers, ``irq``
-     - a run in progress ends through its normal drain; a readout or clear
-       in progress runs to its end; the run constants held by the core are
-       unchanged
+     - a run in progress acts as ``STOP`` at the fourth ``clk`` edge after
+       the pin falls and ends through its normal drain; a readout or clear
+       in progress runs to its end; a run, readout or clear that ends during
+       the reset sets its ``IRQ_STATUS`` bit when the domain leaves reset; the
+       run constants held by the core are unchanged
 
 The core domain leaves reset 3 to 4 ``clk`` cycles after ``rst_n`` rises.
 The control domain leaves reset at least 2 ``ctrl_clk`` edges after the
 control clock runs again, and at most 12 ``clk`` cycles after ``ctrl_rst_n``
-rises. While both resets are low the control clock is stopped. It restarts
+rises. While both resets are low the control clock is stopped: it gives its
+last edge at most four ``clk`` edges after the later of the two reset pins
+falls, and ``ctrl_phase`` is 0 from then until the restart. It restarts
 from a fixed phase, so ``ctrl_phase`` is first high in the third ``clk``
 cycle after the first of the two synchronized resets is released. A reset of
 one domain alone never stops or shifts the control clock.
 
-From power-up the outputs are undefined until each reset has passed its
-synchronizer, which takes three ``clk`` edges with the reset pin low. No port
+From power-up the outputs are undefined until ``clk`` has run three edges
+with each reset pin low, and ``ctrl_phase`` until four. No port
 takes a transfer while the logic behind it is in reset:
 ``evt0_ready``, ``evt1_ready`` and ``rdo_valid`` are 0 while the core domain
 is in reset, and ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
@@ -167,14 +171,16 @@ edge of their clock.
        after stitching
 
 A transfer on any valid/ready link happens at a rising edge where both are 1.
-``evtN_ready`` does not depend on ``evtN_valid`` in the same cycle.
+``evtN_ready`` does not depend on ``evtN_valid`` in the same cycle. An
+event source may withdraw or change an offer that has not been taken.
 
 Events
 ------
 
-An event is taken only while the block is in the ``RUN`` state. Each lane has a
-two-entry buffer at its input, so ``evtN_ready`` can fall one cycle after the
-lane stalls without losing an event. A lane takes one event every cycle while
+An event is taken only in ``RUN``, and at the edge that ends the first
+``DRAIN`` cycle. Each lane has a two-entry buffer at its input, so
+``evtN_ready`` can fall one cycle after the lane stalls without losing an
+event. A lane takes one event every cycle while
 it does not stall.
 
 Each pixel has a 64-bit table entry, loaded over the control port into both
@@ -328,8 +334,10 @@ Readout and clear
 ``READOUT`` streams the 4,096 counts on ``rdo_data`` in bin order, bin 0 first,
 with ``rdo_last`` on bin 4095, and sets each bin to 0 after reading it. The
 stream follows ``rdo_ready``: a word stays on ``rdo_data`` with ``rdo_valid``
-high until it is taken, and no word is lost or repeated. ``CLEAR`` sets all
-4,096 counts to 0 without streaming, in 512 cycles. Both end in ``IDLE`` and
+high until it is taken, and no word is lost or repeated. ``rdo_valid`` does
+not wait for ``rdo_ready``. ``CLEAR`` sets all 4,096 counts to 0 without
+streaming. It lasts 515 cycles from the edge that carries it out, 512 of
+them word writes, then ``IDLE`` and ``clear_done``. Both end in ``IDLE`` and
 set their bit in ``IRQ_STATUS``.
 
 Run states and commands
@@ -354,7 +362,7 @@ The core is in one of five states, shown in ``STATUS.state``.
      - ``STOP``, or a control-domain reset
    * - ``DRAIN``
      - 2
-     - no
+     - only at the end of its first cycle
      - 40 consecutive cycles without a stall, then ``IDLE`` and
        ``IRQ_STATUS.run_done``
    * - ``READOUT``
@@ -373,9 +381,10 @@ the edge that ends the 40th consecutive ``DRAIN`` cycle without a stall. With
 no stall that edge comes 39 edges after the edge at which ``evtN_ready``
 fell.
 
-Commands are writes to ``CMD``. The write's response is given only after the
-core has carried the command out or refused it. A refused command changes
-nothing and is answered with SLVERR.
+Commands are writes to ``CMD``. A code other than 1 to 4, and any command or
+table write while ``STATUS.core_reset`` is 1, is refused at once. Any other
+command or table write is answered only after the core has carried it out or
+refused it. A refused command changes nothing and is answered with SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -408,18 +417,19 @@ nothing and is answered with SLVERR.
      - writes ``{TABLE_DATA_HI, TABLE_DATA_LO}`` to entry ``TABLE_ADDR`` of
        both tables
 
-Any command, and any table write, is refused while the core domain is in
-reset, and when a core reset begins before the core has confirmed it. Any
-other code written to ``CMD`` is refused.
+Any command and any table write is also refused when a core reset begins
+before the core has confirmed it.
 
 Registers
 ---------
 
-Addresses are byte addresses. Each register is 32 bits; bits not listed read 0
-and ignore writes. Only full-word writes (``wstrb`` = 4'b1111) are carried
-out; others are refused with SLVERR. A write to a read-only register or to an
-unlisted address is refused with SLVERR; a read of an unlisted address returns
-0 with SLVERR. A read of a write-only register returns 0 with OKAY.
+Addresses are byte addresses. Only the listed addresses are decoded, so an
+address 1 to 3 above a register is unlisted. Each register is 32 bits; bits
+not listed read 0 and ignore writes. Only full-word writes (``wstrb`` =
+4'b1111) are carried out; others are refused with SLVERR. A write to a
+read-only register or to an unlisted address is refused with SLVERR; a read
+of an unlisted address returns 0 with SLVERR. A read of a write-only register
+returns 0 with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +551,10 @@ unlisted address is refused with SLVERR; a read of an unlisted address returns
      - bank updates whose sum exceeded 2^32 - 1
 
 The event counters (0x080 to 0x094) run on ``clk``, count modulo 2^32, and
-are cleared by ``START`` and by a core reset.
+are cleared by ``START`` and by a core reset. ``ACCEPTEDn`` counts at the
+edge that takes the event, ``MERGED``, ``STALLED`` and ``REJECTED`` at the
+edge that ends the event's arbiter cycle (h + 28 for an event taken at edge
+h without waits or stalls), and ``SATURATED`` at the bank write (h + 32).
 
 ``STATUS.busy`` is 1 while an event taken on either lane is not yet written
 to its bank, or, for a rejected event, has not yet left the binning stage. A
@@ -590,6 +603,9 @@ Requests that meet on one resource
      - write first, then read
    * - counter update and counter read in one cycle
      - the read returns the value as defined for ``STATUS`` above
+   * - the end of a run, readout or clear and a write of 1 to its
+       ``IRQ_STATUS`` bit at one ``ctrl_clk`` edge
+     - the bit stays 1
    * - core reset during an event transfer
      - ``evtN_ready`` is 0 from the first edge of the reset; events in the
        pipelines are lost and the map must be cleared
@@ -601,7 +617,8 @@ Requests that meet on one resource
    * - control reset during a run
      - the run ends through its normal drain; counts stay consistent
    * - control reset during an AXI transaction
-     - the transaction is dropped without a response
+     - the transaction is dropped without a response; a command or table
+       write in it is carried out wholly or not at all
 
 1024-pixel derivative
 ---------------------
