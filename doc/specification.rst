@@ -277,7 +277,7 @@ through port A, clears the word through port B one cycle later, and streams
 the 4,096 counts in bin order. Each bank's read data is registered at its
 macro before the 8-to-1 bank mux, and a small output buffer absorbs
 ``rdo_ready`` going low. ``CLEAR`` writes zero to all eight banks at once, so
-it takes 512 cycles (4.5 us).
+its word writes take 512 cycles (4.5 us).
 
 Control
 ~~~~~~~

@@ -82,10 +82,7 @@ that exited 0 (record 031). It carries the 1024-pixel derivative's power
 recovery to 23.371 mW against a target of 23.5 mW (record 030). Commits on
 main after `ba792e7` change documents, run records and `signoff/pending`
 only, with no RTL, test, constraint, flow or layout file, so the figures
-above hold for main; the latest, `0c8fe3c`, states twelve behaviours the
-interface specification and integration notes had left open (power-up and
-reset timing, refused commands, address decode, counter edges, the length of
-`CLEAR`, the first `DRAIN` cycle). The earlier
+above hold for main. The earlier
 releases with their runs and commits, the results of each configuration, the
 outline and power tables and the other pictures are in
 [Releases and results](doc/releases.rst).
